@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and a
+second set of cases was worked through the plan later. Each row gives the
+failing case, its severity, what changed (or why nothing did) and the test or
+run that covers it. "Listed" means the cover is planned and not yet in place;
+the state of every cover is in README.rst.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-1
+     - A re-solve bound of 32,768 lane-cycles counted from start to the last
+       weight write has no slack: factor lead-in and seam bubbles give 34,412
+       or 32,828 at 4 lanes, and 3 or 5 lanes cannot reach it with one
+       broadcast stream.
+     - high
+     - RESOLVE_CYCLES is the issue window only, from a hardware counter.
+       Seams and buffer swaps cost no cycle, the first factorization is hidden
+       in ingest and the others in the updates. Closure stages stay inside the
+       8-cycle interleave.
+     - workload run prints resolve_cycles and lanes from the registers; RTL
+       assertion that every lane issues in every window cycle; sign-off goal
+       resolve_lane_cycles
+   * - DR-2
+     - Without conjugation, H = [[1, j], [0, 1]] at alpha 0 solves to
+       x = (3, 2j) instead of (1, 0), and a model written from the same text
+       agrees bit for bit.
+     - high
+     - Lanes solve A x = conj(h_a) and store conj(x); written in the
+       specification with the worked example.
+     - model test against floating point; bench run with an independent
+       H^H W diagonal check on the egress stream
+   * - DR-3
+     - The re-solve figure lived only inside the sequencer, where a port-level
+       bench cannot read it, and the power-bank rule was to be checked by a
+       bench that cannot see the banks.
+     - medium
+     - Read-only registers RESOLVE_CYCLES, RESOLVE_COUNT and LANES; the bank
+       rule is an assertion in the regfile wrapper.
+     - bench figures over APB; wrapper assertion
+   * - DR-4
+     - Judging a PA on unrounded gain products: w = 3,072 LSB, g = 21,845 /
+       32,768 passes a limit of 16 x 4,194,250 LSB^2 while 2,048 is streamed.
+     - medium
+     - Every decision compares with Leff = (isqrt(limit) - 8)^2, which bounds
+       the streamed power including rounding (specification, Balancing).
+     - model test of the bound on this case; the bench sums the streamed
+       power of every PA against its limit in every run
+   * - DR-5
+     - No squarers were planned for the power scan, and squaring in the lanes
+       would cost 9,216 cycles a re-solve.
+     - medium
+     - Two squarers a lane in the power scan.
+     - trial synthesis cell table; workload resolve_cycles stays 8,192
+   * - DR-6
+     - A 1,281-beat frame, or any ignored strobe, shifted every later slot by
+       one frame with no flag.
+     - high
+     - Frames are paired with strobes: owed frames are drained through their
+       tlast, stray beats are dropped and counted.
+     - bench run with a long frame, a short frame, a strobe right after reset
+       and back-pressure across a strobe
+   * - DR-7
+     - Registers behind clock gates never saw the synchronous reset, and
+       m_axis_tvalid stayed unknown.
+     - high
+     - Every gate enable is ORed with its domain's reset; the minimum reset
+       length covers synchronizer, gate and register.
+     - four-state simulation from all-X at the minimum reset length
+   * - DR-8
+     - An APB write issued during a core reset stalled for 90 pclk cycles and
+       then took effect without an error.
+     - high
+     - Core-ready flag into pclk; the bridge answers at once with pslverr and
+       no effect while it is low.
+     - bench run with rst_core_n in each pclk cycle of a read and a write
+   * - DR-9
+     - A reset asserted just after an edge left s_axis_tready high for one more
+       edge, and the beat was lost.
+     - high
+     - Superseded by SR-2: the handshakes are held low from registers one
+       cycle before the logic resets, and beats taken in the synchronizer
+       latency belong to the aborted frame.
+     - bench run with rst_core_n at several offsets during ingest and egress
+   * - DR-10
+     - 14 um channels less the keep-outs left untapped 10 um rows and no room
+       for hold repair; MX put the read pins high in the channel.
+     - high
+     - 20 um channels with rows tapped by script; R0 and MY only.
+     - early sign-off tap rule on the placed DEF; floorplan check script
+   * - DR-11
+     - The locked cell ceiling of 104,000 is three times the estimate at the
+       size bar.
+     - high, not adopted
+     - The figure is a ceiling at twice the estimate, because synthesis
+       settings alone move the count by half; the size is held by the cell
+       table.
+     - trial synthesis cell table in runs/
+   * - DR-12
+     - No goal holds insertion (350 ps) and skew (80 ps), and sign-off's clock
+       figures leave out the macro clock pins.
+     - high, not locked
+     - A project script measures insertion and skew at every register and
+       macro clock pin, at every corner.
+     - clock script after each tree build (listed until the tree is built)
+   * - DR-13
+     - The planned storage left too little area for the other cells; a lane is
+       nearer 10,400 cells than 8,000.
+     - medium
+     - Budget corrected to about 62,000 cells; the table is corrected, the
+       design neither padded nor cut.
+     - trial synthesis per unit; utilization check at first placement
+   * - DR-14
+     - An RVT clock tree lands near 380 ps; an LVT-first library list would
+       make every flop LVT.
+     - medium
+     - Flops RVT, clock buffers from an LVT list.
+     - clock tree run with insertion, skew and Vt-mix scripts (listed)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - SR-1
+     - Egress of slot N is stalled when strobe N+1 comes; after egress, strobe
+       N+2 arrives before idle takes a beat, and the stale frame N+1 is taken
+       for slot N+2. A strobe in mid-ingest made the old frame's remainder
+       count as the new frame.
+     - high
+     - Owed-frame counter and one pending strobe: each owed frame is drained
+       through its tlast before a pending strobe captures.
+     - bench frame-pairing run with the stale-frame case
+   * - SR-2
+     - An unsynchronized reset assertion can change s_axis_tready inside the
+       neighbor's setup window, and a pclk reset near a request edge can clear
+       some address flops but not the request.
+     - high
+     - Both edges of each reset are synchronized; the second synchronizer
+       stage holds the handshakes low from registers one cycle before the
+       third resets the logic.
+     - bench reset runs; the crossing check of sign-off on the netlist
+   * - SR-3
+     - The "nearest 52,000 cells" rule picks 3 lanes, for which whole-antenna
+       schedules give 10,944 cycles a re-solve against 10,923 (5 lanes: 6,592
+       against 6,554).
+     - high
+     - LANES is 4, not chosen from the cell count.
+     - workload figures; sign-off goal resolve_lane_cycles
+   * - SR-4
+     - With m_axis_tready registered at the pin, the output register cannot
+       both hold and advance correctly.
+     - high
+     - m_axis_tready enables the egress output register directly, budgeted
+       as an input with 550 ps and a buffer tree.
+     - back-pressure run; port timing at sign-off
+   * - SR-5
+     - A PA whose 128 weights are I = 3 LSB with gains of 0.5 and a limit of
+       300 passes on 288 but streams 512, because the rounding bound was used
+       only in the back-off.
+     - medium
+     - Leff is used in every decision (same fix as DR-4).
+     - model test of this case; streamed-power check in every bench run
+   * - SR-6
+     - A weak layer (|h| = 0.02, alpha near 0) has |w| near 1.56, which
+       saturates in the s16.15 store before the gains apply and loses its
+       nulls.
+     - medium
+     - Not fixed: the saturation is flagged in STATUS. A per-layer
+       power-of-two scale would need the largest weight before the first
+       store and is left open.
+     - bench flag run; open item in signoff/pending

@@ -1,0 +1,519 @@
+Olkhon-PRE specification
+========================
+
+Olkhon-PRE computes the per-antenna precoding weights of one 100 MHz carrier of a
+32T32R radio. In each slot it takes the channel matrix H and its Gram matrix
+G = H^H H for 16 subbands, 32 antennas and 8 layers, solves regularized
+zero-forcing weights W = H (G + alpha I)^-1 with an LDL factorization, measures
+the average power that every PA would carry, and adjusts eight layer gains and
+the regularization constant alpha until every PA is under its limit. It then
+streams the weights, scaled by the final gains, to the precoding array.
+
+The block is one flat level, ``olkhon_pre``, hardened on ASAP7 at 1.0 GHz
+(SS, 0.63 V, 100 C). The ports and registers are specified in
+doc/interface.rst. The reference model in model/ implements this document bit
+for bit, and the RTL must match it at every store and port.
+
+Number formats
+--------------
+
+We write sN.f for a signed two's-complement number of N bits with f fractional
+bits, and uN.f for an unsigned one. All arithmetic is on integers.
+
+Every narrowing is written ``narrow(v, s, N)``: v is shifted right by s bits with
+round half to even, then saturated to the N-bit signed range (``narrowu`` for
+the unsigned range)::
+
+    q = floor(v / 2^s)
+    r = v - q * 2^s
+    if r > 2^(s-1) or (r == 2^(s-1) and q is odd): q = q + 1
+    narrow = min(max(q, -2^(N-1)), 2^(N-1) - 1)
+
+``sat(v, N)`` is ``narrow(v, 0, N)``. Complex values are narrowed part by part.
+Accumulators are s40 and saturate on every add. All other intermediate results
+are exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - range
+   * - channel h, weight w (I and Q)
+     - s16.15
+     - [-1, 1)
+   * - Gram entry G (real diagonal, complex lower entries)
+     - s32.24
+     - [-128, 128)
+   * - alpha, alpha step
+     - u32.24
+     - [0, 256)
+   * - factor work value C
+     - s32.24
+     - [-128, 128)
+   * - factor L (I and Q), reciprocal 1/D
+     - s24.18
+     - [-32, 32)
+   * - lane work values y, z, x (I and Q)
+     - s20.15
+     - [-16, 16)
+   * - accumulators (factor and lanes)
+     - s40.30
+     - [-512, 512)
+   * - layer gain
+     - u16.15
+     - [0, 2)
+   * - gain step
+     - u16.16
+     - [0, 1)
+   * - power sum S
+     - u40, in LSB^2 of w
+     - [0, 2^40)
+   * - PA limit
+     - u32, in LSB^2 of the streamed weight
+     - [0, 2^32)
+
+Regularized matrix
+------------------
+
+For each subband s, A = G + alpha_r I, where alpha_r is the value of the current
+re-solve r (0 to 3)::
+
+    alpha_r = min(alpha0 + r * alpha_step, 2^32 - 1)
+    A_jj    = sat(G_jj + alpha_r, 32)
+    A_ij    = G_ij                     (i > j)
+
+Only the lower triangle is used.
+
+LDL factorization
+-----------------
+
+A = L D L^H with L unit lower triangular and D real. The factor unit uses the
+column form with C_ij = L_ij D_j, for j = 0 to 7::
+
+    for i = j to 7:
+        acc = A_ij << 6
+        for k = 0 to j-1:
+            acc = sat(acc - narrow(L_ik * conj(C_jk), 12, 40), 40)
+        C_ij = narrow(acc, 6, 32)          (for i = j the real part only)
+    D_j = C_jj
+    if D_j < 2^19: D_j = 2^19, and the clamp flag is set
+    R_j = recip(D_j)                       (s24.18)
+    for i = j+1 to 7:
+        L_ij = narrow(C_ij * R_j, 24, 24)
+
+The products are exact before narrowing, and the order of the adds is as
+written. D_j is clamped at 2^19 (1/32), the smallest value whose reciprocal the
+s24.18 format holds. The clamp covers a non-positive D_j (alpha of zero on a
+singular Gram matrix) as well as a merely small one. The clamp flag is sticky for
+the slot and reported in STATUS.
+
+Reciprocal
+~~~~~~~~~~
+
+recip(D) for 2^19 <= D < 2^31 uses a 64-entry seed table and two Newton steps::
+
+    p    = position of the leading one of D        (19 to 30)
+    m    = D << (30 - p)                           (u31.30, 1 <= m < 2)
+    idx  = bits 29 to 24 of m
+    seed = round_half_even(2^23 / (129 + 2 * idx)) (u16.16, the table)
+    r    = seed << 14                              (u32.30)
+    twice:
+        t = narrowu(m * r, 30, 32)
+        e = 2^31 - t
+        r = narrowu(r * e, 30, 32)
+    recip = narrow(r, p - 12, 24)
+
+The table entry is the reciprocal of the centre of its interval, rounded half
+to even at division. After two steps the relative error is below 2^-24, so
+recip is within one LSB of 2^42 / D.
+
+Solve
+-----
+
+Each lane solves A x = conj(h_a) for each of its antennas a, with the factors of
+the subband. The right-hand side is b_i = (Re h_ai, -Im h_ai) as s20.15, exactly.
+The product of a factor f (s24.18) and a work value v (s20.15) is::
+
+    p(f, v) = narrow(f * v, 3, 40)         (complex, s40.30)
+
+with the complex product exact before narrowing, and for a conjugated factor
+p(conj(f), v) uses the exact product of conj(f) and v.
+
+Forward substitution (L y = b), 28 steps::
+
+    y_0 = b_0
+    for i = 1 to 7:
+        acc = b_i << 15
+        for k = 0 to i-1:
+            acc = sat(acc - p(L_ik, y_k), 40)
+        y_i = narrow(acc, 15, 20)
+
+Diagonal scaling, 8 steps::
+
+    z_i = narrow(p(R_i, y_i), 15, 20)      (i = 0 to 7)
+
+Back substitution (L^H x = z), 28 steps::
+
+    x_7 = z_7
+    for i = 6 down to 0:
+        acc = z_i << 15
+        for k = 7 down to i+1:
+            acc = sat(acc - p(conj(L_ki), x_k), 40)
+        x_i = narrow(acc, 15, 20)
+
+Weights::
+
+    w_ai = (sat(Re x_i, 16), sat(-Im x_i, 16))     (s16.15)
+
+A weight that saturates sets the weight-saturation flag, sticky for the slot.
+
+Conjugation convention
+~~~~~~~~~~~~~~~~~~~~~~
+
+G_ij = sum over antennas a of conj(H_ai) H_aj. The weight row of antenna a is
+w_a = h_a A^-1, and since A is Hermitian its transpose is conj(A^-1 conj(h_a)).
+The lane therefore solves with conj(h_a) and conjugates the result. For
+H = [[1, j], [0, 1]] and alpha = 0 this gives w_0 = (1, 0) and w_1 = (j, 1), and
+H^H W is the identity.
+
+Power scan
+----------
+
+For every weight written, the power scan adds |w|^2 = Re(w)^2 + Im(w)^2 (integer
+LSB^2) to the sum S of its antenna a and layer l. S is over the 16 subbands of
+one re-solve and at most 2^35, so it never saturates. Subband 0 writes the sum
+without reading it. The sums are kept in four 64x64 register files: bank
+a / 8, address (a mod 8) * 8 + l, bits 39 to 0 of the word, bits 63 to 40 zero.
+
+Balancing
+---------
+
+The controller judges each PA on the power that the streamed weights can carry.
+The streamed weight component is q = narrow(g w, 15, 16), which is off from g w
+by at most half an LSB. Over the 256 components of one PA (16 subbands, 8
+layers, I and Q) the Cauchy-Schwarz inequality gives::
+
+    sum q^2  <=  (sqrt(P) + 8)^2,    P = sum over l of g_l^2 S_al / 2^30
+
+so P <= (sqrt(limit) - 8)^2 guarantees that the streamed power is within the
+limit. At the start of the slot each limit is replaced by::
+
+    Leff_a = (isqrt(limit_a) - 8)^2    if isqrt(limit_a) > 8, else 0
+
+with isqrt the integer square root (floor). Every pass or fail decision uses
+Leff, so the bound holds whether or not a back-off is needed. A PA is over when::
+
+    E_a = sum over l of g_l^2 * S_al  >  Leff_a * 2^30
+
+evaluated exactly (72 bits).
+
+One gain update:
+
+1. Evaluate E_a for all 32 PAs. If no PA is over, balancing ends.
+2. Pick the worst PA a*, the one with the largest E_a - Leff_a 2^30 (the lowest
+   index on a tie).
+3. For every layer l with g_l > 0 and 8 g_l^2 S_a*l >= E_a*, lower the gain::
+
+       g_l = g_l - max(1, narrow(g_l * gain_step, 16, 17))
+
+These are the layers that carry at least an eighth of the worst PA's power, so
+the step follows the gradient of that PA's power, 2 g_l S_a*l.
+
+The slot runs up to four re-solves. After re-solve r the controller makes up to
+eight updates (each starts with an evaluation). If a PA is still over after the
+eighth update and r < 3, re-solve r+1 follows with alpha_(r+1); the gains are
+kept. After the eighth update of re-solve 3 the back-off runs:
+
+1. Evaluate. If no PA is over, balancing ends.
+2. If any PA has E_a > 4 Leff_a 2^30, every gain becomes narrow(g_l, 1, 17).
+   Otherwise every non-zero gain becomes g_l - max(1, narrow(g_l, 4, 17)).
+3. Repeat.
+
+Gains of zero pass every limit, so the back-off ends, in at most about 40 steps.
+The final gains are kept in GAIN_FINAL_l.
+
+Egress
+------
+
+Egress streams the stored weights of the last re-solve, in subband, layer,
+antenna-group order, each component scaled as q = narrow(g_l w, 15, 16).
+
+Stores
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro (wrapper)
+     - address
+     - word
+   * - channel
+     - 2 x fakeram7_256x256 (olkhon_channel_ram)
+     - macro g / 2, address (s * 8 + l) * 2 + g mod 2
+     - antennas 8g to 8g+7 of layer l, antenna k in bits 32k+31 to 32k (I low)
+   * - Gram
+     - fakeram_256x128 (olkhon_gram_ram)
+     - s * 16 + word
+     - words 0 and 1: G_00 to G_77 (diagonal, 32 bits each, G_kk at bits
+       32(k mod 4)); words 2 to 15: the 28 lower entries in row order (1,0),
+       (2,0), (2,1), (3,0) ..., two a word, entry n at bits 64(n mod 2), I low
+   * - weights
+     - 2 x fakeram7_256x256 (olkhon_weight_ram)
+     - as channel
+     - as channel, w in place of h
+   * - power
+     - 4 x fakeregfile_64x64 (olkhon_power_regfile)
+     - bank a / 8, address (a mod 8) * 8 + l
+     - S in bits 39 to 0
+
+Every store is exactly full. Each wrapper has a behavioural model of its own for
+simulation, with the macro's one-cycle read latency. A power-bank read and a
+write to the same address never fall in one cycle; the regfile wrapper asserts
+this.
+
+Slot sequence
+-------------
+
+1. Idle. ``s_axis_tready`` is high. A ``slot_start`` pulse arms the next frame.
+   The configuration registers (alpha, steps, initial gains, limits) are copied
+   to shadow registers in the cycle the frame's capture starts, so APB writes
+   during a slot act on the next one.
+2. Ingest. 1,280 beats: 256 Gram beats (one store word each, subband order),
+   then 1,024 channel beats in subband, layer, antenna-group order, two beats a
+   word (antennas 8g to 8g+3 first). ``s_axis_tlast`` marks beat 1,279. After the
+   256th beat the factor unit starts on subband 0, and the limits are turned
+   into Leff.
+3. Update. From the last beat, up to four re-solves with gain updates and, after
+   the fourth, the back-off, as above.
+4. Egress. 1,024 beats, ``m_axis_tlast`` on the last. The block then returns to
+   idle and raises the slot-done flag.
+
+Strobes and frames
+~~~~~~~~~~~~~~~~~~
+
+Each strobe is paired with the next frame (all beats up to and including a
+``s_axis_tlast``). The ingest unit counts the frames still owed to strobes that
+were ignored or aborted (owed, 0 to 15, saturating), and holds at most one
+strobe pending capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - phase
+     - outcome
+   * - strobe
+     - idle, nothing pending
+     - pending is set; capture starts once owed is 0
+   * - strobe
+     - idle, a strobe pending
+     - the older frame is owed (owed + 1), the new strobe is pending, overrun
+   * - strobe
+     - ingest
+     - framing error; the rest of the frame is owed (owed + 1) unless this
+       cycle's beat carries its last; the new strobe is pending
+   * - strobe
+     - update or egress
+     - overrun; its frame is owed (owed + 1)
+   * - beat
+     - idle, owed > 0
+     - accepted and dropped; a beat with tlast ends one owed frame (owed - 1)
+   * - beat
+     - idle, owed = 0, nothing pending
+     - accepted, dropped and counted as a stray beat
+   * - tlast before beat 1,279
+     - ingest
+     - framing error, the frame ends, no egress
+   * - beat 1,279 without tlast
+     - ingest
+     - framing error, the rest of the frame is owed (owed + 1)
+
+A beat and a strobe in the same cycle: the beat is handled in the phase before
+the strobe. A frame that ends in a framing error produces no egress and no
+update; the block returns to idle, and the frame counters say what happened.
+
+Cycle budget
+------------
+
+The deadline is 71,000 cycles from the last channel beat accepted to the last
+egress beat accepted, with ``m_axis_tready`` high (``update_cycles``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles (LANES = 4)
+   * - factor lead-in before a re-solve
+     - hidden (during ingest, then during the previous re-solve's updates)
+   * - re-solve issue window, 16 x 64 steps x 8 antennas a lane
+     - 8,192, four times
+   * - pipeline fill and drain of a re-solve
+     - under 40, four times
+   * - gain update (64 bank reads, multiply, compare)
+     - under 100, up to 32
+   * - back-off
+     - under 100 a step, about 40 steps
+   * - egress
+     - 1,024 and the read pipeline
+   * - worst case
+     - about 42,000
+
+The margin of about 40% is kept for pipeline stages added in timing closure.
+
+The re-solve issue window runs from the first to the last cycle in which the
+lanes issue a step of one re-solve, and is exactly 8,192 cycles at LANES = 4:
+subband seams and factor-buffer swaps cost no cycle. RESOLVE_CYCLES holds the
+longest window of the last slot, RESOLVE_COUNT the number of re-solves, and
+LANES the lane count.
+
+LANES
+~~~~~
+
+LANES is 4. At 3 or 5 lanes a lane must take whole antennas, so the busiest of
+3 lanes takes at least 171 of the 512 antenna solves (10,944 cycles against
+ceil(32,768 / 3) = 10,923), and of 5 lanes at least 103 (6,592 against 6,554).
+Neither meets the re-solve bound, so the lane count is not chosen from the cell
+count; the cell budget is met by the lane's own area instead.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - content
+   * - ingest
+     - olkhon_ingest
+     - beat counter, frame pairing, Gram and channel writes
+   * - factor unit
+     - olkhon_factor
+     - LDL, reciprocal, double factor store
+   * - solve array
+     - olkhon_solve, olkhon_lane x 4
+     - step sequencer, channel reads, weight writes
+   * - power scan
+     - olkhon_power
+     - squarers and bank read-modify-write
+   * - balancing
+     - olkhon_balance
+     - Leff, evaluations, gain updates, back-off
+   * - egress
+     - olkhon_egress
+     - weight reads, gain products, output stage
+   * - registers
+     - olkhon_regs, olkhon_apb_bridge
+     - register file in clk_core, APB3 slave in pclk
+   * - sequencer
+     - olkhon_ctrl
+     - phases, re-solve loop, flags, counters
+
+Lane schedule
+~~~~~~~~~~~~~
+
+Lane k takes antennas 8k to 8k+7 (antenna group k). A step applies one
+broadcast factor to the lane's 8 antennas in 8 consecutive cycles, antenna
+slot 0 first. The 64 steps of a subband are in this order:
+
+* steps 0 to 27: L_ik for i = 1 to 7, k = 0 to i-1;
+* steps 28 to 35: R_i for i = 0 to 7;
+* steps 36 to 63: conj(L_ki) for i = 6 down to 0, k = 7 down to i+1.
+
+A work value is read again at least 8 cycles after it is written (x_7 = z_7 is
+the closest case, one step later), which covers the two-stage multiply, the
+product rounding, the one-cycle accumulate and the narrowing. Each lane has
+eight accumulators, one an antenna slot. The lane writes one weight word (its 8
+antennas, one layer) when x_i of slot 7 is known, so eight words a subband;
+lanes 0 and 1 write the weight macro 0, lanes 2 and 3 macro 1, and the second
+lane of a pair writes one cycle after the first.
+
+The right-hand sides of the next subband (8 words a lane) are read from the
+channel macros during the current subband and held in a second buffer.
+
+Factor schedule
+~~~~~~~~~~~~~~~
+
+The factor unit works one subband ahead of the array into a double-buffered
+store (buffer s mod 2), each holding 28 L entries and 8 reciprocals. It must
+finish a subband within 480 cycles of its buffer being released, so the array
+never waits. When it finishes subband 15 of re-solve r it starts subband 0 of
+re-solve r+1 with alpha_(r+1) at once; if no further re-solve follows, that
+work is dropped. The first factorization starts after the 256th Gram beat, so it
+never meets an ingest write on the Gram macro.
+
+Clocks and resets
+-----------------
+
+clk_core (1.0 GHz) runs the data path and the register file. pclk (100 MHz,
+asynchronous) runs only the APB bridge and the status outputs. clk_core must be
+at least four times pclk.
+
+Each reset input passes through its own synchronizer of three flops, which
+asserts and releases on its clock's edge. The second stage holds the port
+handshakes (``s_axis_tready``, ``m_axis_tvalid``, ``apb_pready``) low from the next
+edge, and the third resets the logic one cycle later, so no port accepts a
+transfer while the logic behind it is in reset and every output stays a
+register. All other flops reset synchronously. Every clock gate's enable is
+ORed with its domain's reset, so gated registers see the reset. In test mode the
+synchronizers are bypassed and the resets come from the pins.
+
+A reset of clk_core alone aborts the slot in flight, empties both streams'
+handshakes and clears every core register to its reset value, the
+configuration included. Beats accepted in the two cycles between the pin
+falling and the port hold belong to the aborted frame. The pclk side learns of
+the reset through a core-ready flag, synchronized into pclk: while it is low
+the bridge answers every access at once with ``apb_pslverr`` high and no effect,
+an access in flight when it falls ends the same way, and no new request is
+raised until the core's acknowledge is seen low.
+
+A reset of pclk alone clears the bridge and the status outputs. An access in
+flight is dropped; the core completes or ignores it, since its address and data
+are held stable for as long as the request is seen high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - why
+   * - rst_core_n
+     - 16 clk_core cycles and 4 pclk cycles
+     - synchronizer, port hold, clock-gate latch and logic; core-ready flag into pclk
+   * - rst_apb_n
+     - 4 pclk cycles and 16 clk_core cycles
+     - synchronizer and bridge; the core sees the request fall
+
+Floorplan and clocking
+----------------------
+
+These figures are the plan; the placed results are in runs/.
+
+* Outline: a rectangle 1.4 times as wide as tall whose core gives 53%
+  utilization (standard cells after the scan swap, taps and macros over the
+  core) at the first placement.
+* All nine macros stand in one band along the north edge, in data-flow order
+  from west to east: the two channel macros facing a shared 20 um channel, the
+  Gram macro, the four power banks 2 x 2, and the two weight macros facing a
+  second 20 um channel. A macro is 84 um tall, so two cannot stand one above
+  the other. With 2 um keep-outs a channel keeps 16 um of rows, which are tapped
+  by script.
+* Channel pair: 33.25 + 20 + 33.25 = 86.5 um; Gram 16.7 um; banks 2 x 8.4 um
+  with a 4 um gap; weight pair 86.5 um. The band is about 220 um with 2 um gaps,
+  which a core about 245 um wide holds.
+* Read-data pins are at the bottom 37 um of a macro's pin edge, so the read
+  registers sit at the channel mouth, below the band.
+* The logic band along the south edge follows the data: ingest at the west
+  edge, the factor unit under the Gram macro, the lanes in the middle, power
+  scan and balancing under the banks, egress at the east edge, the registers
+  and APB bridge at the south edge in the middle.
+* Pins: ingest on the west edge, egress on the east edge, both below the macro
+  band; APB, slot strobe, status, scan and resets on the south edge; clk_core at
+  the southwest corner.
+* Clock: insertion delay at most 350 ps from the corner pin and skew at most
+  80 ps (we aim at 300 and 60 at SS). A trunk of LVT buffers on M6 and M7 runs
+  east along the logic band; the macro clock pins hang on the register tree.
+* Power: M1 and M2 followpins, M5 and M6 straps, a macro grid on M5, M7 straps,
+  and an M8 and M9 mesh whose M9 straps are the supply pins. Signals use M2 to M7.
