@@ -314,9 +314,18 @@ class Slot:
                 self.alpha_final] + list(self.gains)
 
 
+def power_sums(weights):
+    sums = [[0] * LAYERS for _ in range(ANTENNAS)]
+    for s in range(len(weights)):
+        for a in range(ANTENNAS):
+            for l in range(LAYERS):
+                w = weights[s][a][l]
+                sums[a][l] += w[0] * w[0] + w[1] * w[1]
+    return sums
+
+
 def run_resolve(index, alpha, grams, channel):
     resolve = Resolve(index, alpha)
-    sums = [[0] * LAYERS for _ in range(ANTENNAS)]
     for s in range(SUBBANDS):
         diagonal, lower = grams[s]
         f = factor(diagonal, lower, alpha)
@@ -328,15 +337,17 @@ def run_resolve(index, alpha, grams, channel):
             resolve.saturated |= saturated
             weights.append(w)
             lane.append((y, z, x))
-            for l in range(LAYERS):
-                sums[a][l] += w[l][0] * w[l][0] + w[l][1] * w[l][1]
         resolve.weights.append(weights)
         resolve.lane.append(lane)
-    resolve.sums = sums
+    resolve.sums = power_sums(resolve.weights)
     return resolve
 
 
 def run_slot(grams, channel, config):
+    return balance_slot(config, lambda r, alpha: run_resolve(r, alpha, grams, channel))
+
+
+def balance_slot(config, resolver):
     slot = Slot()
     slot.leffs = [leff(limit) for limit in config.limits]
     gains = list(config.gain_init)
@@ -344,7 +355,7 @@ def run_slot(grams, channel, config):
 
     for r in range(RESOLVES):
         alpha = min(config.alpha + r * config.alpha_step, (1 << 32) - 1)
-        resolve = run_resolve(r, alpha, grams, channel)
+        resolve = resolver(r, alpha)
         slot.resolves.append(resolve)
         slot.clamp |= any(any(f.clamp) for f in resolve.factors)
         slot.weight_saturation |= resolve.saturated
@@ -447,8 +458,7 @@ def unpack_ingest(beats):
 
 def gram_from_channel(channel):
     grams = []
-    for s in range(SUBBANDS):
-        rows = channel[s]
+    for rows in channel:
         diagonal = []
         for j in range(LAYERS):
             exact = sum(h[j][0] * h[j][0] + h[j][1] * h[j][1] for h in rows)
