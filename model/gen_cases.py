@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import olkhon_model as model  # noqa: E402
+
+LSB = 1 << 15
+PEAK = 29491                       # 0.9 in Q1.15
+
+
+# CHANNELS
+
+def gaussian_channel(rng, power=0.1, layer_scale=None, subband_scale=None):
+    channel = []
+    for s in range(model.SUBBANDS):
+        rows = []
+        for a in range(model.ANTENNAS):
+            row = []
+            for l in range(model.LAYERS):
+                sigma = math.sqrt(power / 2) * LSB
+                if layer_scale:
+                    sigma *= layer_scale(s, l)
+                re = min(max(round(rng.gauss(0, sigma)), -PEAK), PEAK)
+                im = min(max(round(rng.gauss(0, sigma)), -PEAK), PEAK)
+                row.append((re, im))
+            rows.append(row)
+        channel.append(rows)
+    return channel
+
+
+def unrounded_power(weights, gains, a):
+    total = 0
+    for subband in weights:
+        for l, w in enumerate(subband[a]):
+            total += gains[l] ** 2 * (w[0] ** 2 + w[1] ** 2)
+    return total
+
+
+def first_weights(grams, channel, alpha):
+    return model.run_resolve(0, alpha, grams, channel).weights
+
+
+# SLOTS
+
+def easy(rng):
+    channel = gaussian_channel(rng)
+    return channel, model.Config()
+
+
+def workload(rng, fraction):
+    channel = gaussian_channel(rng)
+    grams = model.gram_from_channel(channel)
+    gains = [0x8000] * model.LAYERS
+    weights = first_weights(grams, channel, 0x10000)
+    limits = [int(unrounded_power(weights, gains, a) * fraction * rng.uniform(0.9, 1.1)) >> 30
+              for a in range(model.ANTENNAS)]
+    return channel, model.Config(alpha=0x10000, alpha_step=0x40000, gain_step=0x100,
+                                 gain_init=gains, limits=limits)
+
+
+def conj(rng):
+    channel = gaussian_channel(rng)
+    return channel, model.Config(alpha=0x1000, alpha_step=0x1000)
+
+
+def tight(rng):
+    channel = gaussian_channel(rng)
+    grams = model.gram_from_channel(channel)
+    gains = [rng.randint(0x4000, 0xC000) for _ in range(model.LAYERS)]
+    gains[5] = 0
+    weights = first_weights(grams, channel, 0x10000)
+    limits = [-(-unrounded_power(weights, gains, a) >> 30) for a in range(model.ANTENNAS)]
+    return channel, model.Config(alpha=0x10000, alpha_step=0x10000, gain_step=0x10,
+                                 gain_init=gains, limits=limits)
+
+
+def dr4(rng):
+    # Layer l on antennas 4l to 4l+3 only, h = 0.1875, so G = 0.140625 I and
+    # alpha 1.859375 makes A = 2 I and every weight 0.09375 (3,072 LSB).
+    channel = [[[(6144, 0) if l == a // 4 else (0, 0) for l in range(model.LAYERS)]
+                for a in range(model.ANTENNAS)] for _ in range(model.SUBBANDS)]
+    return channel, model.Config(alpha=0x1DC0000, alpha_step=0x100000, gain_step=0x80,
+                                 gain_init=[21845] * 8, limits=[16 * 4194250] * 32)
+
+
+def clamp(rng):
+    channel = gaussian_channel(rng)
+    for rows in channel:
+        for row in rows:
+            row[7] = row[6]
+    return channel, model.Config(alpha=0, alpha_step=0x100000, gain_step=0x1000)
+
+
+def weak(rng):
+    # Layer 3 of subband 5 is 1/12 as strong as the others, so its weights
+    # saturate while the rest stay small enough for gains near 2.
+    channel = gaussian_channel(rng, power=0.3,
+                               layer_scale=lambda s, l: 1 / 12 if (s, l) == (5, 3) else 1.0)
+    gains = [0xF000] * model.LAYERS
+    return channel, model.Config(alpha=0x1000, alpha_step=0x4000, gain_step=0x800,
+                                 gain_init=gains, limits=[0xFFFFFFFF] * 32)
+
+
+def zero(rng):
+    channel = gaussian_channel(rng)
+    return channel, model.Config(alpha=0xF0000000, alpha_step=0x08000000, gain_step=0x1000,
+                                 limits=[0] * 32)
+
+
+SLOTS = [
+    ("easy", "easy", 101, easy),
+    ("workload_0", "workload", 201, lambda rng: workload(rng, 0.5)),
+    ("workload_1", "workload", 202, lambda rng: workload(rng, 0.6)),
+    ("workload_2", "workload", 203, lambda rng: workload(rng, 0.4)),
+    ("workload_3", "workload", 204, lambda rng: workload(rng, 0.55)),
+    ("conj", "conj", 301, conj),
+    ("tight", "tight", 401, tight),
+    ("dr4", "tight", 402, dr4),
+    ("clamp", "clamp", 501, clamp),
+    ("weak", "weak", 502, weak),
+    ("zero", "zero", 601, zero),
+]
+
+
+# OUTPUT
+
+def diagonal_deviation(channel, weights):
+    worst = 0.0
+    for s in range(model.SUBBANDS):
+        for i in range(model.LAYERS):
+            for j in range(model.LAYERS):
+                total = sum(complex(*channel[s][a][i]).conjugate() * complex(*weights[s][a][j])
+                            for a in range(model.ANTENNAS)) / (1 << 30)
+                worst = max(worst, abs(total - (i == j)))
+    return worst
+
+
+def write_slot(folder, channel, config):
+    grams = model.gram_from_channel(channel)
+    slot = model.run_slot(grams, channel, config)
+    os.makedirs(folder, exist_ok=True)
+    model.write_hex(os.path.join(folder, "ingest.hex"), model.pack_ingest(grams, channel), 32)
+    model.write_hex(os.path.join(folder, "config.hex"), config.words(), 8)
+    model.write_hex(os.path.join(folder, "egress.hex"), slot.egress, 32)
+    model.write_hex(os.path.join(folder, "result.hex"), slot.result_words(), 8)
+    model.write_hex(os.path.join(folder, "power.hex"), slot.pa_stream_power, 10)
+    return slot
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the test case slots")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "slots.txt"), "w") as handle:
+        for name, kind, seed, build in SLOTS:
+            handle.write("%s %s\n" % (name, kind))
+    for name, kind, seed, build in SLOTS:
+        channel, config = build(random.Random(seed))
+        slot = write_slot(os.path.join(args.out, name), channel, config)
+        saturated_q = sum(1 for beat in slot.egress for k in range(8)
+                          if (beat >> (16 * k)) & 0xFFFF in (0x7FFF, 0x8000))
+        line = "%-11s status %02x resolves %d updates %2d back-off %2d alpha %08x q at full scale %d" % (
+            name, slot.status(), slot.resolve_count, slot.update_count, slot.backoff_steps,
+            slot.alpha_final, saturated_q)
+        if kind == "conj":
+            line += " H^H W off I by %.5f" % diagonal_deviation(channel, slot.resolves[-1].weights)
+        print(line)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
