@@ -1,3 +1,4 @@
+import math
 import os
 import random
 import sys
@@ -165,8 +166,8 @@ def check_recip(function):
         assert error <= 1, "recip(%d) = %d, off by %s LSB" % (d, result, float(error))
 
 
-def check_seed_table():
-    for index, seed in enumerate(model.SEED_TABLE):
+def check_seed_table(table):
+    for index, seed in enumerate(table):
         assert seed == round(Fraction(1 << 23, 129 + 2 * index)), "seed %d is %d" % (index, seed)
 
 
@@ -204,6 +205,36 @@ def directed_cases():
         ("dr4", dr4_weights(), model.Config(gain_init=[21845] * 8, limits=[16 * 4194250] * 32)),
         ("small", uniform_weights((3, 0)), model.Config(gain_init=[16384] * 8, limits=[300] * 32)),
     ]
+
+
+def check_narrowu(function):
+    cases = [(-5, 1, 32, 0), (1 << 40, 0, 32, (1 << 32) - 1), (5, 1, 32, 2), (7, 1, 32, 4),
+             ((1 << 31) + 1, 0, 32, (1 << 31) + 1), ((1 << 33) - 1, 1, 32, (1 << 32) - 1)]
+    for value, shift, bits, expected in cases:
+        result = function(value, shift, bits)
+        assert result == expected, "narrowu(%d, %d, %d) = %d" % (value, shift, bits, result)
+
+
+def worst_pa_case():
+    weights = uniform_weights((0, 0))
+    for s in range(model.SUBBANDS):
+        weights[s][5] = [(1000, 0)] * 4 + [(0, 0)] * 4
+        weights[s][9] = [(2100, 0)] + [(0, 0)] * 7
+        weights[s][12] = [(2100, 0)] + [(0, 0)] * 7
+    return weights
+
+
+def check_worst_pa():
+    config = model.Config(gain_step=0x4000, limits=[0] * 32)
+    slot = model.balance_slot(config, fixed_resolver(worst_pa_case()))
+    worst, gains = slot.resolves[0].updates[0]
+    assert worst == 9, "update took PA %d" % worst
+    assert gains == [0x8000 - 0x2000] + [0x8000] * 7, "gains %s" % gains
+
+
+def first_over_pa(powers, leffs):
+    over = [a for a in range(model.ANTENNAS) if powers[a] > leffs[a] << 30]
+    return over[0] if over else None
 
 
 def check_stream(slot, config):
@@ -251,10 +282,11 @@ def check_random_slots(count=3):
         channel = [random_channel(rng) for _ in range(model.SUBBANDS)]
         grams = model.gram_from_channel(channel)
         gains = [int(g) for g in rng.integers(20000, 65535, model.LAYERS)]
-        first = model.run_slot(grams, channel, model.Config(gain_init=gains, limits=[0xFFFFFFFF] * 32))
-        weights = first.resolves[0].weights
-        limits = [int(unrounded_power(weights, gains, a) * Fraction(0.8)) for a in range(model.ANTENNAS)]
-        config = model.Config(alpha_step=0x40000, gain_step=0x400, gain_init=gains, limits=limits)
+        weights = model.run_resolve(0, 0x10000, grams, channel).weights
+        fraction = Fraction(rng.choice([1, 1, 0.8]))
+        limits = [min(math.ceil(unrounded_power(weights, gains, a) * fraction), 0xFFFFFFFF)
+                  for a in range(model.ANTENNAS)]
+        config = model.Config(alpha_step=0x40000, gain_step=0x10, gain_init=gains, limits=limits)
         check_stream(model.run_slot(grams, channel, config), config)
 
 
@@ -292,15 +324,19 @@ class NarrowTest(unittest.TestCase):
         self.assertRaises(AssertionError, check_narrow, narrow_wrapping)
 
     def test_narrowu(self):
-        self.assertEqual(model.narrowu(-5, 1, 32), 0)
-        self.assertEqual(model.narrowu(1 << 40, 0, 32), (1 << 32) - 1)
-        self.assertEqual(model.narrowu(5, 1, 32), 2)
-        self.assertEqual(model.narrowu(7, 1, 32), 4)
+        check_narrowu(model.narrowu)
+
+    def test_signed_range_is_caught(self):
+        self.assertRaises(AssertionError, check_narrowu, model.narrow)
 
 
 class RecipTest(unittest.TestCase):
     def test_seed_table(self):
-        check_seed_table()
+        check_seed_table(model.SEED_TABLE)
+
+    def test_truncated_seed_table_is_caught(self):
+        table = [(1 << 23) // (129 + 2 * index) for index in range(64)]
+        self.assertRaises(AssertionError, check_seed_table, table)
 
     def test_recip_within_one_lsb(self):
         check_recip(model.recip)
@@ -350,16 +386,20 @@ class BalancingTest(unittest.TestCase):
         with mock.patch.object(model, "leff", lambda limit: limit):
             self.assertRaises(AssertionError, check_directed)
 
+    def test_random_balancing_without_margin_is_caught(self):
+        with mock.patch.object(model, "leff", lambda limit: limit):
+            self.assertRaises(AssertionError, check_random_balancing, 10)
+
+    def test_random_slots_without_margin_are_caught(self):
+        with mock.patch.object(model, "leff", lambda limit: limit):
+            self.assertRaises(AssertionError, check_random_slots, 1)
+
     def test_gain_update_takes_worst_pa(self):
-        weights = uniform_weights((0, 0))
-        for s in range(model.SUBBANDS):
-            weights[s][5] = [(1000, 0)] * 4 + [(0, 0)] * 4
-            weights[s][9] = [(2100, 0)] + [(0, 0)] * 7
-        config = model.Config(gain_step=0x4000, limits=[0] * 32)
-        slot = model.balance_slot(config, fixed_resolver(weights))
-        worst, gains = slot.resolves[0].updates[0]
-        self.assertEqual(worst, 9)
-        self.assertEqual(gains, [0x8000 - 0x2000] + [0x8000] * 7)
+        check_worst_pa()
+
+    def test_first_pa_over_is_caught(self):
+        with mock.patch.object(model, "worst_pa", first_over_pa):
+            self.assertRaises(AssertionError, check_worst_pa)
 
 
 class CommittedCaseTest(unittest.TestCase):
