@@ -103,10 +103,12 @@ column form with C_ij = L_ij D_j, for j = 0 to 7::
         L_ij = narrow(C_ij * R_j, 24, 24)
 
 The products are exact before narrowing, and the order of the adds is as
-written. D_j is clamped at 2^19 (1/32), the smallest value whose reciprocal the
-s24.18 format holds. The clamp covers a non-positive D_j (alpha of zero on a
-singular Gram matrix) as well as a merely small one. The clamp flag is sticky for
-the slot and reported in STATUS.
+written. For i = j the imaginary half of the accumulator is dropped, and the
+unit keeps the row of C values as well as L. D_j is clamped at 2^19 (1/32),
+whose reciprocal 2^23 saturates to 2^23 - 1 in s24.18. The clamp covers a
+non-positive D_j (alpha of zero on a singular Gram matrix) as well as a merely
+small one. The clamp flag collects over every re-solve of the slot that ran;
+a discarded factorization of the next alpha does not count.
 
 Reciprocal
 ~~~~~~~~~~
@@ -166,7 +168,8 @@ Weights::
 
     w_ai = (sat(Re x_i, 16), sat(-Im x_i, 16))     (s16.15)
 
-A weight that saturates sets the weight-saturation flag, sticky for the slot.
+A weight that saturates sets the weight-saturation flag, which collects over
+the re-solves of the slot.
 
 Conjugation convention
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -218,12 +221,14 @@ One gain update:
        g_l = g_l - max(1, narrow(g_l * gain_step, 16, 17))
 
 These are the layers that carry at least an eighth of the worst PA's power, so
-the step follows the gradient of that PA's power, 2 g_l S_a*l.
+the step follows the gradient of that PA's power, 2 g_l S_a*l. Every layer is
+tested against the gains from before the update.
 
 The slot runs up to four re-solves. After re-solve r the controller makes up to
-eight updates (each starts with an evaluation). If a PA is still over after the
-eighth update and r < 3, re-solve r+1 follows with alpha_(r+1); the gains are
-kept. After the eighth update of re-solve 3 the back-off runs:
+eight updates, each after an evaluation, and a ninth evaluation decides. If a PA
+is still over then and r < 3, re-solve r+1 follows with alpha_(r+1); the gains
+are kept. After re-solve 3 the ninth evaluation is the first step of the
+back-off:
 
 1. Evaluate. If no PA is over, balancing ends.
 2. If any PA has E_a > 4 Leff_a 2^30, every gain becomes narrow(g_l, 1, 17).
@@ -231,7 +236,9 @@ kept. After the eighth update of re-solve 3 the back-off runs:
 3. Repeat.
 
 Gains of zero pass every limit, so the back-off ends, in at most about 40 steps.
-The final gains are kept in GAIN_FINAL_l.
+UPDATE_COUNT counts gain updates, BACKOFF_STEPS the back-off steps that changed
+the gains, and the back-off flag is set when there was at least one. The final
+gains are kept in GAIN_FINAL_l.
 
 Egress
 ------
