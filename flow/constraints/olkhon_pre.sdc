@@ -1,0 +1,114 @@
+# MODE
+if {![info exists MODE]} {
+    set MODE [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+}
+
+# CLOCKS
+if {$MODE eq "shift"} {
+    set core_period 10000
+} else {
+    set core_period 1000
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 10 [get_clocks {clk_core pclk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# CASE ANALYSIS
+# Scan enable and test mode are static in each mode. In shift the reset synchronizers are bypassed
+# and every flop shifts through its scan input.
+if {$MODE eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {s_axis_tready apb_prdata* apb_pready apb_pslverr status_* scan_out*}]
+set_load 10 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+
+source /opt/signoff/sdc.tcl
+set core_ports [at_mean_arrival clk_core]
+set apb_ports [at_mean_arrival pclk]
+
+# INGEST, CLK_CORE
+set ingest_in [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$core_ports -max 450 $ingest_in
+set_input_delay {*}$core_ports -min 0 $ingest_in
+set_output_delay {*}$core_ports -max 450 [get_ports s_axis_tready]
+set_output_delay {*}$core_ports -min 0 [get_ports s_axis_tready]
+
+# EGRESS, CLK_CORE
+set egress_out [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_input_delay {*}$core_ports -max 550 [get_ports m_axis_tready]
+set_input_delay {*}$core_ports -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$core_ports -max 550 $egress_out
+set_output_delay {*}$core_ports -min 0 $egress_out
+
+# SLOT STROBE, CLK_CORE
+set_input_delay {*}$core_ports -max 400 [get_ports slot_start]
+set_input_delay {*}$core_ports -min 0 [get_ports slot_start]
+
+# APB AND STATUS, PCLK
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr status_irq status_busy}]
+set_input_delay {*}$apb_ports -max 4000 $apb_in
+set_input_delay {*}$apb_ports -min 0 $apb_in
+set_output_delay {*}$apb_ports -max 4000 $apb_out
+set_output_delay {*}$apb_ports -min 0 $apb_out
+
+# SCAN
+# Chains 0 to 14 shift on clk_core and chain 15 on pclk. The enable reaches both domains.
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_ports -max 4000 [concat $scan_core_in [get_ports scan_en]]
+set_input_delay {*}$core_ports -min 0 [concat $scan_core_in [get_ports scan_en]]
+set_input_delay {*}$apb_ports -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_ports -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_ports -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_ports -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$core_ports -max 4000 $scan_core_out
+set_output_delay {*}$core_ports -min 0 $scan_core_out
+set_output_delay {*}$apb_ports -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_ports -min 0 [get_ports {scan_out[15]}]
+
+# The tester drives scan_in and samples scan_out only while shifting at 100 MHz. In func the flops
+# load D, but the SI setup check of the scan flop has no condition on SE and stays timed against
+# the 1 ns clock, so only the hold checks of the scan ports are kept there.
+if {$MODE ne "shift"} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
+}
+
+# CROSSINGS
+# pclk and clk_core are asynchronous. Every crossing goes through a synchronizer or a held
+# handshake word, so its delay is bounded to one clk_core cycle and hold is not checked.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+
+# RESETS
+# Both resets are asynchronous pins that assert at any time and release through their own
+# synchronizer, so only a bound on their wire to the synchronizers and the forced-low outputs is kept.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are characterized at the typical corner only, so their delays get 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128 */fakeregfile_64x64}]

@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $build/4_1_global_place.odb
+read_constraints
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+estimate_parasitics -placement
+repair_design
+global_connect
+save_stage 4_2_repair
