@@ -33,6 +33,9 @@ $(eval $(call STAGE_INPUTS,4_3_detail_place,$(FLOW_LOAD) flow/detail_place.tcl s
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.inputs
 	$(SYNTHESIZE)
 	cp $(FLOW_SDC) $(FLOW_BUILD)/1_synth.sdc
+	python3 scripts/report_units.py $@ $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_*.lib*) \
+	    $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib > $(FLOW_BUILD)/synth_units.txt
+	cat $(FLOW_BUILD)/synth_units.txt
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.inputs
 	$(call RUN_STAGE,flow/floorplan.tcl,2_floorplan)
