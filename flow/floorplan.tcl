@@ -44,10 +44,11 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # MACROS
-# Each SRAM wrapper is found from the map that synthesis writes, and its macro by master name.
+# Each SRAM wrapper is found from the instance list that synthesis writes, and its macro by
+# master name.
 proc wrapper_macros {module master} {
     set found {}
-    set map [open $::build/1_synth.macros]
+    set map [open $::build/1_synth.modules]
     foreach line [split [read $map] "\n"] {
         if {[lindex $line 0] ne $module} continue
         set prefix [lindex $line 1]

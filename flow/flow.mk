@@ -1,6 +1,7 @@
 DESIGN_JSON ?= design.json
 DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+# Behavioural SRAM and cell models serve simulation only; the library views stand for them here.
+RTL_FILES := $(filter-out rtl/models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null))
 
 FLOW_BUILD := build/flow
 FLOW_SDC := flow/constraints/olkhon_pre.sdc
@@ -30,11 +31,12 @@ $(eval $(call STAGE_INPUTS,4_2_repair,$(FLOW_LOAD) flow/repair.tcl $(FLOW_BUILD)
 $(eval $(call STAGE_INPUTS,4_3_detail_place,$(FLOW_LOAD) flow/detail_place.tcl scripts/report_placement.tcl $(FLOW_BUILD)/4_2_repair.odb))
 
 # STAGES
+UNIT_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_[RL]VT_SS_nldm_*.lib*)) \
+    $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.inputs
 	$(SYNTHESIZE)
 	cp $(FLOW_SDC) $(FLOW_BUILD)/1_synth.sdc
-	python3 scripts/report_units.py $@ $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_*.lib*) \
-	    $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib > $(FLOW_BUILD)/synth_units.txt
+	python3 scripts/report_units.py $@ $(UNIT_LIBS) > $(FLOW_BUILD)/synth_units.txt
 	cat $(FLOW_BUILD)/synth_units.txt
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.inputs

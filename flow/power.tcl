@@ -7,10 +7,29 @@ set block [ord::get_db_block]
 # SCAN FLOPS
 # Every DFFHQN becomes the SDFH of its size under the same name. Both store the inverse of their
 # data on QN, so D, CLK and QN keep their nets. The SDFH has two more pins, so the flop is made
-# anew rather than swapped in place. The asynchronous reset synchronizer flops have no scan twin.
+# anew rather than swapped in place. Reset synchronizer flops stay plain and out of the chains.
+set reset_syncs {}
+set map [open $build/1_synth.modules]
+foreach line [split [read $map] "\n"] {
+    if {[lindex $line 0] eq "olkhon_reset_sync"} { lappend reset_syncs "[lindex $line 1]." }
+}
+close $map
+proc in_reset_sync {inst} {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach prefix $::reset_syncs {
+        if {[string first $prefix $name] == 0} { return 1 }
+    }
+    return 0
+}
+
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_\w+$} [[$inst getMaster] getName] -> size]} continue
+    if {[in_reset_sync $inst]} {
+        incr kept
+        continue
+    }
     set name [$inst getName]
     set nets {}
     foreach pin {D CLK QN} {
@@ -23,7 +42,7 @@ foreach inst [$block getInsts] {
     }
     incr swapped
 }
-puts "Scan swap: $swapped flops"
+puts "Scan swap: $swapped flops, $kept reset synchronizer flops kept"
 
 # TAPS
 # Rows that tapcell leaves without a tap, as in the narrow channels beside the macros, get one tap

@@ -305,12 +305,24 @@ set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*
 check {[llength $chain_faults] == 0} "16 chains from scan_in to scan_out, one clock each, none ending on a crossing ([lrange $chain_faults 0 3])"
 check {$spread <= 1} "chains 0 to 14 balanced to one flop (lengths $core_lengths)"
 check {$chained == $scan_flops} "every scan flop in a chain ($chained of $scan_flops)"
-set others {}
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match DFF* $name] && ![string match DFFASRHQN* $name]} { lappend others [$inst getName] }
+set reset_syncs {}
+set map [open $build/1_synth.modules]
+foreach line [split [read $map] "\n"] {
+    if {[lindex $line 0] eq "olkhon_reset_sync"} { lappend reset_syncs "[lindex $line 1]." }
 }
-check {[llength $others] == 0} "only asynchronous reset flops stay out of the chains ([lrange $others 0 3])"
+close $map
+set others {}
+set sync_flops 0
+foreach inst [$block getInsts] {
+    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    set synchronizer 0
+    foreach prefix $reset_syncs {
+        if {[string first $prefix $name] == 0} { set synchronizer 1 }
+    }
+    if {$synchronizer} { incr sync_flops } else { lappend others $name }
+}
+check {[llength $others] == 0} "only the $sync_flops reset synchronizer flops stay out of the chains ([lrange $others 0 3])"
 
 if {$failures} {
     puts "FLOORPLAN CHECK FAILED: $failures of the targets missed on $stage"
