@@ -40,12 +40,13 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 set wrappers {olkhon_channel_ram olkhon_gram_ram olkhon_power_regfile olkhon_weight_ram}
 set_keep_hierarchy -all -across
-set_keep_hierarchy -ports $wrappers
+set_keep_hierarchy -ports [concat $wrappers olkhon_reset_sync]
 link_design
 
-# Which wrapper holds which macro, for the floorplan. Identical wrappers would otherwise merge.
-set map [open $out/1_synth.macros w]
-foreach module $wrappers {
+# Instances of the SRAM wrappers and reset synchronizers, for the floorplan and the scan swap.
+# Kept whole, so that identical wrappers do not merge.
+set map [open $out/1_synth.modules w]
+foreach module [concat $wrappers olkhon_reset_sync] {
     foreach cell [get_cells -hierarchical -filter "ref_name == $module"] {
         puts $map "$module [string map {/ .} [get_full_name $cell]]"
     }
