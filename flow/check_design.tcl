@@ -12,6 +12,12 @@ proc fail {text} {
 
 # CONSTRAINTS
 with_output_to_variable sdc_log { read_constraints }
+
+# Test cases damage the design in memory before the checks.
+if {[info exists ::env(DESIGN_EDIT)] && $::env(DESIGN_EDIT) ne ""} {
+    with_output_to_variable edit_log { source $::env(DESIGN_EDIT) }
+    append sdc_log $edit_log
+}
 foreach line [split $sdc_log "\n"] {
     if {[regexp {WARNING STA-\d+\].*(not found|does nothing|matches nothing)} $line]} {
         fail "constraint: $line"

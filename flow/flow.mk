@@ -8,7 +8,7 @@ FLOW_SDC := flow/constraints/olkhon_pre.sdc
 FLOW_LOAD := flow/load.tcl $(FLOW_SDC)
 SIGNOFF_CONFIG ?= signoff/olkhon_pre.toml
 
-.PHONY: synth floorplan power place flow-ci check-design check-floorplan check-floorplan-case netlist eqcheck early FORCE
+.PHONY: synth floorplan power place flow-ci check-design check-floorplan check-floorplan-case check-design-case netlist eqcheck early FORCE
 FORCE:
 
 $(FLOW_BUILD):
@@ -86,9 +86,14 @@ eqcheck: $(FLOW_BUILD)/$(CHECK_STAGE).noscan.v
 early: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/$(CHECK_STAGE).def --out $(FLOW_BUILD)/signoff_early
 
-flow-ci: check-design check-floorplan check-floorplan-case eqcheck early
+flow-ci: check-design check-design-case check-floorplan check-floorplan-case eqcheck early
 
 # The floorplan check must fail on a known bad floorplan.
 check-floorplan-case: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 	! FLOORPLAN_EDIT=tests/cases/floorplan_bad_macro.tcl $(call RUN_STAGE,scripts/check_floorplan.tcl,check_floorplan_case)
 	grep -E "FAIL" $(FLOW_BUILD)/check_floorplan_case.log
+
+# The design checks must fail on a known bad design.
+check-design-case: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	! DESIGN_EDIT=tests/cases/design_bad_checks.tcl $(call RUN_STAGE,flow/check_design.tcl,check_design_case)
+	grep -E "^CHECK" $(FLOW_BUILD)/check_design_case.log
