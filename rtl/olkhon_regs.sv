@@ -1,0 +1,319 @@
+// Register file in clk_core, served through the request/acknowledge handshake from the APB bridge.
+module olkhon_regs
+  import olkhon_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic port_hold,
+  input  logic scan_en,
+
+  // BRIDGE HANDSHAKE
+  input  logic req,                     // from pclk, address and data held while high
+  input  logic [REG_ADDR_W-1:0] req_addr,
+  input  logic req_write,
+  input  logic [REG_W-1:0] req_wdata,
+  output logic ack,
+  output logic [REG_W-1:0] ack_rdata,
+  output logic ack_error,
+  output logic core_ready,
+
+  // SLOT EVENTS
+  input  logic capture_start,
+  input  logic busy,
+  input  logic [FLAGS-1:0] flag_set,
+  output logic irq,
+
+  // SHADOW CONFIGURATION
+  output logic [ALPHA_W-1:0] alpha0,
+  output logic [ALPHA_W-1:0] alpha_step,
+  output logic [GAIN_STEP_W-1:0] gain_step,
+  output logic [LAYERS-1:0][GAIN_W-1:0] gain_init,
+  output logic [ANTENNAS-1:0][LIMIT_W-1:0] limit,
+
+  // RESULTS AND COUNTERS
+  input  logic [WINDOW_W-1:0] resolve_cycles,
+  input  logic [2:0] resolve_count,
+  input  logic [15:0] update_count,
+  input  logic [15:0] backoff_steps,
+  input  logic [ALPHA_W-1:0] alpha_final,
+  input  logic [LAYERS-1:0][GAIN_W-1:0] gain_final,
+  input  logic [31:0] slot_count,
+  input  logic [31:0] frame_errors,
+  input  logic [31:0] overruns,
+  input  logic [31:0] stray_beats,
+  input  logic [31:0] dropped_frames
+);
+
+  // Word addresses
+  localparam logic [REG_ADDR_W-1:0] ADDR_ID = 10'h000;
+  localparam logic [REG_ADDR_W-1:0] ADDR_IRQ_ENABLE = 10'h001;
+  localparam logic [REG_ADDR_W-1:0] ADDR_STATUS = 10'h002;
+  localparam logic [REG_ADDR_W-1:0] ADDR_ALPHA = 10'h003;
+  localparam logic [REG_ADDR_W-1:0] ADDR_ALPHA_STEP = 10'h004;
+  localparam logic [REG_ADDR_W-1:0] ADDR_GAIN_STEP = 10'h005;
+  localparam logic [REG_ADDR_W-1:0] ADDR_RESOLVE_CYCLES = 10'h040;
+  localparam logic [REG_ADDR_W-1:0] ADDR_RESOLVE_COUNT = 10'h041;
+  localparam logic [REG_ADDR_W-1:0] ADDR_LANES = 10'h042;
+  localparam logic [REG_ADDR_W-1:0] ADDR_UPDATE_COUNT = 10'h043;
+  localparam logic [REG_ADDR_W-1:0] ADDR_BACKOFF_STEPS = 10'h044;
+  localparam logic [REG_ADDR_W-1:0] ADDR_ALPHA_FINAL = 10'h045;
+  localparam logic [REG_ADDR_W-1:0] ADDR_SLOT_COUNT = 10'h046;
+  localparam logic [REG_ADDR_W-1:0] ADDR_FRAME_ERRORS = 10'h047;
+  localparam logic [REG_ADDR_W-1:0] ADDR_OVERRUNS = 10'h048;
+  localparam logic [REG_ADDR_W-1:0] ADDR_STRAY_BEATS = 10'h049;
+  localparam logic [REG_ADDR_W-1:0] ADDR_DROPPED_FRAMES = 10'h04A;
+
+  // Reset values
+  localparam logic [ALPHA_W-1:0] ALPHA_RESET = 32'h0001_0000;
+  localparam logic [ALPHA_W-1:0] ALPHA_STEP_RESET = 32'h0010_0000;
+  localparam logic [GAIN_STEP_W-1:0] GAIN_STEP_RESET = 16'h1000;
+  localparam logic [GAIN_W-1:0] GAIN_INIT_RESET = 16'h8000;
+  localparam logic [LIMIT_W-1:0] LIMIT_RESET = 32'hFFFF_FFFF;
+
+  // CORE READY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= !port_hold;
+    end
+  end
+
+  // REQUEST
+  // The address and data are held in pclk for as long as the request is high, so they are
+  // copied once, at the synchronized rising edge of the request.
+  logic req_sync;
+  logic req_seen;
+  logic access_start;
+  logic [REG_ADDR_W-1:0] addr;
+  logic write;
+  logic [REG_W-1:0] wdata;
+  logic decode_valid;                   // second cycle, decoded access
+  logic answer_valid;                   // third cycle, answer and write
+
+  olkhon_sync2 u_req_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(req),
+    .q(req_sync)
+  );
+
+  assign access_start = req_sync && !req_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_seen <= 1'b0;
+      decode_valid <= 1'b0;
+      answer_valid <= 1'b0;
+    end else begin
+      req_seen <= req_sync;
+      decode_valid <= access_start;
+      answer_valid <= decode_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_start) begin
+      addr <= req_addr;
+      write <= req_write;
+      wdata <= req_wdata;
+    end
+  end
+
+  // CONFIGURATION
+  logic [FLAGS-1:0] irq_enable;
+  logic [ALPHA_W-1:0] alpha_reg;
+  logic [ALPHA_W-1:0] alpha_step_reg;
+  logic [GAIN_STEP_W-1:0] gain_step_reg;
+  logic [LAYERS-1:0][GAIN_W-1:0] gain_init_reg;
+  logic [ANTENNAS-1:0][LIMIT_W-1:0] limit_reg;
+  logic [FLAGS-1:0] status;
+
+  // DECODE, SECOND CYCLE
+  // Each group is read into its own register first, so the read mux takes two cycles.
+  typedef enum logic [2:0] {
+    GROUP_NONE = 3'd0,
+    GROUP_MISC = 3'd1,
+    GROUP_GAIN_INIT = 3'd2,
+    GROUP_GAIN_FINAL = 3'd3,
+    GROUP_LIMIT = 3'd4
+  } group_t;
+
+  group_t group;
+  logic writable;
+  logic [REG_W-1:0] misc_rdata;
+  logic [REG_W-1:0] gain_init_rdata;
+  logic [REG_W-1:0] gain_final_rdata;
+  logic [REG_W-1:0] limit_rdata;
+  group_t group_decoded;
+  logic writable_decoded;
+  logic [REG_W-1:0] misc_decoded;
+
+  always_comb begin
+    group_decoded = GROUP_MISC;
+    writable_decoded = 1'b0;
+    misc_decoded = '0;
+    if (addr[9:5] == 5'd1) begin
+      group_decoded = GROUP_LIMIT;
+      writable_decoded = 1'b1;
+    end else if (addr[9:3] == 7'd1) begin
+      group_decoded = GROUP_GAIN_INIT;
+      writable_decoded = 1'b1;
+    end else if (addr[9:3] == 7'd2) begin
+      group_decoded = GROUP_GAIN_FINAL;
+    end else begin
+      case (addr)
+        ADDR_ID: misc_decoded = ID_VALUE;
+        ADDR_IRQ_ENABLE: begin
+          misc_decoded = REG_W'(irq_enable);
+          writable_decoded = 1'b1;
+        end
+        ADDR_STATUS: begin
+          misc_decoded = REG_W'(status);
+          misc_decoded[STATUS_BUSY_BIT] = busy;
+          writable_decoded = 1'b1;
+        end
+        ADDR_ALPHA: begin
+          misc_decoded = alpha_reg;
+          writable_decoded = 1'b1;
+        end
+        ADDR_ALPHA_STEP: begin
+          misc_decoded = alpha_step_reg;
+          writable_decoded = 1'b1;
+        end
+        ADDR_GAIN_STEP: begin
+          misc_decoded = REG_W'(gain_step_reg);
+          writable_decoded = 1'b1;
+        end
+        ADDR_RESOLVE_CYCLES: misc_decoded = REG_W'(resolve_cycles);
+        ADDR_RESOLVE_COUNT: misc_decoded = REG_W'(resolve_count);
+        ADDR_LANES: misc_decoded = REG_W'(LANES);
+        ADDR_UPDATE_COUNT: misc_decoded = REG_W'(update_count);
+        ADDR_BACKOFF_STEPS: misc_decoded = REG_W'(backoff_steps);
+        ADDR_ALPHA_FINAL: misc_decoded = alpha_final;
+        ADDR_SLOT_COUNT: misc_decoded = slot_count;
+        ADDR_FRAME_ERRORS: misc_decoded = frame_errors;
+        ADDR_OVERRUNS: misc_decoded = overruns;
+        ADDR_STRAY_BEATS: misc_decoded = stray_beats;
+        ADDR_DROPPED_FRAMES: misc_decoded = dropped_frames;
+        default: group_decoded = GROUP_NONE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_valid) begin
+      group <= group_decoded;
+      writable <= writable_decoded;
+      misc_rdata <= misc_decoded;
+      gain_init_rdata <= REG_W'(gain_init_reg[addr[2:0]]);
+      gain_final_rdata <= REG_W'(gain_final[addr[2:0]]);
+      limit_rdata <= limit_reg[addr[4:0]];
+    end
+  end
+
+  // ANSWER, THIRD CYCLE
+  logic refused;
+  logic write_done;
+
+  assign refused = (group == GROUP_NONE) || (write && !writable);
+  assign write_done = answer_valid && write && !refused;
+
+  always_ff @(posedge clk) begin
+    if (answer_valid) begin
+      ack_error <= refused;
+      if (refused || write) begin
+        ack_rdata <= '0;
+      end else begin
+        case (group)
+          GROUP_GAIN_INIT: ack_rdata <= gain_init_rdata;
+          GROUP_GAIN_FINAL: ack_rdata <= gain_final_rdata;
+          GROUP_LIMIT: ack_rdata <= limit_rdata;
+          default: ack_rdata <= misc_rdata;
+        endcase
+      end
+    end
+  end
+
+  // The acknowledge follows the request down, which ends the four-phase handshake.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack <= 1'b0;
+    end else if (!req_sync) begin
+      ack <= 1'b0;
+    end else if (answer_valid) begin
+      ack <= 1'b1;
+    end
+  end
+
+  // WRITES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+      alpha_reg <= ALPHA_RESET;
+      alpha_step_reg <= ALPHA_STEP_RESET;
+      gain_step_reg <= GAIN_STEP_RESET;
+    end else if (write_done && group == GROUP_MISC) begin
+      case (addr[2:0])
+        3'd1: irq_enable <= wdata[FLAGS-1:0];
+        3'd3: alpha_reg <= wdata;
+        3'd4: alpha_step_reg <= wdata;
+        3'd5: gain_step_reg <= wdata[GAIN_STEP_W-1:0];
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gain_init_reg <= {LAYERS{GAIN_INIT_RESET}};
+    end else if (write_done && group == GROUP_GAIN_INIT) begin
+      gain_init_reg[addr[2:0]] <= wdata[GAIN_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_reg <= {ANTENNAS{LIMIT_RESET}};
+    end else if (write_done && group == GROUP_LIMIT) begin
+      limit_reg[addr[4:0]] <= wdata;
+    end
+  end
+
+  // STATUS
+  // A flag set in the cycle of a write-one-to-clear stays set.
+  logic [FLAGS-1:0] status_clear;
+
+  assign status_clear = (write_done && group == GROUP_MISC && addr[2:0] == 3'd2) ? wdata[FLAGS-1:0] : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status <= '0;
+      irq <= 1'b0;
+    end else begin
+      status <= (status & ~status_clear) | flag_set;
+      irq <= |(status & irq_enable);
+    end
+  end
+
+  // SHADOWS
+  // Loaded only at capture start, on a gated clock. The gate is also open in reset, so the shadows
+  // leave reset holding the reset configuration.
+  logic shadow_clk;
+
+  olkhon_clock_gate u_shadow_gate (
+    .clk(clk),
+    .en(capture_start || !rst_n),
+    .scan_en(scan_en),
+    .gclk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    alpha0 <= alpha_reg;
+    alpha_step <= alpha_step_reg;
+    gain_step <= gain_step_reg;
+    gain_init <= gain_init_reg;
+    limit <= limit_reg;
+  end
+
+endmodule
