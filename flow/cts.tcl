@@ -1,0 +1,148 @@
+source [file join [file dirname [info script]] load_corners.tcl]
+
+read_db $placed
+read_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# The -clock range holds only nets that reach no register, so the trunk and upper tree go on the
+# thick layers and the leaves route with the signals.
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+proc pin_of {iterm} {
+    get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_clock_sink {iterm} {
+    set pin [pin_of $iterm]
+    expr {[llength $pin] && [get_property $pin is_register_clock]}
+}
+
+proc centroid {iterms} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found px py
+        if {!$found} continue
+        incr x $px
+        incr y $py
+        incr count
+    }
+    if {!$count} { error "cts: no placed pin to take a centroid of" }
+    list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} { lappend found $iterm }
+    }
+    return $found
+}
+
+# CLOCK GATES
+# Each gate stands at the centroid of its registers, so the branch behind it starts where its
+# registers are.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    $inst setLocation {*}[centroid [loads $gated]]
+    $inst setPlacementStatus PLACED
+    lappend gated_nets [$gated getName]
+}
+puts "Clock gates moved to their registers: [llength $gated_nets]"
+
+# TRUNK
+# Two large LVT buffers carry clk_core from the southwest corner pin east along the logic band to
+# the middle of its sinks, where the tree builder takes over. A repeater halfway was slower.
+set clock_net [[$block findBTerm clk_core] getNet]
+set sinks [loads $clock_net]
+lassign [centroid $sinks] sink_x sink_y
+lassign [[[$block findBTerm clk_core] getBBox] xMin] pin_x
+set core [$block getCoreArea]
+set trunk_y [expr {[$core yMin] + round(30.0 * $dbu)}]
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+
+set root [odb::dbInst_create $block $trunk_master clock_trunk_root]
+$root setLocation $pin_x [$core yMin]
+set tap [odb::dbInst_create $block $trunk_master clock_trunk_tap]
+$tap setLocation $sink_x $trunk_y
+[$root findITerm A] connect $clock_net
+set trunk_net [odb::dbNet_create $block clock_trunk]
+[$root findITerm Y] connect $trunk_net
+[$tap findITerm A] connect $trunk_net
+set tap_net [odb::dbNet_create $block clock_tap]
+[$tap findITerm Y] connect $tap_net
+foreach net [list $trunk_net $tap_net] { $net setSigType CLOCK }
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+puts [format "Clock trunk: pin at %.1f um, tap at %.1f %.1f um, %d sinks" \
+    [expr {double($pin_x) / $dbu}] [expr {double($sink_x) / $dbu}] [expr {double($trunk_y) / $dbu}] [llength $sinks]]
+
+global_connect
+detailed_placement
+foreach inst [list $root $tap] { $inst setPlacementStatus FIRM }
+
+# Double width and spacing on the trunk, against resistance and coupling over 120 um.
+create_ndr -name clock_trunk -width *2 -spacing *2
+assign_ndr -ndr clock_trunk -net clock_trunk
+
+# TREE
+# The gated branches are built first. The second build from the tap then sees each gate's own
+# insertion delay and balances the free registers against it.
+# Only LVT buffers may enter the tree; the sizing inside the builder would otherwise pick SLVT.
+set other_buffers [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_R */INV*_ASAP7_75t_SL */CKINV*}]
+set_dont_use $other_buffers
+set tree_options [list -buf_list $clock_buffers -max_skew 40 -sink_clustering_size 24 -apply_ndr none]
+if {[llength $gated_nets]} {
+    clock_tree_synthesis {*}$tree_options -clk_nets $gated_nets
+}
+clock_tree_synthesis {*}$tree_options -clk_nets [list clock_tap [get_full_name [get_nets pclk]]]
+unset_dont_use $other_buffers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL DHL* DLL*}
+
+# MACROS ON THE REGISTER TREE
+# The SRAM clock pins stay connected. Built from the tap, they are sinks of the register tree and
+# get leaf buffers at its last level, which keeps them within a few ps of the registers. The
+# stock practice of taking them off and hanging them on leaf nets afterwards was tried here, and
+# it put up to 100 um of wire on those leaves (494 ps of insertion against 301).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![is_clock_sink $iterm]} continue
+        puts [format "Macro clock %s/%s on %s, arrival %.1f ps" [$inst getName] [[$iterm getMTerm] getName] \
+            [$net getName] [get_property [pin_of $iterm] arrival_max_rise]]
+    }
+}
+
+# TIMING REPAIR
+# The port budgets count from the mean clock arrival, which exists only with the tree built.
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal M2-M7 -clock M6-M7
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 8
+global_connect
+detailed_placement
+check_placement -verbose
+save_stage 5_1_cts
+
+# REPORTS
+estimate_parasitics -placement
+report_cts
+foreach corner $corners {
+    report_clock_latency -clock clk_core -corner $corner
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area

@@ -1,0 +1,62 @@
+# LIBRARIES AND VIEWS
+set platform $::env(PLATFORM_DIR)
+set flow_dir [file dirname [info script]]
+set backend $::env(BACKEND_BUILD)
+set placed $::env(BACKEND_PLACED)
+set_thread_count $::env(FLOW_THREADS)
+
+set macros {fakeram7_256x256 fakeram_256x128 fakeregfile_64x64}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+
+# CORNERS
+# Repair runs with the slow and fast corners loaded together. Reports that must match sign-off's
+# own figures load one corner a session (CORNERS=tt, for example).
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss ff"}]
+define_corners {*}$corners
+set lib_dir $platform/lib/NLDM
+foreach corner $corners {
+    set tag [string toupper $corner]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        foreach group {AO OA SIMPLE} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+        }
+    }
+    # The SRAM views exist at the typical corner only; the constraints derate them.
+    foreach macro $macros {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+}
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL DHL* DLL*}
+
+# CLOCK CELLS
+# The tree is LVT, because an RVT tree is about a quarter slower at SS and misses 350 ps.
+set clock_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set trunk_buffer BUFx24_ASAP7_75t_L
+
+proc read_constraints {} {
+    read_sdc $::flow_dir/constraints/olkhon_pre.sdc
+    source $::platform/setRC.tcl
+    # The platform prices clock wires at 51 ohm/um; the tree is routed on M5 and above.
+    set_wire_rc -clock -layer M5
+    # M8 and M9 have no resistance in the platform, which stops any drop analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc save_stage {name} {
+    write_db $::backend/$name.odb
+    write_def $::backend/$name.def
+}
+
+proc is_fill {master} {
+    expr {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]] || [$master getType] eq "CORE_WELLTAP"}
+}
