@@ -37,29 +37,49 @@ module olkhon_lane #(
   localparam int COLLECT = SLOTS + (PAIR_SECOND ? 1 : 0);
 
   // NARROWING
+  // Both narrowings find saturation from the bits before the rounding increment,
+  // so the test does not wait for the increment's carry.
 
-  // narrow(v, 3, 40) of a product
-  function automatic logic [39:0] round_product(input logic [45:0] value);
+  typedef struct packed {
+    logic [39:0] value;
+    logic up;
+  } rounded_t;
+
+  // narrow(p, 3, 40), returned before its increment, which the accumulate adds
+  function automatic rounded_t round_product(input logic [45:0] product);
     logic [42:0] quotient;
     logic up;
-    up = value[2] & (value[3] | value[1] | value[0]);
-    quotient = value[45:3] + 43'(up);
-    if (quotient[42:39] == {4{quotient[42]}}) begin
-      return quotient[39:0];
+    quotient = product[45:3];
+    up = product[2] & (product[3] | product[1] | product[0]);
+    if (!quotient[42] && ((|quotient[41:39]) || (up && (&quotient[38:0])))) begin
+      return '{{1'b0, {39{1'b1}}}, 1'b0};
     end
-    return quotient[42] ? {1'b1, 39'd0} : {1'b0, {39{1'b1}}};
+    if (quotient[42] && quotient[41:39] != 3'b111) begin
+      return '{{1'b1, 39'd0}, 1'b0};
+    end
+    return '{quotient[39:0], up};
   endfunction
 
-  // narrow(acc, 15, 20)
-  function automatic logic [19:0] round_work(input logic [39:0] value);
+  // narrow(acc, 15, 20) of a sum not yet saturated to 40 bits, which gives the same
+  function automatic logic [19:0] round_work(input logic [40:0] value);
     logic [25:0] quotient;
     logic up;
+    quotient = value[40:15];
     up = value[14] & (value[15] | (|value[13:0]));
-    quotient = {value[39], value[39:15]} + 26'(up);
-    if (quotient[25:19] == {7{quotient[25]}}) begin
-      return quotient[19:0];
+    if (!quotient[25] && ((|quotient[24:19]) || (up && (&quotient[18:0])))) begin
+      return {1'b0, {19{1'b1}}};
     end
-    return quotient[25] ? {1'b1, 19'd0} : {1'b0, {19{1'b1}}};
+    if (quotient[25] && quotient[24:19] != 6'b111111) begin
+      return {1'b1, 19'd0};
+    end
+    return quotient[19:0] + 20'(up);
+  endfunction
+
+  function automatic logic [39:0] saturate(input logic [40:0] value);
+    if (value[40] != value[39]) begin
+      return {value[40], {39{!value[40]}}};
+    end
+    return value[39:0];
   endfunction
 
   function automatic logic [15:0] clip16(input logic [20:0] value);
@@ -67,6 +87,85 @@ module olkhon_lane #(
       return value[15:0];
     end
     return value[20] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  // PRODUCTS
+  // v x f (v up to 21 bits, f 25 bits) as radix-4 Booth rows of f selected by the
+  // digits of v, reduced by a carry-save tree to a sum and a carry row. A row
+  // carries its sign as an inverted top bit; the constants this leaves and the
+  // +1 of each negated row are gathered into one extra row.
+  localparam int DIGITS = 11;
+  localparam int WIDTH = 46;
+
+  typedef logic [WIDTH-1:0] row_t;
+
+  typedef struct packed {
+    row_t sum;
+    row_t carry;
+  } carry_save_t;
+
+  function automatic row_t sign_constant();
+    row_t constant;
+    constant = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      constant = constant - (row_t'(1) << (25 + 2 * digit));
+    end
+    return constant;
+  endfunction
+
+  localparam row_t SIGN_CONSTANT = sign_constant();
+
+  function automatic carry_save_t compress(input row_t a, input row_t b, input row_t c);
+    row_t majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return '{a ^ b ^ c, majority << 1};
+  endfunction
+
+  function automatic carry_save_t booth_product(input logic [20:0] v, input logic [24:0] f);
+    row_t rows [12];
+    carry_save_t level1 [4];
+    carry_save_t level2 [2];
+    carry_save_t level3 [2];
+    carry_save_t level4;
+    logic [21:0] source;
+    logic [25:0] magnitude;
+    logic [25:0] selected;
+    logic high;
+    logic middle;
+    logic low;
+    logic negative;
+    row_t correction;
+
+    source = {v[20], v};
+    correction = SIGN_CONSTANT;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      high = source[2 * digit + 1];
+      middle = source[2 * digit];
+      low = digit == 0 ? 1'b0 : source[2 * digit - 1];
+      negative = high && !(middle && low);
+      if (middle != low) begin
+        magnitude = {f[24], f};
+      end else if (high != middle) begin
+        magnitude = {f, 1'b0};
+      end else begin
+        magnitude = '0;
+      end
+      selected = negative ? ~magnitude : magnitude;
+      rows[digit] = row_t'({!selected[25], selected[24:0]}) << (2 * digit);
+      correction[2 * digit] = negative;
+    end
+    rows[DIGITS] = correction;
+
+    // 12 rows to 8, 6, 4, 3 and 2
+    for (int group = 0; group < 4; group++) begin
+      level1[group] = compress(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    end
+    level2[0] = compress(level1[0].sum, level1[0].carry, level1[1].sum);
+    level2[1] = compress(level1[1].carry, level1[2].sum, level1[2].carry);
+    level3[0] = compress(level2[0].sum, level2[0].carry, level2[1].sum);
+    level3[1] = compress(level2[1].carry, level1[3].sum, level1[3].carry);
+    level4 = compress(level3[0].sum, level3[0].carry, level3[1].sum);
+    return compress(level4.sum, level4.carry, level3[1].carry);
   endfunction
 
   // CLOCK GATE
@@ -122,6 +221,10 @@ module olkhon_lane #(
   // {Im, Re} s20.15. The ring turns every cycle, so the antenna slot issued now
   // sits at position 0; it is at position 5 three cycles later and is written
   // back through position 1, which reaches position 0 again 8 cycles after issue.
+  // Odd positions hold the complement. Every register then loads the inverted
+  // output of the one before it, which the kit's flops give without an inverter
+  // (they have QN only). The accumulators, the right-hand-side word and the
+  // weight collector below turn the same way.
   logic [SLOTS-1:0][LAYERS-1:0][39:0] ring;
   logic [39:0] ring_wdata;
   logic [39:0] result_q;
@@ -133,26 +236,29 @@ module olkhon_lane #(
     for (int position = 0; position < SLOTS; position++) begin
       for (int layer = 0; layer < LAYERS; layer++) begin
         if (position == 1 && write_q && write_layer_q == 3'(layer)) begin
-          ring[position][layer] <= ring_wdata;
+          ring[position][layer] <= ~ring_wdata;
         end else begin
-          ring[position][layer] <= ring[(position + 1) % SLOTS][layer];
+          ring[position][layer] <= ~ring[(position + 1) % SLOTS][layer];
         end
       end
     end
   end
 
   // RIGHT-HAND SIDES
-  // The channel word turns by one antenna a cycle after it is loaded. The second
-  // lane of a pair gets its word a cycle earlier, so it writes from a copy one
-  // cycle late and both lanes write the ring in the same cycles.
-  logic [255:0] rhs_word;
+  // The channel word turns by one antenna a cycle after it is loaded, odd
+  // antennas complemented. The second lane of a pair gets its word a cycle
+  // earlier, so it writes from a copy one cycle late and both lanes write the
+  // ring in the same cycles.
+  logic [SLOTS-1:0][31:0] rhs_word;
   logic [31:0] rhs_channel;
 
   always_ff @(posedge gclk) begin
-    if (chan_load_q) begin
-      rhs_word <= chan_rdata;
-    end else begin
-      rhs_word <= {rhs_word[31:0], rhs_word[255:32]};
+    for (int antenna = 0; antenna < SLOTS; antenna++) begin
+      if (chan_load_q) begin
+        rhs_word[antenna] <= antenna % 2 == 1 ? ~chan_rdata[32 * antenna +: 32] : chan_rdata[32 * antenna +: 32];
+      end else begin
+        rhs_word[antenna] <= ~rhs_word[(antenna + 1) % SLOTS];
+      end
     end
   end
 
@@ -160,12 +266,12 @@ module olkhon_lane #(
     logic [31:0] rhs_late;
 
     always_ff @(posedge gclk) begin
-      rhs_late <= rhs_word[31:0];
+      rhs_late <= rhs_word[0];
     end
 
     assign rhs_channel = rhs_late;
   end else begin : g_rhs_direct
-    assign rhs_channel = rhs_word[31:0];
+    assign rhs_channel = rhs_word[0];
   end
 
   // b = conj(h), s16.15 widened to s20.15
@@ -204,85 +310,107 @@ module olkhon_lane #(
   end
 
   // MULTIPLY, FIRST STAGE
-  // Three real products (Re = M1 - M2, Im = M1 + M3) with the work value split
-  // at bit 10, so each stage holds a 10- or 11-bit by 25-bit product.
-  logic signed [34:0] m1_high;
-  logic signed [34:0] m1_low;
-  logic signed [34:0] m2_high;
-  logic signed [34:0] m2_low;
-  logic signed [34:0] m3_high;
-  logic signed [34:0] m3_low;
+  // Three real products: Re = M1 - M2 and Im = M1 + M3, with M1 = Re v (Re f + Im f),
+  // M2 = Im f (Re v + Im v) and M3 = Re f (Im v - Re v).
+  carry_save_t m1;
+  carry_save_t m2;
+  carry_save_t m3;
+  row_t m1_sum;
+  row_t m2_sum;
+  row_t m3_sum;
+  logic [WIDTH-1:1] m1_carry;
+  logic [WIDTH-1:1] m2_carry;
+  logic [WIDTH-1:1] m3_carry;
+
+  assign m1 = booth_product({op_re[19], op_re}, f_sum);
+  assign m2 = booth_product(op_sum, f_im);
+  assign m3 = booth_product(op_diff, {f_re[23], f_re});
 
   always_ff @(posedge gclk) begin
-    m1_high <= $signed(op_re[19:10]) * f_sum;
-    m1_low <= $signed({1'b0, op_re[9:0]}) * f_sum;
-    m2_high <= $signed(op_sum[20:10]) * f_im;
-    m2_low <= $signed({1'b0, op_sum[9:0]}) * f_im;
-    m3_high <= $signed(op_diff[20:10]) * f_re;
-    m3_low <= $signed({1'b0, op_diff[9:0]}) * f_re;
+    m1_sum <= m1.sum;
+    m2_sum <= m2.sum;
+    m3_sum <= m3.sum;
+    m1_carry <= m1.carry[WIDTH-1:1];
+    m2_carry <= m2.carry[WIDTH-1:1];
+    m3_carry <= m3.carry[WIDTH-1:1];
   end
 
   // MULTIPLY, SECOND STAGE
-  logic signed [45:0] product_re;
-  logic signed [45:0] product_im;
+  logic [45:0] product_re;
+  logic [45:0] product_im;
 
   always_ff @(posedge gclk) begin
-    product_re <= (46'(m1_high) <<< 10) + 46'(m1_low) - (46'(m2_high) <<< 10) - 46'(m2_low);
-    product_im <= (46'(m1_high) <<< 10) + 46'(m1_low) + (46'(m3_high) <<< 10) + 46'(m3_low);
+    product_re <= m1_sum + {m1_carry, 1'b0} + ~m2_sum + ~{m2_carry, 1'b0} + 46'd2;
+    product_im <= m1_sum + {m1_carry, 1'b0} + m3_sum + {m3_carry, 1'b0};
   end
 
   // PRODUCT ROUNDING
-  // The subtraction of the accumulate is set up here as an inverted addend and
-  // a carry, so the accumulate loop holds one adder.
+  // The accumulate adds the addend and one carry: for a subtraction the addend is
+  // inverted and the carry is 1 - up, which also takes the rounding increment.
+  rounded_t rounded_re;
+  rounded_t rounded_im;
   logic [39:0] addend_re;
   logic [39:0] addend_im;
-  logic addend_carry;
-  logic [39:0] init_q;
-  logic [39:0] init_value;
+  logic carry_re;
+  logic carry_im;
 
-  assign init_value = ring[5][row_layer_q];
+  assign rounded_re = round_product(product_re);
+  assign rounded_im = round_product(product_im);
 
   always_ff @(posedge gclk) begin
-    addend_re <= round_product(product_re) ^ {40{!diagonal_q}};
-    addend_im <= round_product(product_im) ^ {40{!diagonal_q}};
-    addend_carry <= !diagonal_q;
-    init_q <= diagonal_q ? 40'd0 : init_value;
+    addend_re <= diagonal_q ? rounded_re.value : ~rounded_re.value;
+    addend_im <= diagonal_q ? rounded_im.value : ~rounded_im.value;
+    carry_re <= rounded_re.up ^ !diagonal_q;
+    carry_im <= rounded_im.up ^ !diagonal_q;
   end
 
   // ACCUMULATE
-  // One s40 accumulator an antenna slot, held in a ring of eight that turns with
-  // the working vectors; the adder sits between its last and first position.
-  logic [SLOTS-1:0][79:0] acc;
+  // One s40 accumulator an antenna slot, in a ring of eight that turns with the
+  // working vectors. The adder closes the ring from position 7 to position 0 in
+  // one cycle; the sum is saturated on its way from position 0 to 1, well ahead
+  // of the slot's next add. The first step of a row finds its start value (b_i
+  // or z_i shifted up by 15 bits, or 0 on the diagonal) loaded into position 7.
+  logic [40:0] sum_re;                  // position 0, not yet saturated
+  logic [40:0] sum_im;
+  logic [SLOTS-1:1][79:0] acc;          // positions 1 to 7
+  logic [39:0] start_value;
+  logic [79:0] start_acc;
   logic [39:0] acc_in_re;
   logic [39:0] acc_in_im;
-  logic [40:0] sum_re;
-  logic [40:0] sum_im;
-  logic [39:0] sat_re;
-  logic [39:0] sat_im;
+  logic [41:0] wide_re;
+  logic [41:0] wide_im;
 
-  assign acc_in_re = row_first_q ? {{5{init_q[19]}}, init_q[19:0], 15'd0} : acc[SLOTS-1][39:0];
-  assign acc_in_im = row_first_q ? {{5{init_q[39]}}, init_q[39:20], 15'd0} : acc[SLOTS-1][79:40];
-  assign sum_re = {acc_in_re[39], acc_in_re} + {addend_re[39], addend_re} + 41'(addend_carry);
-  assign sum_im = {acc_in_im[39], acc_in_im} + {addend_im[39], addend_im} + 41'(addend_carry);
-  assign sat_re = (sum_re[40] == sum_re[39]) ? sum_re[39:0] : {sum_re[40], {39{!sum_re[40]}}};
-  assign sat_im = (sum_im[40] == sum_im[39]) ? sum_im[39:0] : {sum_im[40], {39{!sum_im[40]}}};
+  assign start_value = diagonal_q ? 40'd0 : ~ring[5][row_layer_q];
+  assign start_acc = {{5{start_value[39]}}, start_value[39:20], 15'd0, {5{start_value[19]}}, start_value[19:0], 15'd0};
 
   always_ff @(posedge gclk) begin
-    acc[0] <= {sat_im, sat_re};
-    for (int slot = 1; slot < SLOTS; slot++) begin
-      acc[slot] <= acc[slot - 1];
+    acc[1] <= ~{saturate(sum_im), saturate(sum_re)};
+    for (int slot = 2; slot < SLOTS - 1; slot++) begin
+      acc[slot] <= ~acc[slot - 1];
     end
+    acc[SLOTS-1] <= row_first_q ? ~start_acc : ~acc[SLOTS-2];
+  end
+
+  // The carry enters below bit 0, so each sum is a single two-row adder.
+  assign acc_in_re = ~acc[SLOTS-1][39:0];
+  assign acc_in_im = ~acc[SLOTS-1][79:40];
+  assign wide_re = {acc_in_re[39], acc_in_re, 1'b1} + {addend_re[39], addend_re, carry_re};
+  assign wide_im = {acc_in_im[39], acc_in_im, 1'b1} + {addend_im[39], addend_im, carry_im};
+
+  always_ff @(posedge gclk) begin
+    sum_re <= 41'(wide_re >> 1);
+    sum_im <= 41'(wide_im >> 1);
   end
 
   // RESULT NARROWING
   always_ff @(posedge gclk) begin
-    result_q <= {round_work(acc[0][79:40]), round_work(acc[0][39:0])};
+    result_q <= {round_work(sum_im), round_work(sum_re)};
   end
 
   // WEIGHTS
   // w = (sat(Re x, 16), sat(-Im x, 16)), collected into a store word over eight
-  // cycles. The second lane of a pair writes one cycle later, so it keeps one
-  // more weight in its collector.
+  // cycles, every other entry complemented. The second lane of a pair writes one
+  // cycle later, so it keeps one more weight in its collector.
   logic [15:0] weight_i;
   logic [15:0] weight_q;
   logic [20:0] negated_im;
@@ -295,12 +423,15 @@ module olkhon_lane #(
   always_ff @(posedge gclk) begin
     collector[COLLECT-1] <= {weight_q, weight_i};
     for (int entry = 0; entry < COLLECT - 1; entry++) begin
-      collector[entry] <= collector[entry + 1];
+      collector[entry] <= ~collector[entry + 1];
     end
     weight_clipped <= (result_q[19:15] != {5{result_q[19]}}) || (negated_im[20:15] != {6{negated_im[20]}});
   end
 
   assign weight = collector[COLLECT-1];
-  assign weight_word = collector[SLOTS-1:0];
+
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_word
+    assign weight_word[32 * entry +: 32] = (COLLECT - 1 - entry) % 2 == 1 ? ~collector[entry] : collector[entry];
+  end
 
 endmodule

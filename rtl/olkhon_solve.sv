@@ -186,7 +186,7 @@ module olkhon_solve
   record_t record [1:10];
   logic [2:0] column_1;
   logic [4:1] diagonal_pipe;
-  logic [5:1] first_pipe;
+  logic [4:1] first_pipe;
   logic [7:1] write_pipe;
 
   always_ff @(posedge clk) begin
@@ -205,7 +205,7 @@ module olkhon_solve
       end
       column_1 <= info.column;
       diagonal_pipe <= {diagonal_pipe[3:1], issue_now && info.kind == KIND_DIAGONAL};
-      first_pipe <= {first_pipe[4:1], issue_now && info.first};
+      first_pipe <= {first_pipe[3:1], issue_now && info.first};
       write_pipe <= {write_pipe[6:1], issue_now && write_now};
     end
   end
@@ -349,7 +349,7 @@ module olkhon_solve
       ctl_operand_layer <= column_1;
       ctl_diagonal <= diagonal_pipe[4];
       ctl_row_layer <= record[4].row;
-      ctl_row_first <= first_pipe[5];
+      ctl_row_first <= first_pipe[4];
       ctl_write <= write_pipe[7] || rhs_writing;
       ctl_write_rhs <= rhs_writing;
       ctl_write_layer <= rhs_start ? rhs.layer : (rhs_left != 3'd0 ? rhs_layer : record[7].row);
@@ -396,7 +396,7 @@ module olkhon_solve
   // Lanes 2m and 2m+1 share weight macro m; the second writes one cycle later.
   logic write_first;
   logic write_second;
-  logic second_turn;
+  logic [1:0] second_turn;              // one copy a macro
   logic [7:0] write_addr;
 
   assign write_first = record[9].final_word && record[9].slot == 3'(SLOTS - 1);
@@ -405,11 +405,11 @@ module olkhon_solve
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wgt_we <= 2'b00;
-      second_turn <= 1'b0;
+      second_turn <= 2'b00;
       write_addr <= 8'd0;
     end else begin
       wgt_we <= {2{write_first || write_second}};
-      second_turn <= write_second;
+      second_turn <= {2{write_second}};
       write_addr <= write_second ? {record[10].subband, record[10].row, 1'b1} : {record[9].subband, record[9].row, 1'b0};
     end
   end
@@ -417,7 +417,7 @@ module olkhon_solve
   assign wgt_addr = {2{write_addr}};
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_weight_data
-    assign wgt_wdata[macro] = second_turn ? weight_word[2 * macro + 1] : weight_word[2 * macro];
+    assign wgt_wdata[macro] = second_turn[macro] ? weight_word[2 * macro + 1] : weight_word[2 * macro];
   end
 
   // POWER STREAM
