@@ -88,13 +88,15 @@ module olkhon_ctrl
   logic balance_end;
   logic [ALPHA_W:0] alpha_sum;
   logic [ALPHA_W-1:0] alpha_advanced;
+  logic [ALPHA_W:0] solve_alpha_sum;
+  logic next_solve;
 
   // FACTOR RUNS
   // Busy rises the cycle after start, so the start cycle itself is not taken for a fall. The next
   // re-solve's factorization starts as soon as the current one has its last subband in store.
   assign factor_fell = factor_active && !factor_start && !factor_busy;
   assign first_factor = (phase == PHASE_INGEST) && gram_done && !frame_error;
-  assign next_factor = (phase == PHASE_INGEST || phase == PHASE_UPDATE) && factor_fell && (factor_round != 2'd3);
+  assign next_factor = (phase == PHASE_UPDATE) && factor_fell && (factor_round != 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,10 +238,15 @@ module olkhon_ctrl
     end
   end
 
-  // The factor unit already holds the alpha of a re-solve when that re-solve starts.
+  // Alpha of the running re-solve, for ALPHA_FINAL
+  assign next_solve = balance_end && !(balance_pass || balance_last);
+  assign solve_alpha_sum = {1'b0, solve_alpha} + {1'b0, alpha_step};
+
   always_ff @(posedge clk) begin
-    if (solve_start) begin
-      solve_alpha <= factor_alpha;
+    if (phase == PHASE_INGEST && frame_done) begin
+      solve_alpha <= alpha0;
+    end else if (next_solve) begin
+      solve_alpha <= solve_alpha_sum[ALPHA_W] ? '1 : solve_alpha_sum[ALPHA_W-1:0];
     end
   end
 
