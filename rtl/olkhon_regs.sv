@@ -247,44 +247,109 @@ module olkhon_regs
   end
 
   // WRITES
+  // The configuration is written rarely, so each register has its own clock gate in place of a
+  // load multiplexer. Every gate is open in reset, which loads the reset values.
+  logic misc_write;
+  logic alpha_write;
+  logic alpha_step_write;
+  logic gain_step_write;
+  logic [LAYERS-1:0] gain_init_write;
+  logic [ANTENNAS-1:0] limit_write;
+  logic alpha_clk;
+  logic alpha_step_clk;
+  logic gain_step_clk;
+
+  assign misc_write = write_done && (group == GROUP_MISC);
+  assign alpha_write = misc_write && (addr[2:0] == 3'd3);
+  assign alpha_step_write = misc_write && (addr[2:0] == 3'd4);
+  assign gain_step_write = misc_write && (addr[2:0] == 3'd5);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       irq_enable <= '0;
-      alpha_reg <= ALPHA_RESET;
-      alpha_step_reg <= ALPHA_STEP_RESET;
-      gain_step_reg <= GAIN_STEP_RESET;
-    end else if (write_done && group == GROUP_MISC) begin
-      case (addr[2:0])
-        3'd1: irq_enable <= wdata[FLAGS-1:0];
-        3'd3: alpha_reg <= wdata;
-        3'd4: alpha_step_reg <= wdata;
-        3'd5: gain_step_reg <= wdata[GAIN_STEP_W-1:0];
-        default: ;
-      endcase
+    end else if (misc_write && addr[2:0] == 3'd1) begin
+      irq_enable <= wdata[FLAGS-1:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gain_init_reg <= {LAYERS{GAIN_INIT_RESET}};
-    end else if (write_done && group == GROUP_GAIN_INIT) begin
-      gain_init_reg[addr[2:0]] <= wdata[GAIN_W-1:0];
-    end
+  olkhon_clock_gate u_alpha_gate (
+    .clk(clk),
+    .en(alpha_write || !rst_n),
+    .scan_en(scan_en),
+    .gclk(alpha_clk)
+  );
+
+  always_ff @(posedge alpha_clk) begin
+    alpha_reg <= rst_n ? wdata : ALPHA_RESET;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      limit_reg <= {ANTENNAS{LIMIT_RESET}};
-    end else if (write_done && group == GROUP_LIMIT) begin
-      limit_reg[addr[4:0]] <= wdata;
+  olkhon_clock_gate u_alpha_step_gate (
+    .clk(clk),
+    .en(alpha_step_write || !rst_n),
+    .scan_en(scan_en),
+    .gclk(alpha_step_clk)
+  );
+
+  always_ff @(posedge alpha_step_clk) begin
+    alpha_step_reg <= rst_n ? wdata : ALPHA_STEP_RESET;
+  end
+
+  olkhon_clock_gate u_gain_step_gate (
+    .clk(clk),
+    .en(gain_step_write || !rst_n),
+    .scan_en(scan_en),
+    .gclk(gain_step_clk)
+  );
+
+  always_ff @(posedge gain_step_clk) begin
+    gain_step_reg <= rst_n ? wdata[GAIN_STEP_W-1:0] : GAIN_STEP_RESET;
+  end
+
+  for (genvar l = 0; l < LAYERS; l++) begin : g_gain_init
+    logic gain_init_clk;
+    logic [GAIN_W-1:0] value;
+
+    assign gain_init_write[l] = write_done && (group == GROUP_GAIN_INIT) && (addr[2:0] == 3'(l));
+
+    olkhon_clock_gate u_gate (
+      .clk(clk),
+      .en(gain_init_write[l] || !rst_n),
+      .scan_en(scan_en),
+      .gclk(gain_init_clk)
+    );
+
+    always_ff @(posedge gain_init_clk) begin
+      value <= rst_n ? wdata[GAIN_W-1:0] : GAIN_INIT_RESET;
     end
+
+    assign gain_init_reg[l] = value;
+  end
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_limit
+    logic limit_clk;
+    logic [LIMIT_W-1:0] value;
+
+    assign limit_write[a] = write_done && (group == GROUP_LIMIT) && (addr[4:0] == 5'(a));
+
+    olkhon_clock_gate u_gate (
+      .clk(clk),
+      .en(limit_write[a] || !rst_n),
+      .scan_en(scan_en),
+      .gclk(limit_clk)
+    );
+
+    always_ff @(posedge limit_clk) begin
+      value <= rst_n ? wdata : LIMIT_RESET;
+    end
+
+    assign limit_reg[a] = value;
   end
 
   // STATUS
   // A flag set in the cycle of a write-one-to-clear stays set.
   logic [FLAGS-1:0] status_clear;
 
-  assign status_clear = (write_done && group == GROUP_MISC && addr[2:0] == 3'd2) ? wdata[FLAGS-1:0] : '0;
+  assign status_clear = (misc_write && addr[2:0] == 3'd2) ? wdata[FLAGS-1:0] : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
