@@ -494,6 +494,30 @@ module olkhon_integ_tb;
     apb_write(ALPHA_STEP, 32'h0020_0000);
     apb_expect(ALPHA_STEP, 32'h0020_0000);
 
+    // A write in the cycle of capture start reaches the shadow only at the next capture
+    apb_write(ALPHA, 32'h0003_0000);
+    fork
+      apb_write(ALPHA, 32'h0005_0000);
+      begin
+        do begin
+          @(negedge clk_core);
+        end while (!dut.u_regs.access_start);
+        slot_start <= 1'b1;
+        @(negedge clk_core);
+        slot_start <= 1'b0;
+      end
+    join
+    check(dut.u_regs.alpha0 == 32'h0003_0000, $sformatf("shadow alpha %h after a write at capture start", dut.u_regs.alpha0));
+    send_beats(12, 1280, 1279);
+    wait_idle();
+    apb_read(RESOLVE_COUNT, value);
+    apb_expect(ALPHA_FINAL, 32'h0003_0000 + (value - 1) * 32'h0020_0000);
+    strobe();
+    wait_core(4);
+    check(dut.u_regs.alpha0 == 32'h0005_0000, "shadow alpha not renewed at the next capture");
+    send_beats(13, 1280, 1279);
+    wait_idle();
+
     // Both resets at the minimum length, then a slot
     reset_both();
     apb_expect(ALPHA_STEP, 32'h0010_0000);
