@@ -37,3 +37,26 @@ unit-balance: unit-balance-dumps $(UNIT_BALANCE_DIR)/Vbalance_tb
 		$(UNIT_BALANCE_DIR)/Vbalance_tb +config=tests/cases/$$slot/config.hex \
 			+dump=$(UNIT_BALANCE_DIR)/model/$$slot || exit 1; \
 	done
+
+UNIT_EGRESS_SOURCES := \
+	rtl/olkhon_pkg.sv \
+	rtl/models/ICGx1_ASAP7_75t_R.sv \
+	rtl/models/fakeram7_256x256.sv \
+	rtl/olkhon_clock_gate.sv \
+	rtl/olkhon_weight_ram.sv \
+	rtl/olkhon_booth_recode.sv \
+	rtl/olkhon_multiply_add.sv \
+	rtl/olkhon_egress.sv \
+	tests/unit/egress_tb.sv
+
+.PHONY: unit-egress
+
+$(UNIT_BALANCE_DIR)/Vegress_tb: $(UNIT_EGRESS_SOURCES) tests/unit/balance.mk
+	mkdir -p $(UNIT_BALANCE_DIR)
+	verilator $(UNIT_BALANCE_FLAGS) --Mdir $(UNIT_BALANCE_DIR)/obj_egress --top-module egress_tb \
+		-o ../Vegress_tb $(UNIT_EGRESS_SOURCES) > $(UNIT_BALANCE_DIR)/egress_build.log
+
+unit-egress: unit-balance-dumps $(UNIT_BALANCE_DIR)/Vegress_tb
+	for slot in $(UNIT_BALANCE_CASES); do \
+		$(UNIT_BALANCE_DIR)/Vegress_tb +dump=$(UNIT_BALANCE_DIR)/model/$$slot || exit 1; \
+	done
