@@ -95,7 +95,9 @@ module olkhon_ingest
   logic overrun_next;
   logic stray_next;
   logic dropped_next;
-  logic frame_last_next;
+  logic frame_ends;
+  logic hold_next;
+  logic last_offered;
 
   always_comb begin
     state_next = slot_end ? FRAME_IDLE : state;
@@ -165,9 +167,6 @@ module olkhon_ingest
     end
   end
 
-  // Count after this cycle is 1,279 and the frame goes on
-  assign frame_last_next = (state_next == FRAME_CAPTURE) && !start_next && (frame_beat ? count_at_penultimate : count_at_last);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= FRAME_IDLE;
@@ -181,12 +180,12 @@ module olkhon_ingest
   end
 
   // BEAT COUNTER
+  // Zero outside capture and after a frame's end, so a capture always starts from zero without
+  // waiting for the capture decision.
+  assign frame_ends = (frame_beat && beat_last) || strobe;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-      count_at_last <= 1'b0;
-      count_at_penultimate <= 1'b0;
-    end else if (start_next) begin
+    if (!rst_n || state != FRAME_CAPTURE || frame_ends) begin
       count <= '0;
       count_at_last <= 1'b0;
       count_at_penultimate <= 1'b0;
@@ -200,12 +199,16 @@ module olkhon_ingest
   // READY
   // The handshake is seen only through the input registers, so a beat may already be taken at the
   // edge where this register changes. Next to the last beat, ready is therefore high only every
-  // other cycle, and no beat can follow beat 1,279 into update.
+  // other cycle, and no beat can follow beat 1,279 into update. Both terms are taken before the
+  // frame's outcome is known, which at worst costs a frame that ends in error one ready cycle.
+  assign hold_next = (state == FRAME_HOLD && !slot_end) || (frame_beat && count_at_last);
+  assign last_offered = (state == FRAME_CAPTURE) && (frame_beat ? count_at_penultimate : count_at_last) && s_axis_tready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= !port_hold && (state_next != FRAME_HOLD) && !(frame_last_next && s_axis_tready);
+      s_axis_tready <= !port_hold && !hold_next && !last_offered;
     end
   end
 
