@@ -191,10 +191,15 @@ module olkhon_integ_tb;
     slot_start <= 1'b0;
   endtask
 
-  // Beats 0 to count-1, tlast on beat last_index; valid stays high throughout.
-  task automatic send_beats(input int frame, input int count, input int last_index);
+  // Beats 0 to count-1, tlast on beat last_index. Valid stays high throughout, or with gaps it
+  // drops for one to three cycles before each of the last six beats.
+  task automatic send_beats(input int frame, input int count, input int last_index, input bit gaps = 1'b0);
     logic ready_now;
     for (int index = 0; index < count; index++) begin
+      if (gaps && index >= count - 6) begin
+        s_axis_tvalid <= 1'b0;
+        repeat (1 + index % 3) step();
+      end
       s_axis_tdata <= beat_word(frame, index);
       s_axis_tlast <= (index == last_index);
       s_axis_tvalid <= 1'b1;
@@ -340,6 +345,20 @@ module olkhon_integ_tb;
     #100;
     check(!status_irq, "interrupt stays high after clear");
 
+    // Gaps next to the last beat, and a beat offered at once after it
+    taken_before = beats_taken;
+    strobe();
+    send_beats(14, 1280, 1279, 1'b1);
+    fork
+      send_beats(15, 1, -1);
+    join_none
+    wait_core(20);
+    check(beats_taken - taken_before == 1280, "frame with gaps did not end at beat 1,279");
+    wait_idle();
+    wait_core(4);
+    check(beats_taken - taken_before == 1281, "waiting beat not taken after the slot");
+    apb_expect(STRAY_BEATS, 32'd2);
+
     // Short frame: tlast on beat 100
     egress_before = egress_beats;
     strobe();
@@ -355,13 +374,13 @@ module olkhon_integ_tb;
     wait_core(10);
     apb_expect(FRAME_ERRORS, 32'd2);
     apb_expect(DROPPED_FRAMES, 32'd1);
-    apb_expect(STRAY_BEATS, 32'd1);
+    apb_expect(STRAY_BEATS, 32'd2);
     check(egress_beats == egress_before, "egress after a long frame");
 
     // Stray beats
     send_beats(4, 5, 4);
     wait_core(4);
-    apb_expect(STRAY_BEATS, 32'd6);
+    apb_expect(STRAY_BEATS, 32'd7);
 
     // Strobe during ingest: the cut frame is owed, the next one is captured
     strobe();
@@ -383,7 +402,7 @@ module olkhon_integ_tb;
     // Strobe during update: overrun, and the frame that follows is drained
     strobe();
     wait_idle();
-    apb_expect(SLOT_COUNT, 32'd2);
+    apb_expect(SLOT_COUNT, 32'd3);
     apb_expect(OVERRUNS, 32'd1);
     send_beats(7, 1280, 1279);
     wait_core(4);
@@ -427,7 +446,7 @@ module olkhon_integ_tb;
     send_beats(9, 1280, 1279);
     wait_idle();
     check_stores(9);
-    apb_expect(SLOT_COUNT, 32'd3);
+    apb_expect(SLOT_COUNT, 32'd4);
 
     // Core reset alone, in the middle of an APB read, then an access during the reset
     fork
