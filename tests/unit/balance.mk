@@ -1,5 +1,6 @@
 UNIT_BALANCE_DIR := build/balance/unit
 UNIT_BALANCE_CASES ?= $(shell cut -d ' ' -f 1 tests/cases/slots.txt)
+UNIT_BALANCE_STRESS ?= 1 2 3 4 5 6 7 8 11 15
 UNIT_BALANCE_PYTHON ?= python3
 UNIT_BALANCE_JOBS ?= 4
 UNIT_BALANCE_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -24,17 +25,25 @@ $(UNIT_BALANCE_DIR)/Vbalance_tb: $(UNIT_BALANCE_SOURCES) tests/unit/balance.mk
 		-o ../Vbalance_tb $(UNIT_BALANCE_SOURCES) > $(UNIT_BALANCE_DIR)/balance_build.log
 
 # The model writes each slot's intermediate values: Leff, the sums of every re-solve, the gains after
-# every update and back-off step, the weights and the egress stream.
+# every update and back-off step, the weights and the egress stream. The stress slots add ties,
+# full-scale sums, zero gains and saturating weights.
 unit-balance-dumps:
 	mkdir -p $(UNIT_BALANCE_DIR)
 	for slot in $(UNIT_BALANCE_CASES); do \
 		rm -rf $(UNIT_BALANCE_DIR)/model/$$slot; \
 		$(UNIT_BALANCE_PYTHON) model/olkhon_model.py --dump $$slot --out $(UNIT_BALANCE_DIR)/model/$$slot > /dev/null || exit 1; \
+		cp tests/cases/$$slot/config.hex $(UNIT_BALANCE_DIR)/model/$$slot/; \
+	done
+	for seed in $(UNIT_BALANCE_STRESS); do \
+		rm -rf $(UNIT_BALANCE_DIR)/model/stress$$seed; \
+		$(UNIT_BALANCE_PYTHON) tests/unit/balance_stress.py --seed $$seed --out $(UNIT_BALANCE_DIR)/model/stress$$seed > /dev/null || exit 1; \
 	done
 
+UNIT_BALANCE_SLOTS = $(UNIT_BALANCE_CASES) $(addprefix stress,$(UNIT_BALANCE_STRESS))
+
 unit-balance: unit-balance-dumps $(UNIT_BALANCE_DIR)/Vbalance_tb
-	for slot in $(UNIT_BALANCE_CASES); do \
-		$(UNIT_BALANCE_DIR)/Vbalance_tb +config=tests/cases/$$slot/config.hex \
+	for slot in $(UNIT_BALANCE_SLOTS); do \
+		$(UNIT_BALANCE_DIR)/Vbalance_tb +config=$(UNIT_BALANCE_DIR)/model/$$slot/config.hex \
 			+dump=$(UNIT_BALANCE_DIR)/model/$$slot || exit 1; \
 	done
 
@@ -57,6 +66,6 @@ $(UNIT_BALANCE_DIR)/Vegress_tb: $(UNIT_EGRESS_SOURCES) tests/unit/balance.mk
 		-o ../Vegress_tb $(UNIT_EGRESS_SOURCES) > $(UNIT_BALANCE_DIR)/egress_build.log
 
 unit-egress: unit-balance-dumps $(UNIT_BALANCE_DIR)/Vegress_tb
-	for slot in $(UNIT_BALANCE_CASES); do \
+	for slot in $(UNIT_BALANCE_SLOTS); do \
 		$(UNIT_BALANCE_DIR)/Vegress_tb +dump=$(UNIT_BALANCE_DIR)/model/$$slot || exit 1; \
 	done
