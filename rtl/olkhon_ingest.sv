@@ -252,21 +252,23 @@ module olkhon_ingest
     end
   end
 
+  // Address and data load on any beat, frame or not, which keeps the state off their enables; only
+  // the write enables above need it.
   always_ff @(posedge clk) begin
-    if (frame_beat) begin
+    if (beat) begin
       gram_addr <= count[7:0];
       chan_addr <= {block, count[7:3], count[1]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (frame_beat && !(second_half && !gram_beat)) begin
+    if (beat && !(second_half && !gram_beat)) begin
       word[BEAT_W-1:0] <= beat_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (frame_beat && second_half && !gram_beat) begin
+    if (beat && second_half && !gram_beat) begin
       word[WORD_W-1:BEAT_W] <= beat_data;
     end
   end
