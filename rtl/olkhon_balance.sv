@@ -590,6 +590,10 @@ module olkhon_balance
   logic [SQUARE_W-1:0] square_product_carry;
   logic [SQUARE_W-1:0] square_sum;
   logic [SQUARE_W-1:0] square_carry;
+  logic [GAIN_DIGITS-1:0] recoded_gain_plus_one;
+  logic [GAIN_DIGITS-1:0] recoded_gain_minus_one;
+  logic [GAIN_DIGITS-1:0] recoded_gain_plus_two;
+  logic [GAIN_DIGITS-1:0] recoded_gain_minus_two;
   logic [GAIN_DIGITS-1:0] square_plus_one;
   logic [GAIN_DIGITS-1:0] square_minus_one;
   logic [GAIN_DIGITS-1:0] square_plus_two;
@@ -642,11 +646,11 @@ module olkhon_balance
   olkhon_booth_recode #(
     .MULTIPLIER_W(GAIN_W)
   ) u_gain_recode (
-    .multiplier(square_in),
-    .plus_one(square_plus_one),
-    .minus_one(square_minus_one),
-    .plus_two(square_plus_two),
-    .minus_two(square_minus_two)
+    .multiplier(gain_new),
+    .plus_one(recoded_gain_plus_one),
+    .minus_one(recoded_gain_minus_one),
+    .plus_two(recoded_gain_plus_two),
+    .minus_two(recoded_gain_minus_two)
   );
 
   olkhon_multiply_add #(
@@ -682,6 +686,10 @@ module olkhon_balance
       gain[gain_write_layer] <= gain_new;
     end
     square_in <= gain_new;
+    square_plus_one <= recoded_gain_plus_one;
+    square_minus_one <= recoded_gain_minus_one;
+    square_plus_two <= recoded_gain_plus_two;
+    square_minus_two <= recoded_gain_minus_two;
     square_sum <= square_product_sum;
     square_carry <= square_product_carry;
     if (square_valid[2]) begin
