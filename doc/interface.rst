@@ -153,8 +153,9 @@ antenna 4j+k of the word in bits 32k+31 to 32k, I (Re h) in the low half and Q
 weights q in place of h, in subband, layer, antenna-group order; beat 2n carries
 antennas 8g to 8g+3 and beat 2n+1 antennas 8g+4 to 8g+7 of word n.
 
-* ``s_axis_tready`` is high in idle and ingest, and low in update and egress,
-  while the core is in reset and for two cycles after the reset pin falls.
+* ``s_axis_tready`` is high in idle and ingest, and low in update and egress
+  and while the core is in reset. After the reset pin falls it can stay high
+  for up to three edges; beats taken then belong to the aborted frame.
 * ``m_axis_tvalid`` rises with the first egress beat and stays high until the
   last beat is taken; data and tlast are held while tready is low.
 * A beat is taken at a rising edge of clk_core where valid and ready are both

@@ -338,7 +338,9 @@ strobe pending capture.
      - framing error, the rest of the frame is owed (owed + 1)
 
 A beat and a strobe in the same cycle: the beat is handled in the phase before
-the strobe. A frame that ends in a framing error produces no egress and no
+the strobe, then the strobe, then the start of a capture. The sequencer's end
+of a slot reaches ingest three cycles after the last egress beat, so a strobe
+in those cycles counts as an overrun. A frame that ends in a framing error produces no egress and no
 update; the block returns to idle, and the frame counters say what happened.
 
 Cycle budget
@@ -469,8 +471,8 @@ synchronizers are bypassed and the resets come from the pins.
 
 A reset of clk_core alone aborts the slot in flight, empties both streams'
 handshakes and clears every core register to its reset value, the
-configuration included. Beats accepted in the two cycles between the pin
-falling and the port hold belong to the aborted frame. The pclk side learns of
+configuration included. Beats accepted at up to three clk_core edges after
+the pin falls, before the port hold acts, belong to the aborted frame. The pclk side learns of
 the reset through a core-ready flag, synchronized into pclk: while it is low
 the bridge answers every access at once with ``apb_pslverr`` high and no effect,
 an access in flight when it falls ends the same way, and no new request is
@@ -478,7 +480,8 @@ raised until the core's acknowledge is seen low.
 
 A reset of pclk alone clears the bridge and the status outputs. An access in
 flight is dropped; the core completes or ignores it, since its address and data
-are held stable for as long as the request is seen high.
+are held stable for as long as the request is seen high. An access whose setup
+phase fell inside the bridge's reset is taken in its access phase.
 
 .. list-table::
    :header-rows: 1
