@@ -119,7 +119,8 @@ foreach chain $chains {
 
 # SCAN ENABLE TREE
 # scan_en is held constant in both modes, so no timing repair would buffer it. Leaves of 24 flops
-# follow the chain order, which keeps them local; two levels above them join at the port.
+# follow the chain order, which keeps them local; levels of up to 16 buffers above them join at
+# the port.
 proc centroid {insts} {
     set x 0
     set y 0
@@ -146,11 +147,15 @@ proc drive_groups {loads size master pin level} {
     return $drivers
 }
 
-set leaves [drive_groups [concat {*}$chains] 24 BUFx4_ASAP7_75t_R SE leaf]
-set branches [drive_groups $leaves 16 BUFx8_ASAP7_75t_R A branch]
+set level [drive_groups [concat {*}$chains] 24 BUFx4_ASAP7_75t_R SE leaf]
+set counts [llength $level]
+while {[llength $level] > 16} {
+    set level [drive_groups $level 16 BUFx8_ASAP7_75t_R A branch]
+    lappend counts [llength $level]
+}
 set scan_en [net_of_port scan_en]
-foreach buffer $branches { [$buffer findITerm A] connect $scan_en }
-puts "Scan enable tree: [llength $leaves] leaf and [llength $branches] branch buffers"
+foreach buffer $level { [$buffer findITerm A] connect $scan_en }
+puts "Scan enable tree: [join $counts { / }] buffers from the leaves up"
 global_connect
 
 save_stage 4_1_global_place
