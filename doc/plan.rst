@@ -284,14 +284,14 @@ Slot sequence
 -------------
 
 1. Idle. ``s_axis_tready`` is high. A ``slot_start`` pulse arms the next frame.
-   The configuration registers (alpha, steps, initial gains, limits) are copied
-   to shadow registers in the cycle the frame's capture starts, so APB writes
-   during a slot act on the next one.
+   The configuration registers (alpha, steps, initial gains) are copied to
+   shadow registers in the cycle the frame's capture starts, and the limits are
+   converted into Leff from that cycle on, so APB writes during a slot act on
+   the next one.
 2. Ingest. 1,280 beats: 256 Gram beats (one store word each, subband order),
    then 1,024 channel beats in subband, layer, antenna-group order, two beats a
    word (antennas 8g to 8g+3 first). ``s_axis_tlast`` marks beat 1,279. After the
-   256th beat the factor unit starts on subband 0, and the limits are turned
-   into Leff.
+   256th beat the factor unit starts on subband 0.
 3. Update. From the last beat, up to four re-solves with gain updates and, after
    the fourth, the back-off, as above.
 4. Egress. 1,024 beats, ``m_axis_tlast`` on the last. The block then returns to
@@ -360,16 +360,19 @@ egress beat accepted, with ``m_axis_tready`` high (``update_cycles``).
      - 8,192, four times
    * - pipeline fill and drain of a re-solve
      - under 40, four times
-   * - gain update (64 bank reads, multiply, compare)
-     - under 100, up to 32
+   * - gain update (64 bank reads, two products a cycle, compare)
+     - under 170, up to 32
    * - back-off
-     - under 100 a step, about 40 steps
+     - under 170 a step, about 40 steps
    * - egress
      - 1,024 and the read pipeline
    * - worst case
-     - about 42,000
+     - about 46,000
 
-The margin of about 40% is kept for pipeline stages added in timing closure.
+The margin of about 35% is kept for pipeline stages added in timing closure.
+The evaluations run at two products a cycle, half the rate of the four banks,
+which costs about 5,000 cycles in the worst case and saves two of the four
+32 x 36 multipliers.
 
 The re-solve issue window runs from the first to the last cycle in which the
 lanes issue a step of one re-solve, and is exactly 8,192 cycles at LANES = 4:
