@@ -425,6 +425,8 @@ module olkhon_pre
   // Ingest writes and factor reads never meet: the factor unit starts after the last Gram beat.
   olkhon_gram_ram u_gram (
     .clk(clk_core),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ce(ingest_gram_we || factor_gram_ce),
     .we(ingest_gram_we),
     .addr(ingest_gram_we ? ingest_gram_addr : factor_gram_addr),
@@ -436,6 +438,8 @@ module olkhon_pre
   // Written in ingest, read by the solve array in update.
   olkhon_channel_ram u_channel_0 (
     .clk(clk_core),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ce(ingest_chan_we[0] || solve_chan_ce[0]),
     .we(ingest_chan_we[0]),
     .addr(ingest_chan_we[0] ? ingest_chan_addr : solve_chan_addr[0]),
@@ -445,6 +449,8 @@ module olkhon_pre
 
   olkhon_channel_ram u_channel_1 (
     .clk(clk_core),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ce(ingest_chan_we[1] || solve_chan_ce[1]),
     .we(ingest_chan_we[1]),
     .addr(ingest_chan_we[1] ? ingest_chan_addr : solve_chan_addr[1]),
@@ -456,6 +462,8 @@ module olkhon_pre
   // Written by the solve array in update, read by egress.
   olkhon_weight_ram u_weight_0 (
     .clk(clk_core),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ce(solve_wgt_we[0] || egress_ce),
     .we(solve_wgt_we[0]),
     .addr(solve_wgt_we[0] ? solve_wgt_addr[0] : egress_addr),
@@ -465,6 +473,8 @@ module olkhon_pre
 
   olkhon_weight_ram u_weight_1 (
     .clk(clk_core),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ce(solve_wgt_we[1] || egress_ce),
     .we(solve_wgt_we[1]),
     .addr(solve_wgt_we[1] ? solve_wgt_addr[1] : egress_addr),
@@ -478,6 +488,8 @@ module olkhon_pre
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     olkhon_power_regfile u_power (
       .clk(clk_core),
+      .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .re(power_re[b] || bal_re),
       .raddr(power_re[b] ? power_raddr[b] : bal_raddr),
       .rdata(bank_rdata[b]),

@@ -58,6 +58,8 @@ module balance_tb;
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     olkhon_power_regfile u_bank (
       .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(1'b0),
       .re(bal_re),
       .raddr(bal_raddr),
       .rdata(bank_rdata[bank]),
