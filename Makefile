@@ -1,2 +1,35 @@
+# Olkhon-PRE: model, RTL checks, layout flow and sign-off. `make ci` is the landing check.
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+.PHONY: ci bench mutants coverage units
+
 include tools/tools.mk
 include flow/flow.mk
+include model/model.mk
+-include flow/backend.mk
+include tests/unit/factor.mk
+include tests/unit/solve.mk
+include tests/unit/balance.mk
+include tests/unit/integ.mk
+
+SIGNOFF_CHECKS := build/signoff
+
+# RTL SIGN-OFF CHECKS
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_CHECKS)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_CHECKS)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_CHECKS)/coverage
+
+units: unit-factor unit-solve unit-balance unit-egress unit-integ
+
+# LANDING CHECK
+CI_STEPS := model-test bench flow-ci
+
+ci:
+	scripts/ci.sh $(CI_STEPS)
