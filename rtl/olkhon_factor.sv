@@ -88,7 +88,7 @@ module olkhon_factor (
   logic clamp_seen;
 
   // CLOCK GATE
-  // Stores and data path run only while a subband is being factored.
+  // The data path runs only while a subband is being factored.
 
   olkhon_clock_gate u_clock_gate (
     .clk(clk),
@@ -348,7 +348,8 @@ module olkhon_factor (
   end
 
   // STORES
-  // C of the subband in progress, and two buffers of L and R.
+  // C of the subband in progress, and two buffers of L and R. Each entry has a clock
+  // gate of its own, so a write needs no hold multiplexer.
 
   logic [63:0] c_work [28];
   logic [47:0] l_store [2][28];
@@ -367,21 +368,59 @@ module olkhon_factor (
   logic [63:0] c_value;
   logic [31:0] d_value;
 
-  always_ff @(posedge gclk) begin
-    if (c_valid) begin
-      c_work[c_dest] <= c_value;
+  for (genvar e = 0; e < 28; e++) begin : g_c_work
+    logic entry_clock;
+    logic [63:0] entry;
+
+    olkhon_clock_gate u_clock_gate (
+      .clk(clk),
+      .en((c_valid && c_dest == 5'(e)) || !rst_n),
+      .scan_en(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= c_value;
     end
+
+    assign c_work[e] = entry;
   end
 
-  always_ff @(posedge gclk) begin
-    if (l_valid) begin
-      l_store[buffer][l_dest] <= l_value;
-    end
-  end
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar e = 0; e < 28; e++) begin : g_l
+      logic entry_clock;
+      logic [47:0] entry;
 
-  always_ff @(posedge gclk) begin
-    if (recip_done) begin
-      r_store[buffer][recip_column] <= recip_value;
+      olkhon_clock_gate u_clock_gate (
+        .clk(clk),
+        .en((l_valid && buffer == 1'(b) && l_dest == 5'(e)) || !rst_n),
+        .scan_en(scan_en),
+        .gclk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry <= l_value;
+      end
+
+      assign l_store[b][e] = entry;
+    end
+
+    for (genvar e = 0; e < 8; e++) begin : g_r
+      logic entry_clock;
+      logic [23:0] entry;
+
+      olkhon_clock_gate u_clock_gate (
+        .clk(clk),
+        .en((recip_done && buffer == 1'(b) && recip_column == 3'(e)) || !rst_n),
+        .scan_en(scan_en),
+        .gclk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry <= recip_value;
+      end
+
+      assign r_store[b][e] = entry;
     end
   end
 
