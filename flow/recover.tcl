@@ -1,0 +1,122 @@
+source [file join [file dirname [info script]] load_corners.tcl]
+
+read_db $backend/5_3_eco.odb
+set ::clock_tree_built 1
+read_constraints
+read_spef $backend/5_3_eco.spef
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# CANDIDATES
+# Each logic cell may go one Vt step up (SLVT to LVT, LVT to RVT). The flavours share their
+# layout, so swapMaster keeps every wire. Clock tree cells, fill, taps and macros stay.
+set clock_cells [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] 1 }
+    }
+}
+
+proc higher_vt {name} {
+    if {[regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L higher]} { return $higher }
+    if {[regsub {_ASAP7_75t_L$} $name _ASAP7_75t_R higher]} { return $higher }
+    return ""
+}
+
+proc cell_slack {inst} {
+    set worst 1e30
+    foreach pin [get_pins -quiet -of_objects [sta::db_inst_to_sta $inst]] {
+        if {[get_property $pin direction] ne "output"} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc failing_ends {} {
+    set ends [dict create]
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        dict set ends [get_full_name [get_property $end endpoint]] [get_property $end slack]
+    }
+    return $ends
+}
+
+proc worst_slacks {} {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+    list $setup $hold
+}
+
+set swapped_from [dict create]
+
+# Every swapped cell on the worst path into an end that now fails, or fails by more than before,
+# goes back to its original master.
+proc revert_paths {before} {
+    set reverted 0
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $end endpoint]]
+        if {[dict exists $before $name] && [get_property $end slack] >= [dict get $before $name] - 0.5} continue
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set cell [$inst getName]
+            if {![dict exists $::swapped_from $cell]} continue
+            set original [dict get $::swapped_from $cell]
+            if {[[$inst getMaster] getName] ne $original} {
+                $inst swapMaster [$::db findMaster $original]
+                incr reverted
+            }
+        }
+    }
+    return $reverted
+}
+
+lassign [worst_slacks] setup_start hold_start
+puts [format "Recovery start: setup %.1f ps, hold %.1f ps" $setup_start $hold_start]
+
+# PASSES
+# Cells with the most slack go first. Each pass swaps every candidate over its threshold by one
+# step, then reverts the swaps on paths that now fail, until none does. Slacks are read for all
+# cells before any swap, so the timer updates once a pass.
+foreach threshold {200 120 80 50 30 20 12} {
+    set before [failing_ends]
+    set chosen {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_fill $master] || [dict exists $clock_cells [$inst getName]]} continue
+        set higher [higher_vt [$master getName]]
+        if {$higher eq "" || [$db findMaster $higher] eq "NULL"} continue
+        if {[cell_slack $inst] < $threshold} continue
+        lappend chosen $inst $higher
+    }
+    foreach {inst higher} $chosen {
+        if {![dict exists $swapped_from [$inst getName]]} {
+            dict set swapped_from [$inst getName] [[$inst getMaster] getName]
+        }
+        $inst swapMaster [$db findMaster $higher]
+    }
+    set reverted 0
+    for {set round 0} {$round < 10} {incr round} {
+        set step [revert_paths $before]
+        incr reverted $step
+        if {!$step} break
+    }
+    lassign [worst_slacks] setup hold
+    puts [format "Recovery pass over %d ps: %d swapped, %d reverted, setup %.1f ps, hold %.1f ps" \
+        $threshold [expr {[llength $chosen] / 2}] $reverted $setup $hold]
+}
+
+lassign [worst_slacks] setup_end hold_end
+if {$setup_end < min(0.0, $setup_start) - 0.5 || $hold_end < min(0.0, $hold_start) - 0.5} {
+    error [format "recover: slack fell from %.1f / %.1f to %.1f / %.1f ps" $setup_start $hold_start $setup_end $hold_end]
+}
+save_stage 5_4_recover
+file copy -force $backend/5_3_eco.spef $backend/5_4_recover.spef
+
+# REPORTS
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+catch {source $flow_dir/../scripts/vt_mix.tcl}
