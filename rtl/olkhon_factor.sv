@@ -38,7 +38,7 @@ module olkhon_factor (
     PHASE_DRAIN                         // last reciprocal
   } phase_t;
 
-  // lower-triangle index of row i: i(i-1)/2
+  // lower-triangle index of (i, 0), i(i-1)/2
   function automatic logic [4:0] triangle(input logic [2:0] i);
     case (i)
       3'd2: return 5'd1;
@@ -51,7 +51,7 @@ module olkhon_factor (
     endcase
   endfunction
 
-  // store entry of a solve step: L_ik as its lower-triangle index, R_i as 32 + i
+  // store entry of a solve step, L_ik at its lower-triangle index and R_i at 32 + i
   function automatic logic [5:0] step_entry(input int step);
     int n;
     if (step < 28) begin
@@ -98,7 +98,7 @@ module olkhon_factor (
   );
 
   // RUN CONTROL
-  // Start restarts at subband 0 and keeps full buffers; abort also empties them.
+  // Start restarts at subband 0 and keeps full buffers. Abort also empties them.
 
   assign restart = start || abort;
   assign buffer = subband[0];
@@ -152,8 +152,8 @@ module olkhon_factor (
   end
 
   // SEQUENCER
-  // Ops issue in order and wait for their operands; a row's MACs issue back to back
-  // into one accumulator.
+  // Ops issue in order, at most every other cycle, and wait for their operands and for
+  // a pending Newton product. A row's MACs go to one accumulator.
 
   phase_t phase;
   logic [2:0] column;
@@ -177,6 +177,8 @@ module olkhon_factor (
   logic [27:0] c_ready;
   logic [27:0] l_ready;
   logic [7:0] r_ready;
+  logic read_valid;
+  logic newton_request;
 
   always_comb begin
     op_kind = KIND_MAC;
@@ -231,7 +233,7 @@ module olkhon_factor (
     endcase
   end
 
-  assign issue = active && !restart && phase != PHASE_IDLE && phase != PHASE_DRAIN && op_ready;
+  assign issue = active && !restart && phase != PHASE_IDLE && phase != PHASE_DRAIN && op_ready && !read_valid && !newton_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
@@ -293,7 +295,6 @@ module olkhon_factor (
 
   // READ STAGE
 
-  logic read_valid;
   logic [1:0] read_kind;
   logic read_first;
   logic read_last;
@@ -330,12 +331,13 @@ module olkhon_factor (
     end
   end
 
-  // The Gram read leaves from the read stage, so its word arrives with the product.
+  // The Gram read leaves from the read stage, so its word arrives with the product. None
+  // leaves after an abort, because ingest may write the Gram RAM right after one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gram_ce <= 1'b0;
     end else begin
-      gram_ce <= read_valid && read_first;
+      gram_ce <= read_valid && read_first && !restart;
     end
   end
 
@@ -355,8 +357,7 @@ module olkhon_factor (
   logic [47:0] l_store [2][28];
   logic [23:0] r_store [2][8];
 
-  // An L op carries R in the imaginary part of its L operand.
-  assign l_operand = (read_kind == KIND_LMUL) ? {r_store[buffer][read_column], 24'd0} : l_store[buffer][read_l_index];
+  assign l_operand = (read_kind == KIND_LMUL) ? {24'd0, r_store[buffer][read_column]} : l_store[buffer][read_l_index];
   assign c_operand = c_work[read_c_index];
 
   logic l_valid;
@@ -456,6 +457,12 @@ module olkhon_factor (
 
   // DATA PATH
 
+  logic newton_grant;
+  logic newton_done;
+  logic [31:0] newton_x;
+  logic [31:0] newton_y;
+  logic [31:0] newton_value;
+
   olkhon_factor_mac u_mac (
     .clk(clk),
     .gclk(gclk),
@@ -470,6 +477,12 @@ module olkhon_factor (
     .read_part(read_part),
     .l_operand(l_operand),
     .c_operand(c_operand),
+    .newton_request(newton_request),
+    .newton_x(newton_x),
+    .newton_y(newton_y),
+    .newton_grant(newton_grant),
+    .newton_done(newton_done),
+    .newton_value(newton_value),
     .gram_rdata(gram_rdata),
     .alpha(alpha_held),
     .l_valid(l_valid),
@@ -489,6 +502,12 @@ module olkhon_factor (
     .flush(restart),
     .start(d_valid),
     .d(d_value),
+    .newton_request(newton_request),
+    .newton_x(newton_x),
+    .newton_y(newton_y),
+    .newton_grant(newton_grant),
+    .newton_done(newton_done),
+    .newton_value(newton_value),
     .done(recip_done),
     .value(recip_value),
     .clamp(recip_clamp)

@@ -1,4 +1,4 @@
-// Reciprocal of a diagonal entry from a seed table and two Newton steps.
+// Reciprocal of a diagonal entry from a seed table and two Newton steps on the MAC's multiplier.
 module olkhon_factor_recip (
   input  logic clk,
   input  logic gclk,
@@ -6,6 +6,15 @@ module olkhon_factor_recip (
   input  logic flush,
   input  logic start,
   input  logic [31:0] d,               // s32.24
+
+  // Newton products on the MAC
+  output logic newton_request,
+  output logic [31:0] newton_x,
+  output logic [31:0] newton_y,
+  input  logic newton_grant,
+  input  logic newton_done,
+  input  logic [31:0] newton_value,
+
   output logic done,
   output logic [23:0] value,           // s24.18
   output logic clamp
@@ -27,26 +36,60 @@ module olkhon_factor_recip (
   end
 
   // SEQUENCE
-  // One bit a cycle: normalize, seed, then two Newton steps of two products each
-  // (two cycles of multiply and one of narrowing), then the final shift in two cycles.
+  // Four products: m r, e r, m r, e r. The next one is requested in the cycle the last
+  // returns, with its operand taken straight from the result.
 
-  localparam int STEPS = 16;
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_NORMALIZE,
+    STATE_SEED,
+    STATE_REQUEST,
+    STATE_WAIT,
+    STATE_SHIFT,
+    STATE_ROUND
+  } state_t;
 
-  logic [STEPS-1:0] phase;
-  logic use_error;
+  state_t state;
+  logic [1:0] product_count;
+  logic returned;                       // a product returns this cycle
+
+  assign returned = state == STATE_WAIT && newton_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      phase <= '0;
+      state <= STATE_IDLE;
+      product_count <= '0;
       done <= 1'b0;
     end else begin
-      phase <= {phase[STEPS-2:0], start};
-      done <= phase[STEPS-1];
+      done <= state == STATE_ROUND;
+      case (state)
+        STATE_IDLE: begin
+          if (start) begin
+            state <= STATE_NORMALIZE;
+          end
+        end
+        STATE_NORMALIZE: state <= STATE_SEED;
+        STATE_SEED: state <= STATE_REQUEST;
+        STATE_REQUEST: begin
+          if (newton_grant) begin
+            state <= STATE_WAIT;
+          end
+        end
+        STATE_WAIT: begin
+          if (newton_done) begin
+            product_count <= product_count + 2'd1;
+            if (product_count == 2'd3) begin
+              state <= STATE_SHIFT;
+            end else if (!newton_grant) begin
+              state <= STATE_REQUEST;
+            end
+          end
+        end
+        STATE_SHIFT: state <= STATE_ROUND;
+        default: state <= STATE_IDLE;
+      endcase
     end
   end
-
-  // the second product of each step multiplies r by e instead of m
-  assign use_error = phase[5] || phase[11];
 
   // NORMALIZE
   // D below 2^19, negative values included, is raised to 2^19 and flagged.
@@ -77,7 +120,7 @@ module olkhon_factor_recip (
   end
 
   always_ff @(posedge gclk) begin
-    if (phase[0]) begin
+    if (state == STATE_NORMALIZE) begin
       mantissa <= d_clamped << (5'd30 - lead);
       final_shift <= lead - 5'd12;
       clamp <= below;
@@ -85,49 +128,39 @@ module olkhon_factor_recip (
   end
 
   // NEWTON STEPS
+  // A step cannot overshoot 1/m, so r stays at or below 2^30 + 2, and e = 2^31 - t within
+  // 2^30 +- 2^23; both go to the multiplier as signed 32-bit operands.
 
   logic [31:0] r;                       // u32.30
-  logic signed [32:0] error;            // 2^31 - t
-  logic signed [32:0] multiplicand;
-  logic signed [49:0] partial_high;
-  logic signed [49:0] partial_low;
-  logic signed [65:0] product;
-  logic signed [36:0] rounded;
-  logic [31:0] narrowed;                // narrowu(product, 30, 32)
-  logic up;
+  logic [31:0] error;
+  logic [31:0] returned_error;
+  logic next_is_error;                  // the product to request is e r
 
-  assign multiplicand = use_error ? error : $signed({2'b00, mantissa});
-
-  always_ff @(posedge gclk) begin
-    partial_high <= multiplicand * $signed({1'b0, r[31:16]});
-    partial_low <= multiplicand * $signed({1'b0, r[15:0]});
-    product <= (66'(partial_high) <<< 16) + 66'(partial_low);
-  end
-
-  assign up = product[29] && ((|product[28:0]) || product[30]);
-  assign rounded = 37'($signed(product[65:30])) + 37'(up);
+  assign returned_error = 32'h80000000 - newton_value;
+  assign next_is_error = returned ? !product_count[0] : product_count[0];
+  assign newton_request = state == STATE_REQUEST || (returned && product_count != 2'd3);
 
   always_comb begin
-    if (rounded[36]) begin
-      narrowed = '0;
-    end else if (rounded[35:32] != '0) begin
-      narrowed = '1;
+    if (next_is_error) begin
+      newton_x = returned ? returned_error : error;
     end else begin
-      narrowed = rounded[31:0];
+      newton_x = {1'b0, mantissa};
     end
   end
 
+  assign newton_y = (returned && !next_is_error) ? newton_value : r;
+
   always_ff @(posedge gclk) begin
-    if (phase[1]) begin
+    if (state == STATE_SEED) begin
       r <= {2'b00, seed_table[mantissa[29:24]], 14'd0};
-    end else if (phase[7] || phase[13]) begin
-      r <= narrowed;
+    end else if (returned && product_count[0]) begin
+      r <= newton_value;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (phase[4] || phase[10]) begin
-      error <= 33'sh80000000 - $signed({1'b0, narrowed});
+    if (returned && !product_count[0]) begin
+      error <= returned_error;
     end
   end
 
@@ -140,7 +173,7 @@ module olkhon_factor_recip (
   logic [25:0] sum;
 
   always_ff @(posedge gclk) begin
-    if (phase[14]) begin
+    if (state == STATE_SHIFT) begin
       shifted <= 26'(r >> (final_shift - 5'd1));
       sticky <= |(r & ((32'd1 << (final_shift - 5'd1)) - 32'd1));
     end
@@ -149,7 +182,7 @@ module olkhon_factor_recip (
   assign sum = 26'(shifted[25:1]) + 26'(shifted[0] && (sticky || shifted[1]));
 
   always_ff @(posedge gclk) begin
-    if (phase[15]) begin
+    if (state == STATE_ROUND) begin
       value <= (sum > 26'h7fffff) ? 24'h7fffff : sum[23:0];
     end
   end
