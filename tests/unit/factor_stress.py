@@ -130,6 +130,16 @@ def tie_fault(shift, bits, up):
     return narrow
 
 
+def tie_fault_unsigned(up):
+    proper = model.narrowu
+
+    def narrowu(value, s, b):
+        if (s, b) == (30, 32) and value % (1 << s) == 1 << (s - 1):
+            return proper((value >> s) + int(up), 0, b)
+        return proper(value, s, b)
+    return narrowu
+
+
 def term_tie(rng, up):
     # A tie in a product's narrowing moves the accumulator by one LSB, which seldom
     # reaches C, so sparse matrices are drawn until it does at alpha 0.
@@ -144,6 +154,25 @@ def term_tie(rng, up):
             return diagonal, lower
 
 
+def newton_tie(rng):
+    # A tie in a Newton product moves r by one unit in 2^30, which reaches R only for a
+    # few D; the diagonal takes one found for each wrong tie rule, at alpha 0.
+    proper = model.narrowu
+    diagonal = []
+    for up in (True, False):
+        while True:
+            d = rng.randrange(1 << 19, 1 << 20)
+            expected = model.recip(d)
+            model.narrowu = tie_fault_unsigned(up)
+            faulty = model.recip(d)
+            model.narrowu = proper
+            if faulty != expected:
+                diagonal.append(d)
+                break
+    diagonal += [rng.randrange(1 << 19, 1 << 21) for _ in range(model.LAYERS - 2)]
+    return diagonal, {entry: (0, 0) for entry in model.LOWER}
+
+
 # FILES
 
 def main():
@@ -154,8 +183,8 @@ def main():
     rng = random.Random(args.seed)
 
     makers = [from_channel, wild, skewed, large_diagonal, sparse, sparse, tie_diagonal]
-    grams = [term_tie(rng, True), term_tie(rng, False)]
-    grams += [rng.choice(makers)(rng) for _ in range(model.SUBBANDS - 2)]
+    grams = [term_tie(rng, True), term_tie(rng, False), newton_tie(rng)]
+    grams += [rng.choice(makers)(rng) for _ in range(model.SUBBANDS - 3)]
     alphas = [0] + [rng.choice(ALPHAS) if rng.random() < 0.6 else rng.randrange(1 << 32)
                     for _ in range(model.RESOLVES - 1)]
 
