@@ -60,6 +60,8 @@ module factor_tb;
 
   olkhon_gram_ram u_gram (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
     .ce(loading ? load_ce : gram_ce),
     .we(loading),
     .addr(loading ? load_addr : gram_addr),
