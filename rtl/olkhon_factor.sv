@@ -357,8 +357,14 @@ module olkhon_factor (
   logic [47:0] l_store [2][28];
   logic [23:0] r_store [2][8];
 
-  assign l_operand = (read_kind == KIND_LMUL) ? {24'd0, r_store[buffer][read_column]} : l_store[buffer][read_l_index];
-  assign c_operand = c_work[read_c_index];
+  // Indices 28 to 31 never occur; reading them as zero keeps the mux free of unknowns.
+  logic [47:0] l_entry;
+  logic [63:0] c_entry;
+
+  assign l_entry = (read_l_index < 5'd28) ? l_store[buffer][read_l_index] : '0;
+  assign c_entry = (read_c_index < 5'd28) ? c_work[read_c_index] : '0;
+  assign l_operand = (read_kind == KIND_LMUL) ? {24'd0, r_store[buffer][read_column]} : l_entry;
+  assign c_operand = c_entry;
 
   logic l_valid;
   logic [4:0] l_dest;
