@@ -98,9 +98,9 @@ module olkhon_solve
   } rhs_step_t;
 
   // Right-hand side b_l of a subband is written into the ring in one step: b_0,
-  // b_2 and b_1 in steps 61-63 of the subband before, as soon as that subband has
-  // last read x_0 (init of row 0), x_2 and x_1; b_3 to b_7 in steps of the
-  // subband itself that write no result, ahead of the first step of their row.
+  // b_2 and b_1 in steps 61-63 of the subband before, once that subband has read
+  // z_0, x_2 and x_1 for the last time; b_3 to b_7 in steps of the subband itself
+  // that write no result, ahead of the first step of their row.
   function automatic rhs_step_t decode_rhs(input logic [5:0] step);
     case (step)
       6'd61: return '{1'b1, 1'b1, 3'd0};
@@ -215,6 +215,7 @@ module olkhon_solve
   // 5 (first lane), loads into the lanes two cycles later, and eight ring writes
   // from slot 7 on.
   rhs_step_t rhs;
+  logic rhs_frame;
   logic rhs_active;
   logic [3:0] rhs_subband;
   logic [2:0] rhs_left;
@@ -222,7 +223,8 @@ module olkhon_solve
   logic rhs_start;
 
   assign rhs = decode_rhs(step);
-  assign rhs_active = state == STATE_RUN && rhs.hit && (rhs.next ? frame < 5'(SUBBANDS) : (frame >= 5'd1 && frame <= 5'(SUBBANDS)));
+  assign rhs_frame = rhs.next ? frame < 5'(SUBBANDS) : (frame >= 5'd1 && frame <= 5'(SUBBANDS));
+  assign rhs_active = state == STATE_RUN && rhs.hit && rhs_frame;
   assign rhs_subband = rhs.next ? frame[3:0] : 4'(frame - 5'd1);
   assign rhs_start = rhs_active && slot == 3'd7;
 

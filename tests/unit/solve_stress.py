@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Write full-scale factors and channels with the model's solve, in the dump layout.
-
-Factors of an LDL never reach the ends of their formats, so these are drawn
-directly: L up to +-32, R up to 32 and h at full scale drive the product
-narrowing, the accumulators and the work values into saturation, while the
-other subbands stay in range.
-"""
 import argparse
 import os
 import random
@@ -15,6 +8,12 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import olkhon_model as model  # noqa: E402
 
 FULL = [-(1 << 23), (1 << 23) - 1]
+
+
+# FACTORS AND CHANNEL
+# An LDL never brings its factors near the ends of their formats, so they are drawn
+# here directly. Level 2 (L up to +-32, R up to 32, h at full scale) saturates the
+# products, the accumulators and the work values; levels 0 and 1 stay mostly in range.
 
 
 def factor_part(rng, level):
@@ -49,7 +48,7 @@ def random_factor(rng, level):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="full-scale slot for the solve unit bench")
+    parser = argparse.ArgumentParser(description="full-scale factors and channel in the dump layout, solved by the model")
     parser.add_argument("--out", required=True, help="folder for ingest.hex and resolveR/")
     parser.add_argument("--resolves", type=int, default=2)
     parser.add_argument("--seed", type=int, default=7)
