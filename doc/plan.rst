@@ -442,8 +442,11 @@ antennas, one layer) when x_i of slot 7 is known, so eight words a subband;
 lanes 0 and 1 write the weight macro 0, lanes 2 and 3 macro 1, and the second
 lane of a pair writes one cycle after the first.
 
-The right-hand sides of the next subband (8 words a lane) are read from the
-channel macros during the current subband and held in a second buffer.
+The right-hand sides b = conj(h) go straight into the working vector, so the
+lane keeps no second buffer. Words 0 to 2 of subband s are read and written in
+steps 61 to 63 of subband s-1, where those entries are no longer needed, and
+words 3 to 7 during steps 1, 3, 6, 10 and 15 of subband s, ahead of the rows
+that start from them.
 
 Factor schedule
 ~~~~~~~~~~~~~~~
