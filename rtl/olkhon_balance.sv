@@ -7,6 +7,7 @@ module olkhon_balance
   input  logic scan_en,
   input  logic slot_init,
   input  logic [ANTENNAS-1:0][LIMIT_W-1:0] limit,
+  output logic limits_busy,
   input  logic [LAYERS-1:0][GAIN_W-1:0] gain_init,
   input  logic [GAIN_STEP_W-1:0] gain_step,
   input  logic start,
@@ -24,16 +25,20 @@ module olkhon_balance
 );
 
   localparam int POWER_W = 36;                  // S is at most 2^35, bits 39 to 36 stay zero
-  localparam int SUM_W = 72;                    // E - Leff 2^30, signed
-  localparam int HALF_W = SUM_W / 2;
-  localparam int HIGH_W = SUM_W - 30;           // bits of E above 2^30
+  localparam int SUM_W = 71;                    // E - Leff 2^30, signed
+  localparam int LOW_W = 30;                    // bits of the sums below 2^30
+  localparam int HIGH_W = SUM_W - LOW_W;
   localparam int SQUARE_W = 2 * GAIN_W;
   localparam int SQUARE_DIGITS = SQUARE_W / 2 + 1;
   localparam int GAIN_DIGITS = GAIN_W / 2 + 1;
+  localparam int ROOT_W = 16;
+  localparam int MULTIPLIERS = 2;
   localparam int SLOT_W = 3;
   localparam int LAYER_W = 3;
   localparam int PA_W = 5;
+  localparam int COUNT_W = 6;                   // 32 updates, and at most 29 back-off steps
   localparam int UPDATES = 8;
+  localparam int INIT_LAST_STEP = 17;
 
   typedef enum logic [1:0] {
     OP_LOAD = 2'd0,
@@ -42,20 +47,24 @@ module olkhon_balance
     OP_SHRINK = 2'd3
   } op_t;
 
+  // A read gives the same address of all four banks; half selects banks 0 and 1 or 2 and 3.
   typedef struct packed {
     logic valid;
     logic reread;                               // worst PA's terms, else evaluation
+    logic half;
     logic [SLOT_W-1:0] slot;
     logic [LAYER_W-1:0] layer;
   } tag_t;
 
   // CLOCK GATES
   logic data_clk;
-  logic leff_clk;
+  logic root_clk;
   logic hold_clk;
+  logic leff_clk;
   logic init_active;
-  logic leff_write;
+  logic root_write;
   logic hold_load;
+  logic leff_load;
 
   olkhon_clock_gate u_data_gate (
     .clk(clk),
@@ -64,11 +73,11 @@ module olkhon_balance
     .gclk(data_clk)
   );
 
-  olkhon_clock_gate u_leff_gate (
+  olkhon_clock_gate u_root_gate (
     .clk(clk),
-    .en(leff_write || !rst_n),
+    .en(root_write || !rst_n),
     .scan_en(scan_en),
-    .gclk(leff_clk)
+    .gclk(root_clk)
   );
 
   olkhon_clock_gate u_hold_gate (
@@ -76,6 +85,13 @@ module olkhon_balance
     .en(hold_load || !rst_n),
     .scan_en(scan_en),
     .gclk(hold_clk)
+  );
+
+  olkhon_clock_gate u_leff_gate (
+    .clk(clk),
+    .en(leff_load || !rst_n),
+    .scan_en(scan_en),
+    .gclk(leff_clk)
   );
 
   // SEQUENCE CONTROL
@@ -103,16 +119,20 @@ module olkhon_balance
   logic op_active;
   logic [LAYER_W-1:0] op_layer;
   op_t op_kind;
+  logic [COUNT_W-1:0] update_total;
+  logic [COUNT_W-1:0] backoff_total;
 
-  assign init_finish = init_active && init_step == 5'd18 && init_pa == PA_W'(ANTENNAS - 1);
+  assign init_finish = init_active && init_step == 5'(INIT_LAST_STEP) && init_pa == PA_W'(ANTENNAS - 1);
   assign launch = !slot_init && !running && !init_active && (start || start_pending);
   assign finish = decide && (!any_over || (updates_done == 4'(UPDATES) && !last_resolve));
   assign finish_pass = !any_over;
   assign update_go = decide && any_over && updates_done != 4'(UPDATES);
   assign backoff_go = decide && any_over && updates_done == 4'(UPDATES) && last_resolve;
   assign reread_go = update_go;
-  assign reread_last = bal_re && issue_reread && bal_raddr[LAYER_W-1:0] == '1;
   assign eval_go = launch || reread_last || backoff_eval;
+
+  // The limit registers are read live, so they must not change until the last PA is converted.
+  assign limits_busy = slot_init || init_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n || slot_init) begin
@@ -120,7 +140,7 @@ module olkhon_balance
       init_pa <= '0;
       init_step <= '0;
     end else if (init_active) begin
-      if (init_step == 5'd18) begin
+      if (init_step == 5'(INIT_LAST_STEP)) begin
         init_step <= '0;
         init_pa <= init_pa + 1'b1;
         init_active <= !init_finish;
@@ -180,29 +200,32 @@ module olkhon_balance
 
   always_ff @(posedge clk) begin
     if (!rst_n || slot_init) begin
-      update_count <= '0;
-      backoff_steps <= '0;
+      update_total <= '0;
+      backoff_total <= '0;
       backoff_used <= 1'b0;
     end else begin
       if (update_go) begin
-        update_count <= update_count + 1'b1;
+        update_total <= update_total + 1'b1;
       end
       if (backoff_go) begin
-        backoff_steps <= backoff_steps + 1'b1;
+        backoff_total <= backoff_total + 1'b1;
         backoff_used <= 1'b1;
       end
     end
   end
 
+  assign update_count = 16'(update_total);
+  assign backoff_steps = 16'(backoff_total);
+
   // EFFECTIVE LIMITS
-  // Bit-serial square root, two radicand bits a step; then (root - 8)^2 = limit - remainder - 16 root + 64.
+  // Bit-serial square root, two radicand bits a step. Each PA keeps isqrt(limit) - 8, or 0 where
+  // the root is 8 or less, and its square is Leff.
   logic [LIMIT_W-1:0] radicand;
   logic [16:0] remainder;
-  logic [15:0] root;
+  logic [ROOT_W-1:0] root;
   logic [18:0] remainder_shifted;
   logic [19:0] trial_difference;
-  logic [20:0] offset;
-  logic [LIMIT_W-1:0] leff [ANTENNAS];
+  logic [ROOT_W-1:0] limit_root [ANTENNAS];
 
   assign remainder_shifted = {remainder, radicand[LIMIT_W-1:LIMIT_W-2]};
   assign trial_difference = {1'b0, remainder_shifted} - {2'b00, root, 2'b01};
@@ -217,39 +240,43 @@ module olkhon_balance
       root <= {root[14:0], !trial_difference[19]};
       remainder <= trial_difference[19] ? remainder_shifted[16:0] : trial_difference[16:0];
     end
-    offset <= 21'(remainder) + {1'b0, root, 4'b0000} - 21'd64;
   end
 
-  // The limits are converted in PA order and shifted in at the top, so PA a ends in leff[a].
-  assign leff_write = init_active && init_step == 5'd18;
+  // The roots are written in PA order and shifted in at the top, so PA a ends in limit_root[a].
+  assign root_write = init_active && init_step == 5'(INIT_LAST_STEP);
 
-  always_ff @(posedge leff_clk) begin
+  always_ff @(posedge root_clk) begin
     for (int pa = 0; pa < ANTENNAS - 1; pa++) begin
-      leff[pa] <= leff[pa+1];
+      limit_root[pa] <= limit_root[pa+1];
     end
-    leff[ANTENNAS-1] <= root > 16'd8 ? limit[init_pa] - LIMIT_W'(offset) : '0;
+    limit_root[ANTENNAS-1] <= root > ROOT_W'(8) ? root - ROOT_W'(8) : '0;
   end
 
   // BANK READS
-  // An evaluation reads all 64 addresses; an update then reads the worst PA's eight layers again.
+  // An evaluation reads every address twice, once for each half, eight layers at a time. An
+  // update then reads the worst PA's eight layers again.
   logic [PA_W-1:0] best_index;
+  logic [SLOT_W+1+LAYER_W-1:0] read_count;      // slot, half, layer
+
+  assign bal_raddr = {read_count[6:4], read_count[2:0]};
+  assign reread_last = bal_re && issue_reread && read_count[2:0] == '1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || slot_init) begin
       bal_re <= 1'b0;
-      bal_raddr <= '0;
+      read_count <= '0;
       issue_reread <= 1'b0;
     end else if (eval_go) begin
       bal_re <= 1'b1;
-      bal_raddr <= '0;
+      read_count <= '0;
       issue_reread <= 1'b0;
     end else if (reread_go) begin
       bal_re <= 1'b1;
-      bal_raddr <= {best_index[SLOT_W-1:0], 3'd0};
+      read_count <= {best_index[SLOT_W-1:0], best_index[PA_W-1], 3'd0};
       issue_reread <= 1'b1;
     end else if (bal_re) begin
-      bal_re <= bal_raddr != '1;
-      bal_raddr <= bal_raddr + 1'b1;
+      bal_re <= read_count != '1;
+      read_count <= read_count + 1'b1;
     end
   end
 
@@ -262,7 +289,7 @@ module olkhon_balance
         tag[stage] <= '0;
       end
     end else begin
-      tag[1] <= '{valid: bal_re, reread: issue_reread, slot: bal_raddr[5:3], layer: bal_raddr[2:0]};
+      tag[1] <= '{valid: bal_re, reread: issue_reread, half: read_count[3], slot: read_count[6:4], layer: read_count[2:0]};
       for (int stage = 2; stage <= 5; stage++) begin
         tag[stage] <= tag[stage-1];
       end
@@ -270,17 +297,16 @@ module olkhon_balance
   end
 
   // POWER TERMS
+  // Multiplier m takes bank m of the half, so PA {half, m, slot} of every read.
   logic [LAYERS-1:0][SQUARE_W-1:0] gain_square;
   logic [SQUARE_DIGITS-1:0] recoded_plus_one;
   logic [SQUARE_DIGITS-1:0] recoded_minus_one;
   logic [SQUARE_DIGITS-1:0] recoded_plus_two;
   logic [SQUARE_DIGITS-1:0] recoded_minus_two;
-  logic [BANKS-1:0][POWER_W-1:0] power;
-  logic [SUM_W-1:0] acc_sum [BANKS];
-  logic [SUM_W-1:0] acc_carry [BANKS];
-  logic [SUM_W-1:0] hold_sum [BANKS];
-  logic [SUM_W-1:0] hold_carry [BANKS];
-  logic [SUM_W-1:0] test_offset;                // floor(-E*/8) of the worst PA
+  logic [SUM_W-1:0] acc_sum [MULTIPLIERS];
+  logic [SUM_W-1:0] acc_carry [MULTIPLIERS];
+  logic [SUM_W-1:0] hold_sum;                   // second multiplier's sum, for its judgement
+  logic [SUM_W-1:0] hold_carry;
 
   olkhon_booth_recode #(
     .MULTIPLIER_W(SQUARE_W)
@@ -294,18 +320,13 @@ module olkhon_balance
 
   assign hold_load = tag[5].valid && !tag[5].reread && tag[5].layer == '1;
 
-  always_ff @(posedge data_clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      power[bank] <= bank_rdata[bank][POWER_W-1:0];
-    end
-  end
-
-  // Each bank keeps its own copy of the digits, which fan out to a whole row each.
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+  // Each multiplier keeps its own copy of the digits, which fan out to a whole row each.
+  for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
     logic [SQUARE_DIGITS-1:0] digit_plus_one;
     logic [SQUARE_DIGITS-1:0] digit_minus_one;
     logic [SQUARE_DIGITS-1:0] digit_plus_two;
     logic [SQUARE_DIGITS-1:0] digit_minus_two;
+    logic [POWER_W-1:0] power;
     logic [SUM_W-1:0] product_sum;
     logic [SUM_W-1:0] product_carry;
     logic [SUM_W-1:0] term_sum;
@@ -316,9 +337,6 @@ module olkhon_balance
     logic [SUM_W-1:0] partial_carry;
     logic [SUM_W-1:0] sum_q;
     logic [SUM_W-1:0] carry_q;
-    logic [SUM_W-1:0] hold_sum_q;
-    logic [SUM_W-1:0] hold_carry_q;
-    logic [LIMIT_W-1:0] pa_leff;
 
     olkhon_multiply_add #(
       .DIGITS(SQUARE_DIGITS),
@@ -331,18 +349,16 @@ module olkhon_balance
       .minus_one(digit_minus_one),
       .plus_two(digit_plus_two),
       .minus_two(digit_minus_two),
-      .multiplicand(power[bank]),
+      .multiplicand(power),
       .addend_a('0),
       .addend_b('0),
       .sum(product_sum),
       .carry(product_carry)
     );
 
-    // Layer 0 starts the PA's sum at -Leff 2^30 (the complement here, its one in the carry row).
-    // A worst-PA term starts at floor(-E*/8), so its sign alone answers 8 g^2 S >= E*.
-    assign pa_leff = leff[{2'(bank), tag[4].slot}];
-    assign addend = tag[4].reread ? test_offset : (tag[4].layer == '0 ? {10'h3FF, ~pa_leff, 30'h3FFF_FFFF} : sum_q);
-    assign feedback = tag[4].reread ? '0 : (tag[4].layer == '0 ? SUM_W'(1) : carry_q);
+    // Layer 0 starts the PA's sum E afresh, and a worst-PA term stands alone.
+    assign addend = (tag[4].reread || tag[4].layer == '0) ? '0 : sum_q;
+    assign feedback = (tag[4].reread || tag[4].layer == '0) ? '0 : carry_q;
 
     assign partial_sum = term_sum ^ term_carry ^ addend;
     assign partial_carry = {(term_sum[SUM_W-2:0] & term_carry[SUM_W-2:0]) | (term_sum[SUM_W-2:0] & addend[SUM_W-2:0]) | (term_carry[SUM_W-2:0] & addend[SUM_W-2:0]), 1'b0};
@@ -352,6 +368,7 @@ module olkhon_balance
       digit_minus_one <= recoded_minus_one;
       digit_plus_two <= recoded_plus_two;
       digit_minus_two <= recoded_minus_two;
+      power <= bank_rdata[{tag[2].half, 1'(m)}][POWER_W-1:0];
     end
 
     always_ff @(posedge data_clk) begin
@@ -361,32 +378,33 @@ module olkhon_balance
       carry_q <= {(partial_sum[SUM_W-2:0] & partial_carry[SUM_W-2:0]) | (partial_sum[SUM_W-2:0] & feedback[SUM_W-2:0]) | (partial_carry[SUM_W-2:0] & feedback[SUM_W-2:0]), 1'b0};
     end
 
-    always_ff @(posedge hold_clk) begin
-      hold_sum_q <= sum_q;
-      hold_carry_q <= carry_q;
-    end
+    assign acc_sum[m] = sum_q;
+    assign acc_carry[m] = carry_q;
+  end
 
-    assign acc_sum[bank] = sum_q;
-    assign acc_carry[bank] = carry_q;
-    assign hold_sum[bank] = hold_sum_q;
-    assign hold_carry[bank] = hold_carry_q;
+  always_ff @(posedge hold_clk) begin
+    hold_sum <= acc_sum[1];
+    hold_carry <= acc_carry[1];
   end
 
   // WORST PA
-  // The four sums of a slot are judged one every two cycles, with each add and compare split in two.
-  logic judge_active;
-  logic [2:0] judge_count;
-  logic [SLOT_W-1:0] judge_slot;
-  logic [1:0] judge_bank;
-  logic [3:1] judge_valid;
-  logic [3:1] judge_last;
-  logic [PA_W-1:0] judge_index [1:3];
-  logic [HALF_W:0] judge_low;
-  logic [HALF_W-1:0] judge_sum_high;
-  logic [HALF_W-1:0] judge_carry_high;
-  logic [LIMIT_W-1:0] judge_leff [1:3];
-  logic [SUM_W-1:0] judge_excess [2:3];
-  logic [LIMIT_W+1:0] judge_three_leff;
+  // The two sums of a group are judged two cycles apart: the first straight from its accumulator
+  // in the hold cycle, the second from the hold register. Each judgement forms E - Leff 2^30 in
+  // one add and compares it in the next cycle, with Leff = root^2 from the gain squarer.
+  logic judge_clk;
+  logic best_clk;
+  logic judge_first;
+  logic judge_second;
+  logic judge_load;
+  logic [2:1] judge_pending;
+  logic [2:1] judge_valid;
+  logic [2:1] judge_last;
+  logic [SUM_W-1:0] judge_sum;
+  logic [SUM_W-1:0] judge_carry;
+  logic [PA_W-1:0] judge_index;
+  logic [SUM_W-1:0] judge_excess;
+  logic [LIMIT_W-1:0] leff;
+  logic [LIMIT_W+1:0] three_leff;
   logic judge_over;
   logic judge_big;
   logic judge_high_greater;
@@ -396,93 +414,78 @@ module olkhon_balance
   logic judge_better;
   logic best_valid;
   logic [SUM_W-1:0] best_excess;
-  logic [LIMIT_W-1:0] best_leff;
 
-  assign judge_bank = judge_count[2:1];
+  assign judge_first = hold_load;
+  assign judge_second = judge_pending[2];
+  assign judge_load = judge_first || judge_second;
+
+  olkhon_clock_gate u_judge_gate (
+    .clk(clk),
+    .en(judge_load || !rst_n),
+    .scan_en(scan_en),
+    .gclk(judge_clk)
+  );
+
+  olkhon_clock_gate u_best_gate (
+    .clk(clk),
+    .en(judge_better || !rst_n),
+    .scan_en(scan_en),
+    .gclk(best_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n || slot_init) begin
-      judge_active <= 1'b0;
-      judge_count <= '0;
-      judge_slot <= '0;
+      judge_pending <= '0;
       judge_valid <= '0;
       judge_last <= '0;
       decide <= 1'b0;
     end else begin
-      if (hold_load) begin
-        judge_active <= 1'b1;
-        judge_count <= '0;
-        judge_slot <= tag[5].slot;
-      end else if (judge_active) begin
-        judge_active <= judge_count != 3'd7;
-        judge_count <= judge_count + 1'b1;
-      end
-      judge_valid <= {judge_valid[2:1], judge_active && !judge_count[0]};
-      judge_last <= {judge_last[2:1], judge_slot == '1 && judge_bank == 2'd3};
-      decide <= judge_valid[3] && judge_last[3];
+      judge_pending <= {judge_pending[1], judge_first};
+      judge_valid <= {judge_valid[1], judge_load};
+      judge_last <= {judge_last[1], judge_second && judge_index[PA_W-1] && judge_index[SLOT_W-1:0] == '1};
+      decide <= judge_valid[2] && judge_last[2];
     end
   end
 
-  always_ff @(posedge data_clk) begin
-    judge_index[1] <= {judge_bank, judge_slot};
-    judge_index[2] <= judge_index[1];
-    judge_index[3] <= judge_index[2];
-    judge_low <= {1'b0, hold_sum[judge_bank][HALF_W-1:0]} + {1'b0, hold_carry[judge_bank][HALF_W-1:0]};
-    judge_sum_high <= hold_sum[judge_bank][SUM_W-1:HALF_W];
-    judge_carry_high <= hold_carry[judge_bank][SUM_W-1:HALF_W];
-    judge_leff[1] <= leff[{judge_bank, judge_slot}];
-    judge_excess[2] <= {judge_sum_high + judge_carry_high + HALF_W'(judge_low[HALF_W]), judge_low[HALF_W-1:0]};
-    judge_leff[2] <= judge_leff[1];
-    judge_three_leff <= {2'b00, judge_leff[1]} + {1'b0, judge_leff[1], 1'b0};
-    judge_excess[3] <= judge_excess[2];
-    judge_leff[3] <= judge_leff[2];
+  // The second PA of a group differs from the first in its multiplier bit alone.
+  assign judge_sum = judge_second ? hold_sum : acc_sum[0];
+  assign judge_carry = judge_second ? hold_carry : acc_carry[0];
 
-    // Over: E > Leff 2^30. Big: E > 4 Leff 2^30, that is excess > 3 Leff 2^30.
-    judge_over <= !judge_excess[2][SUM_W-1] && judge_excess[2] != '0;
-    judge_big <= !judge_excess[2][SUM_W-1] && ({1'b0, judge_excess[2][SUM_W-2:30]} > HIGH_W'(judge_three_leff) || ({1'b0, judge_excess[2][SUM_W-2:30]} == HIGH_W'(judge_three_leff) && judge_excess[2][29:0] != '0));
-    judge_high_greater <= judge_excess[2][SUM_W-1:30] > best_excess[SUM_W-1:30];
-    judge_high_equal <= judge_excess[2][SUM_W-1:30] == best_excess[SUM_W-1:30];
-    judge_low_greater <= judge_excess[2][29:0] > best_excess[29:0];
-    judge_low_equal <= judge_excess[2][29:0] == best_excess[29:0];
+  always_ff @(posedge judge_clk) begin
+    judge_index <= judge_second ? {judge_index[PA_W-1], 1'b1, judge_index[SLOT_W-1:0]} : {tag[5].half, 1'b0, tag[5].slot};
+    judge_excess <= judge_sum + judge_carry - {HIGH_W'(leff), LOW_W'(0)};
+  end
+
+  // Over: E > Leff 2^30. Big: E > 4 Leff 2^30, that is excess > 3 Leff 2^30.
+  assign three_leff = {2'b00, leff} + {1'b0, leff, 1'b0};
+
+  always_ff @(posedge data_clk) begin
+    judge_over <= !judge_excess[SUM_W-1] && judge_excess != '0;
+    judge_big <= !judge_excess[SUM_W-1] && (judge_excess[SUM_W-1:LOW_W] > HIGH_W'(three_leff) || (judge_excess[SUM_W-1:LOW_W] == HIGH_W'(three_leff) && judge_excess[LOW_W-1:0] != '0));
+    judge_high_greater <= judge_excess[SUM_W-1:LOW_W] > best_excess[SUM_W-1:LOW_W];
+    judge_high_equal <= judge_excess[SUM_W-1:LOW_W] == best_excess[SUM_W-1:LOW_W];
+    judge_low_greater <= judge_excess[LOW_W-1:0] > best_excess[LOW_W-1:0];
+    judge_low_equal <= judge_excess[LOW_W-1:0] == best_excess[LOW_W-1:0];
   end
 
   // Only PAs that are over compete, so the excesses compared here are positive.
-  assign judge_better = judge_valid[3] && judge_over && (!best_valid || judge_high_greater || (judge_high_equal && (judge_low_greater || (judge_low_equal && judge_index[3] < best_index))));
+  assign judge_better = judge_valid[2] && judge_over && (!best_valid || judge_high_greater || (judge_high_equal && (judge_low_greater || (judge_low_equal && judge_index < best_index))));
 
   always_ff @(posedge clk) begin
     if (!rst_n || slot_init || eval_go) begin
       best_valid <= 1'b0;
       any_over <= 1'b0;
       any_big <= 1'b0;
-    end else if (judge_valid[3]) begin
+    end else if (judge_valid[2]) begin
       best_valid <= best_valid || judge_better;
       any_over <= any_over || judge_over;
       any_big <= any_big || judge_big;
     end
   end
 
-  always_ff @(posedge data_clk) begin
-    if (judge_better) begin
-      best_excess <= judge_excess[3];
-      best_leff <= judge_leff[3];
-      best_index <= judge_index[3];
-    end
-  end
-
-  // UPDATE THRESHOLD
-  // -E* = {~E_high + (E_low == 0), -E_low}, with E* = excess + Leff 2^30 and E_low the bits below 2^30.
-  logic [HIGH_W-1:0] worst_high;
-  logic worst_low_zero;
-  logic [29:0] worst_low_negated;
-  logic [SUM_W-1:0] worst_negated;
-
-  assign worst_negated = {~worst_high + HIGH_W'(worst_low_zero), worst_low_negated};
-
-  always_ff @(posedge data_clk) begin
-    worst_high <= best_excess[SUM_W-1:30] + HIGH_W'(best_leff);
-    worst_low_zero <= best_excess[29:0] == '0;
-    worst_low_negated <= -best_excess[29:0];
-    test_offset <= $signed(worst_negated) >>> 3;
+  always_ff @(posedge best_clk) begin
+    best_excess <= judge_excess;
+    best_index <= judge_index;
   end
 
   // LAYER TEST AND GAIN STEP
@@ -500,11 +503,9 @@ module olkhon_balance
   logic [SQUARE_W-1:0] step_sum;
   logic [SQUARE_W-1:0] step_carry;
   logic [SQUARE_W-1:0] step_product;
-  logic [HALF_W:0] test_low;
-  logic [HALF_W-1:0] test_sum_high;
-  logic [HALF_W-1:0] test_carry_high;
-  logic [HALF_W-1:0] test_high;
-  logic [1:0] worst_bank;
+  logic [SUM_W:0] test_difference;              // 8 g^2 S - E*
+  logic test_positive;
+  logic worst_multiplier;
   logic step_round_up;
   logic test_valid;
   logic [LAYER_W-1:0] test_layer;
@@ -512,7 +513,7 @@ module olkhon_balance
   logic [GAIN_W-1:0] step_quotient;
   logic step_carry_in;
 
-  assign worst_bank = best_index[PA_W-1:PA_W-2];
+  assign worst_multiplier = best_index[PA_W-2];
 
   olkhon_booth_recode #(
     .MULTIPLIER_W(GAIN_STEP_W)
@@ -559,17 +560,19 @@ module olkhon_balance
     test_layer <= tag[5].layer;
   end
 
-  assign test_high = test_sum_high + test_carry_high + HALF_W'(test_low[HALF_W]);
+  // E* = excess + Leff 2^30 of the worst PA, whose Leff is squared again at the decision. The term
+  // rows may wrap at 2^71, which the factor 8 pushes out of the 72 bits kept. Only the sign is
+  // needed, and it waits a cycle for the gain step.
+  assign test_difference = {acc_sum[worst_multiplier][SUM_W-3:0], 3'b000} + {acc_carry[worst_multiplier][SUM_W-3:0], 3'b000}
+    - {best_excess[SUM_W-1], best_excess} - {(SUM_W + 1 - LOW_W)'(leff), LOW_W'(0)};
   assign step_product = step_sum + step_carry;
   assign step_round_up = step_product[15:0] > 16'h8000 || (step_product[15:0] == 16'h8000 && step_product[16]);
 
   always_ff @(posedge data_clk) begin
-    test_low <= {1'b0, acc_sum[worst_bank][HALF_W-1:0]} + {1'b0, acc_carry[worst_bank][HALF_W-1:0]};
-    test_sum_high <= acc_sum[worst_bank][SUM_W-1:HALF_W];
-    test_carry_high <= acc_carry[worst_bank][SUM_W-1:HALF_W];
+    test_positive <= !test_difference[SUM_W];
     step_sum <= step_product_sum;
     step_carry <= step_product_carry;
-    test_pass <= !test_high[HALF_W-1];
+    test_pass <= test_positive;
     step_quotient <= step_product[SQUARE_W-1:16];
 
     // g - max(1, q) becomes g + ~q + carry, with the carry 0 where q rounds up or is 0.
@@ -577,6 +580,8 @@ module olkhon_balance
   end
 
   // GAIN WRITE AND SQUARE
+  // The squarer also gives Leff, of each judged PA and of the worst PA at an update. Gains are never
+  // written in those cycles.
   logic gain_write_valid;
   logic [LAYER_W-1:0] gain_write_layer;
   op_t gain_write_op;
@@ -585,11 +590,15 @@ module olkhon_balance
   logic [GAIN_W-1:0] gain_decrement;
   logic gain_carry_in;
   logic shrink_round_up;
+  logic leff_request;
+  logic [PA_W-1:0] leff_pa;
+  logic [GAIN_W-1:0] square_operand;
   logic [GAIN_W-1:0] square_in;
   logic [SQUARE_W-1:0] square_product_sum;
   logic [SQUARE_W-1:0] square_product_carry;
   logic [SQUARE_W-1:0] square_sum;
   logic [SQUARE_W-1:0] square_carry;
+  logic [SQUARE_W-1:0] square;
   logic [GAIN_DIGITS-1:0] recoded_gain_plus_one;
   logic [GAIN_DIGITS-1:0] recoded_gain_minus_one;
   logic [GAIN_DIGITS-1:0] recoded_gain_plus_two;
@@ -599,6 +608,7 @@ module olkhon_balance
   logic [GAIN_DIGITS-1:0] square_plus_two;
   logic [GAIN_DIGITS-1:0] square_minus_two;
   logic [2:1] square_valid;
+  logic [2:1] leff_valid;
   logic [LAYER_W-1:0] square_layer [1:2];
 
   always_ff @(posedge clk) begin
@@ -643,10 +653,26 @@ module olkhon_balance
     endcase
   end
 
+  // A square takes three cycles, so the first PA of a group is asked for when its last layer is in
+  // stage 2, the second when it is in stage 4, and the worst PA at the decision of an update.
+  always_comb begin
+    leff_request = 1'b1;
+    if (tag[2].valid && !tag[2].reread && tag[2].layer == '1) begin
+      leff_pa = {tag[2].half, 1'b0, tag[2].slot};
+    end else if (tag[4].valid && !tag[4].reread && tag[4].layer == '1) begin
+      leff_pa = {tag[4].half, 1'b1, tag[4].slot};
+    end else begin
+      leff_pa = best_index;
+      leff_request = update_go;
+    end
+  end
+
+  assign square_operand = leff_request ? limit_root[leff_pa] : gain_new;
+
   olkhon_booth_recode #(
     .MULTIPLIER_W(GAIN_W)
   ) u_gain_recode (
-    .multiplier(gain_new),
+    .multiplier(square_operand),
     .plus_one(recoded_gain_plus_one),
     .minus_one(recoded_gain_minus_one),
     .plus_two(recoded_gain_plus_two),
@@ -674,27 +700,58 @@ module olkhon_balance
   always_ff @(posedge clk) begin
     if (!rst_n || slot_init) begin
       square_valid <= '0;
+      leff_valid <= '0;
     end else begin
       square_valid <= {square_valid[1], gain_write_valid};
+      leff_valid <= {leff_valid[1], leff_request};
     end
     square_layer[1] <= gain_write_layer;
     square_layer[2] <= square_layer[1];
   end
 
-  always_ff @(posedge data_clk) begin
-    if (gain_write_valid) begin
-      gain[gain_write_layer] <= gain_new;
+  assign square = square_sum + square_carry;
+  assign leff_load = leff_valid[2];
+
+  // Each layer's gain and square have their own clock gate in place of a load multiplexer.
+  for (genvar l = 0; l < LAYERS; l++) begin : g_layer
+    logic gain_clk;
+    logic square_clk;
+
+    olkhon_clock_gate u_gain_gate (
+      .clk(clk),
+      .en((gain_write_valid && gain_write_layer == LAYER_W'(l)) || !rst_n),
+      .scan_en(scan_en),
+      .gclk(gain_clk)
+    );
+
+    olkhon_clock_gate u_square_gate (
+      .clk(clk),
+      .en((square_valid[2] && square_layer[2] == LAYER_W'(l)) || !rst_n),
+      .scan_en(scan_en),
+      .gclk(square_clk)
+    );
+
+    always_ff @(posedge gain_clk) begin
+      gain[l] <= gain_new;
     end
-    square_in <= gain_new;
+
+    always_ff @(posedge square_clk) begin
+      gain_square[l] <= square;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    square_in <= square_operand;
     square_plus_one <= recoded_gain_plus_one;
     square_minus_one <= recoded_gain_minus_one;
     square_plus_two <= recoded_gain_plus_two;
     square_minus_two <= recoded_gain_minus_two;
     square_sum <= square_product_sum;
     square_carry <= square_product_carry;
-    if (square_valid[2]) begin
-      gain_square[square_layer[2]] <= square_sum + square_carry;
-    end
+  end
+
+  always_ff @(posedge leff_clk) begin
+    leff <= square;
   end
 
 `ifndef SYNTHESIS
@@ -717,6 +774,7 @@ module olkhon_balance
       end
       if (gain_write_valid) begin
         assert (!(test_valid && op_active));
+        assert (!leff_request);
       end
     end
   end

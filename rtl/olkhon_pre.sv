@@ -375,6 +375,7 @@ module olkhon_pre
   // BALANCING
   logic bal_re;
   logic [BANK_ADDR_W-1:0] bal_raddr;
+  logic limits_busy;
 
   olkhon_balance u_balance (
     .clk(clk_core),
@@ -382,6 +383,7 @@ module olkhon_pre
     .scan_en(scan_en),
     .slot_init(balance_init),
     .limit(limit),
+    .limits_busy(limits_busy),
     .gain_init(gain_init),
     .gain_step(gain_step),
     .start(balance_start),

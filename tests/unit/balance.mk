@@ -1,6 +1,6 @@
 UNIT_BALANCE_DIR := build/balance/unit
 UNIT_BALANCE_CASES ?= $(shell cut -d ' ' -f 1 tests/cases/slots.txt)
-UNIT_BALANCE_STRESS ?= 1 2 3 4 5 6 7 8 11 15
+UNIT_BALANCE_STRESS ?= 1 2 3 4 5 6 7 8 9 11 14 15 19
 UNIT_BALANCE_PYTHON ?= python3
 UNIT_BALANCE_JOBS ?= 4
 UNIT_BALANCE_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

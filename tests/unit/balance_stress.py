@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import olkhon_model as model  # noqa: E402
 
 POWER_MAX = 1 << 35
-KINDS = ["ties", "extreme", "low_limits", "high_limits"]
+KINDS = ["ties", "extreme", "low_limits", "high_limits", "equal_layers"]
 
 
 # SLOT
@@ -37,6 +37,9 @@ def draw_sums(rng, kind):
     if kind == "ties":
         for a in range(1, model.ANTENNAS, 3):
             sums[a] = list(sums[a - 1])
+    if kind == "equal_layers":
+        for a in range(0, model.ANTENNAS, 2):
+            sums[a] = [sums[a][0]] * model.LAYERS
     return sums
 
 
@@ -59,6 +62,9 @@ def make_slot(seed, out):
     gains = [rng.choice([0x8000, 0xFFFF, 1, 0, rng.randrange(1 << 16)]) for _ in range(model.LAYERS)]
     if not any(gains):
         gains[0] = 0xFFFF
+    # Equal gains on equal sums make 8 g^2 S equal to E* of the worst PA in every layer.
+    if kind == "equal_layers":
+        gains = [rng.choice([0x8000, 0xFFFF, rng.randrange(1, 1 << 16)])] * model.LAYERS
     step = rng.choice([0x1000, 0xFFFF, 0, 1, 0x8000, rng.randrange(1 << 16)])
     limits = draw_limits(rng, kind)
     if kind == "ties":

@@ -7,12 +7,14 @@ module balance_tb;
   localparam int UPDATE_MAX = 32;
   localparam int BACKOFF_MAX = 64;
   localparam int INIT_LIMIT = 1200;
-  localparam int UPDATE_LIMIT = 100;
+  localparam int UPDATE_LIMIT = 170;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic slot_init = 1'b0;
   logic [ANTENNAS-1:0][LIMIT_W-1:0] limit;
+  logic [ANTENNAS-1:0][LIMIT_W-1:0] limit_config;
+  logic limits_busy;
   logic [LAYERS-1:0][GAIN_W-1:0] gain_init;
   logic [GAIN_STEP_W-1:0] gain_step;
   logic start = 1'b0;
@@ -39,6 +41,7 @@ module balance_tb;
     .scan_en(1'b0),
     .slot_init(slot_init),
     .limit(limit),
+    .limits_busy(limits_busy),
     .gain_init(gain_init),
     .gain_step(gain_step),
     .start(start),
@@ -126,7 +129,8 @@ module balance_tb;
     end
     gain_step = config_words[2][15:0];
     for (int l = 0; l < LAYERS; l++) gain_init[l] = config_words[3 + l][15:0];
-    for (int a = 0; a < ANTENNAS; a++) limit[a] = config_words[11 + a];
+    for (int a = 0; a < ANTENNAS; a++) limit_config[a] = config_words[11 + a];
+    limit = limit_config;
     if (updates != result[2]) fail("updates.txt and result.hex disagree");
   endtask
 
@@ -141,6 +145,18 @@ module balance_tb;
     @(negedge clk);
     bank_we = 1'b0;
   endtask
+
+  // LIVE LIMITS
+  // The limits are the register file's own, so they change as soon as the conversion lets them.
+  // Each slot starts from the configured values, and they are scrambled whenever they are free.
+  bit scramble_on = 1'b0;
+
+  always @(posedge clk) begin
+    #0.25;
+    if (scramble_on && !limits_busy && !slot_init) begin
+      for (int a = 0; a < ANTENNAS; a++) limit[a] = $urandom();
+    end
+  end
 
   // MONITORS
   // Every gain update and back-off step is checked once its gains have settled, 24 cycles later.
@@ -234,16 +250,20 @@ module balance_tb;
   task automatic init_slot(bit early_start);
     int begin_cycle;
     @(negedge clk);
+    limit = limit_config;
     slot_init = 1'b1;
     begin_cycle = cycle;
+    #0.1;
+    if (limits_busy !== 1'b1) fail("limits_busy low in the cycle of slot_init");
     @(negedge clk);
     slot_init = 1'b0;
     init_cycles = 0;
     if (early_start) return;
     fork
       begin
-        wait (!busy);
+        wait (!limits_busy);
         init_cycles = cycle - begin_cycle;
+        wait (!busy);
       end
       begin
         repeat (5000) @(posedge clk);
@@ -251,9 +271,7 @@ module balance_tb;
       end
     join_any
     disable fork;
-    for (int a = 0; a < ANTENNAS; a++) begin
-      if (dut.leff[a] !== leff[a]) fail($sformatf("Leff of PA %0d: %h, model %h", a, dut.leff[a], leff[a]));
-    end
+    check_leff();
     if (gain !== gain_init) begin
       fail($sformatf("gains after slot_init %h, expected %h", gain, gain_init));
     end
@@ -305,6 +323,15 @@ module balance_tb;
     end
   endtask
 
+  // Leff is the square of the stored root.
+  task automatic check_leff();
+    logic [LIMIT_W-1:0] square;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      square = LIMIT_W'(dut.limit_root[a]) * LIMIT_W'(dut.limit_root[a]);
+      if (square !== leff[a]) fail($sformatf("Leff of PA %0d: %h, model %h", a, square, leff[a]));
+    end
+  endtask
+
   task automatic run_slot(bit early_start);
     reset_figures();
     if (early_start) write_banks(0);
@@ -316,6 +343,7 @@ module balance_tb;
     for (int r = 0; r < resolves; r++) begin
       run_resolve(r, early_start && r == 0);
     end
+    check_leff();
     check_slot_end();
   endtask
 
@@ -325,6 +353,7 @@ module balance_tb;
     repeat (16) @(negedge clk);
     rst_n = 1'b1;
     monitor_on = 1'b1;
+    scramble_on = 1'b1;
 
     // Plain slot: conversion first, then every re-solve of the model.
     run_slot(1'b0);
