@@ -53,13 +53,32 @@
   "bench": {
     "top": "olkhon_pre_tb",
     "files": [
+      "tb/olkhon_tb_cases.sv",
+      "tb/olkhon_tb_apb.sv",
+      "tb/olkhon_tb_ingest.sv",
+      "tb/olkhon_tb_egress.sv",
+      "tb/olkhon_tb_reset_watch.sv",
+      "tb/olkhon_tb_zf_check.sv",
       "tb/olkhon_pre_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=conj",
+      "+test=limits",
+      "+test=frames",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=flags"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/olkhon_model.py",
