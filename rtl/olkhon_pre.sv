@@ -114,6 +114,7 @@ module olkhon_pre
   logic [GAIN_STEP_W-1:0] gain_step;
   logic [LAYERS-1:0][GAIN_W-1:0] gain_init;
   logic [ANTENNAS-1:0][LIMIT_W-1:0] limit;
+  logic limits_busy;
   logic [WINDOW_W-1:0] resolve_cycles;
   logic [2:0] resolve_count;
   logic [15:0] update_count;
@@ -140,6 +141,7 @@ module olkhon_pre
     .ack_error(ack_error),
     .core_ready(core_ready),
     .capture_start(capture_start),
+    .limits_busy(limits_busy),
     .busy(busy),
     .flag_set(flag_set),
     .irq(irq),
@@ -375,7 +377,6 @@ module olkhon_pre
   // BALANCING
   logic bal_re;
   logic [BANK_ADDR_W-1:0] bal_raddr;
-  logic limits_busy;
 
   olkhon_balance u_balance (
     .clk(clk_core),

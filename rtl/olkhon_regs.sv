@@ -19,16 +19,17 @@ module olkhon_regs
 
   // SLOT EVENTS
   input  logic capture_start,
+  input  logic limits_busy,             // balancing is converting the limits
   input  logic busy,
   input  logic [FLAGS-1:0] flag_set,
   output logic irq,
 
-  // SHADOW CONFIGURATION
-  output logic [ALPHA_W-1:0] alpha0,
+  // CONFIGURATION
+  output logic [ALPHA_W-1:0] alpha0,    // shadows
   output logic [ALPHA_W-1:0] alpha_step,
   output logic [GAIN_STEP_W-1:0] gain_step,
   output logic [LAYERS-1:0][GAIN_W-1:0] gain_init,
-  output logic [ANTENNAS-1:0][LIMIT_W-1:0] limit,
+  output logic [ANTENNAS-1:0][LIMIT_W-1:0] limit,   // the registers themselves
 
   // RESULTS AND COUNTERS
   input  logic [WINDOW_W-1:0] resolve_cycles,
@@ -83,13 +84,17 @@ module olkhon_regs
   // The address and data are held in pclk for as long as the request is high, so they are
   // copied once, at the synchronized rising edge of the request.
   logic req_sync;
-  logic req_seen;
+  logic req_seen;                       // this request has been taken
+  logic req_lost;                       // the request fell before its access ended
   logic access_start;
+  logic access_pending;
   logic [REG_ADDR_W-1:0] addr;
   logic write;
   logic [REG_W-1:0] wdata;
-  logic decode_valid;                   // second cycle, decoded access
-  logic answer_valid;                   // third cycle, answer and write
+  logic decode_valid;                   // second cycle, decoded access and read data
+  logic answer_valid;                   // third cycle and on, write and acknowledge
+  logic answer_held;
+  logic answer_done;
 
   olkhon_sync2 u_req_sync (
     .clk(clk),
@@ -98,17 +103,23 @@ module olkhon_regs
     .q(req_sync)
   );
 
-  assign access_start = req_sync && !req_seen;
+  // A held write can outlive its request when the bridge is reset, so a new request waits until
+  // the access in flight has ended, and the old one is not acknowledged.
+  assign access_pending = decode_valid || answer_valid;
+  assign access_start = req_sync && !req_seen && !access_pending;
+  assign answer_done = answer_valid && !answer_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_seen <= 1'b0;
+      req_lost <= 1'b0;
       decode_valid <= 1'b0;
       answer_valid <= 1'b0;
     end else begin
-      req_seen <= req_sync;
+      req_seen <= req_sync && (req_seen || access_start);
+      req_lost <= access_pending && (req_lost || !req_sync);
       decode_valid <= access_start;
-      answer_valid <= decode_valid;
+      answer_valid <= decode_valid || answer_held;
     end
   end
 
@@ -130,110 +141,105 @@ module olkhon_regs
   logic [FLAGS-1:0] status;
 
   // DECODE, SECOND CYCLE
-  // Each group is read into its own register first, so the read mux takes two cycles.
-  typedef enum logic [2:0] {
-    GROUP_NONE = 3'd0,
-    GROUP_MISC = 3'd1,
-    GROUP_GAIN_INIT = 3'd2,
-    GROUP_GAIN_FINAL = 3'd3,
-    GROUP_LIMIT = 3'd4
+  // The register group is decoded from the request itself, so the read multiplexer alone fills
+  // this cycle. The read data and the error are final here and wait a cycle for the acknowledge.
+  typedef enum logic [1:0] {
+    GROUP_NONE = 2'd0,
+    GROUP_MISC = 2'd1,
+    GROUP_GAIN_INIT = 2'd2,
+    GROUP_LIMIT = 2'd3
   } group_t;
 
   group_t group;
+  group_t group_requested;
   logic writable;
+  logic writable_requested;
+  logic refused;
   logic [REG_W-1:0] misc_rdata;
-  logic [REG_W-1:0] gain_init_rdata;
-  logic [REG_W-1:0] gain_final_rdata;
-  logic [REG_W-1:0] limit_rdata;
-  group_t group_decoded;
-  logic writable_decoded;
-  logic [REG_W-1:0] misc_decoded;
 
   always_comb begin
-    group_decoded = GROUP_MISC;
-    writable_decoded = 1'b0;
-    misc_decoded = '0;
-    if (addr[9:5] == 5'd1) begin
-      group_decoded = GROUP_LIMIT;
-      writable_decoded = 1'b1;
-    end else if (addr[9:3] == 7'd1) begin
-      group_decoded = GROUP_GAIN_INIT;
-      writable_decoded = 1'b1;
-    end else if (addr[9:3] == 7'd2) begin
-      group_decoded = GROUP_GAIN_FINAL;
-    end else begin
-      case (addr)
-        ADDR_ID: misc_decoded = ID_VALUE;
-        ADDR_IRQ_ENABLE: begin
-          misc_decoded = REG_W'(irq_enable);
-          writable_decoded = 1'b1;
-        end
-        ADDR_STATUS: begin
-          misc_decoded = REG_W'(status);
-          misc_decoded[STATUS_BUSY_BIT] = busy;
-          writable_decoded = 1'b1;
-        end
-        ADDR_ALPHA: begin
-          misc_decoded = alpha_reg;
-          writable_decoded = 1'b1;
-        end
-        ADDR_ALPHA_STEP: begin
-          misc_decoded = alpha_step_reg;
-          writable_decoded = 1'b1;
-        end
-        ADDR_GAIN_STEP: begin
-          misc_decoded = REG_W'(gain_step_reg);
-          writable_decoded = 1'b1;
-        end
-        ADDR_RESOLVE_CYCLES: misc_decoded = REG_W'(resolve_cycles);
-        ADDR_RESOLVE_COUNT: misc_decoded = REG_W'(resolve_count);
-        ADDR_LANES: misc_decoded = REG_W'(LANES);
-        ADDR_UPDATE_COUNT: misc_decoded = REG_W'(update_count);
-        ADDR_BACKOFF_STEPS: misc_decoded = REG_W'(backoff_steps);
-        ADDR_ALPHA_FINAL: misc_decoded = alpha_final;
-        ADDR_SLOT_COUNT: misc_decoded = slot_count;
-        ADDR_FRAME_ERRORS: misc_decoded = frame_errors;
-        ADDR_OVERRUNS: misc_decoded = overruns;
-        ADDR_STRAY_BEATS: misc_decoded = stray_beats;
-        ADDR_DROPPED_FRAMES: misc_decoded = dropped_frames;
-        default: group_decoded = GROUP_NONE;
+    group_requested = GROUP_MISC;
+    writable_requested = 1'b0;
+    if (req_addr[9:5] == 5'd1) begin
+      group_requested = GROUP_LIMIT;
+      writable_requested = 1'b1;
+    end else if (req_addr[9:3] == 7'd1) begin
+      group_requested = GROUP_GAIN_INIT;
+      writable_requested = 1'b1;
+    end else if (req_addr[9:3] != 7'd2) begin
+      case (req_addr)
+        ADDR_ID, ADDR_RESOLVE_CYCLES, ADDR_RESOLVE_COUNT, ADDR_LANES, ADDR_UPDATE_COUNT,
+        ADDR_BACKOFF_STEPS, ADDR_ALPHA_FINAL, ADDR_SLOT_COUNT, ADDR_FRAME_ERRORS, ADDR_OVERRUNS,
+        ADDR_STRAY_BEATS, ADDR_DROPPED_FRAMES: writable_requested = 1'b0;
+        ADDR_IRQ_ENABLE, ADDR_STATUS, ADDR_ALPHA, ADDR_ALPHA_STEP, ADDR_GAIN_STEP: writable_requested = 1'b1;
+        default: group_requested = GROUP_NONE;
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decode_valid) begin
-      group <= group_decoded;
-      writable <= writable_decoded;
-      misc_rdata <= misc_decoded;
-      gain_init_rdata <= REG_W'(gain_init_reg[addr[2:0]]);
-      gain_final_rdata <= REG_W'(gain_final[addr[2:0]]);
-      limit_rdata <= limit_reg[addr[4:0]];
+    if (access_start) begin
+      group <= group_requested;
+      writable <= writable_requested;
     end
   end
 
-  // ANSWER, THIRD CYCLE
-  logic refused;
-  logic write_done;
+  // GAIN_FINAL reads as part of the miscellaneous group.
+  always_comb begin
+    misc_rdata = '0;
+    if (addr[9:3] == 7'd2) begin
+      misc_rdata = REG_W'(gain_final[addr[2:0]]);
+    end else begin
+      case (addr)
+        ADDR_ID: misc_rdata = ID_VALUE;
+        ADDR_IRQ_ENABLE: misc_rdata = REG_W'(irq_enable);
+        ADDR_STATUS: begin
+          misc_rdata = REG_W'(status);
+          misc_rdata[STATUS_BUSY_BIT] = busy;
+        end
+        ADDR_ALPHA: misc_rdata = alpha_reg;
+        ADDR_ALPHA_STEP: misc_rdata = alpha_step_reg;
+        ADDR_GAIN_STEP: misc_rdata = REG_W'(gain_step_reg);
+        ADDR_RESOLVE_CYCLES: misc_rdata = REG_W'(resolve_cycles);
+        ADDR_RESOLVE_COUNT: misc_rdata = REG_W'(resolve_count);
+        ADDR_LANES: misc_rdata = REG_W'(LANES);
+        ADDR_UPDATE_COUNT: misc_rdata = REG_W'(update_count);
+        ADDR_BACKOFF_STEPS: misc_rdata = REG_W'(backoff_steps);
+        ADDR_ALPHA_FINAL: misc_rdata = alpha_final;
+        ADDR_SLOT_COUNT: misc_rdata = slot_count;
+        ADDR_FRAME_ERRORS: misc_rdata = frame_errors;
+        ADDR_OVERRUNS: misc_rdata = overruns;
+        ADDR_STRAY_BEATS: misc_rdata = stray_beats;
+        ADDR_DROPPED_FRAMES: misc_rdata = dropped_frames;
+        default: misc_rdata = '0;
+      endcase
+    end
+  end
 
   assign refused = (group == GROUP_NONE) || (write && !writable);
-  assign write_done = answer_valid && write && !refused;
 
   always_ff @(posedge clk) begin
-    if (answer_valid) begin
+    if (decode_valid) begin
       ack_error <= refused;
       if (refused || write) begin
         ack_rdata <= '0;
       end else begin
         case (group)
-          GROUP_GAIN_INIT: ack_rdata <= gain_init_rdata;
-          GROUP_GAIN_FINAL: ack_rdata <= gain_final_rdata;
-          GROUP_LIMIT: ack_rdata <= limit_rdata;
+          GROUP_LIMIT: ack_rdata <= limit_reg[addr[4:0]];
+          GROUP_GAIN_INIT: ack_rdata <= REG_W'(gain_init_reg[addr[2:0]]);
           default: ack_rdata <= misc_rdata;
         endcase
       end
     end
   end
+
+  // ANSWER, THIRD CYCLE
+  // A LIMIT write waits while balancing converts the limits, and in the capture start cycle,
+  // whose conversion must still find the old value.
+  logic write_done;
+
+  assign answer_held = answer_valid && write && !ack_error && (group == GROUP_LIMIT) && (capture_start || limits_busy);
+  assign write_done = answer_done && write && !ack_error;
 
   // The acknowledge follows the request down, which ends the four-phase handshake.
   always_ff @(posedge clk) begin
@@ -241,7 +247,7 @@ module olkhon_regs
       ack <= 1'b0;
     end else if (!req_sync) begin
       ack <= 1'b0;
-    end else if (answer_valid) begin
+    end else if (answer_done && !req_lost) begin
       ack <= 1'b1;
     end
   end
@@ -363,7 +369,7 @@ module olkhon_regs
 
   // SHADOWS
   // Loaded only at capture start, on a gated clock. The gate is also open in reset, so the shadows
-  // leave reset holding the reset configuration.
+  // leave reset holding the reset configuration. The limits have none: balancing reads them live.
   logic shadow_clk;
 
   olkhon_clock_gate u_shadow_gate (
@@ -378,7 +384,8 @@ module olkhon_regs
     alpha_step <= alpha_step_reg;
     gain_step <= gain_step_reg;
     gain_init <= gain_init_reg;
-    limit <= limit_reg;
   end
+
+  assign limit = limit_reg;
 
 endmodule

@@ -537,6 +537,31 @@ module olkhon_integ_tb;
     send_beats(13, 1280, 1279);
     wait_idle();
 
+    // A LIMIT write during the limit conversion waits for its end, and the slot converts the old
+    // value; a read in the conversion is served at once
+    apb_write(LIMIT + 12'd20, 32'h0001_0000);
+    fork
+      begin
+        strobe();
+        send_beats(16, 1280, 1279);
+      end
+      begin
+        logic [31:0] rdata;
+        bit error;
+        int wait_cycles;
+        wait (dut.u_balance.limits_busy);
+        apb_access(1'b0, LIMIT + 12'd20, 32'h0, rdata, error, wait_cycles);
+        check(!error && rdata == 32'h0001_0000 && wait_cycles <= 6 && dut.u_balance.limits_busy,
+              $sformatf("read in the conversion: %h, error %0d after %0d", rdata, error, wait_cycles));
+        apb_access(1'b1, LIMIT + 12'd20, 32'h0000_4000, rdata, error, wait_cycles);
+        check(!error && wait_cycles > 20 && !dut.u_balance.limits_busy,
+              $sformatf("write in the conversion: error %0d after %0d", error, wait_cycles));
+        check(dut.u_balance.limit_root[5] == 16'd248, $sformatf("root of PA 5 is %0d", dut.u_balance.limit_root[5]));
+      end
+    join
+    wait_idle();
+    apb_expect(LIMIT + 12'd20, 32'h0000_4000);
+
     // Both resets at the minimum length, then a slot
     reset_both();
     apb_expect(ALPHA_STEP, 32'h0010_0000);
