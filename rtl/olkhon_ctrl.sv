@@ -90,6 +90,8 @@ module olkhon_ctrl
   logic [ALPHA_W-1:0] alpha_advanced;
   logic [ALPHA_W:0] solve_alpha_sum;
   logic next_solve;
+  logic [5:0] update_total;             // balancing counts at most 32 updates and 29 back-off steps
+  logic [5:0] backoff_total;
 
   // FACTOR RUNS
   // Busy rises the cycle after start, so the start cycle itself is not taken for a fall. The next
@@ -255,19 +257,22 @@ module olkhon_ctrl
     if (!rst_n) begin
       resolve_cycles <= '0;
       resolve_count <= 3'd0;
-      update_count <= 16'd0;
-      backoff_steps <= 16'd0;
+      update_total <= '0;
+      backoff_total <= '0;
       alpha_final <= '0;
       gain_final <= '0;
     end else if (balance_end && (balance_pass || balance_last)) begin
       resolve_cycles <= window_max;
       resolve_count <= {1'b0, round} + 3'd1;
-      update_count <= balance_update_count;
-      backoff_steps <= balance_backoff_steps;
+      update_total <= balance_update_count[5:0];
+      backoff_total <= balance_backoff_steps[5:0];
       alpha_final <= solve_alpha;
       gain_final <= balance_gain;
     end
   end
+
+  assign update_count = 16'(update_total);
+  assign backoff_steps = 16'(backoff_total);
 
   // FLAGS
   always_ff @(posedge clk) begin
