@@ -417,6 +417,30 @@ module olkhon_pre_tb;
     check_results(c, 1);
   endtask
 
+  // SLOT STREAM
+  // Slots queued here are strobed and streamed in order by one process, while
+  // the test goes on with other work.
+  int queued [$];
+  bit streaming;
+
+  function automatic void queue_slot(int c);
+    queued.push_back(c);
+  endfunction
+
+  task automatic wait_stream();
+    wait (queued.size() == 0 && !streaming);
+  endtask
+
+  initial begin
+    streaming = 0;
+    forever begin
+      wait (queued.size() > 0);
+      streaming = 1;
+      start_slot(queued.pop_front());
+      streaming = 0;
+    end
+  end
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk_core);
   endtask
@@ -475,16 +499,15 @@ module olkhon_pre_tb;
     write(STATUS, 32'h3F);
     sent = frames_sent;
     done = egress.slots_done;
-    fork
-      for (int n = 0; n < 4; n++) start_slot(c[n]);
-      for (int n = 0; n < 4; n++) begin
-        wait (frames_sent > sent + n);
-        if (n < 3) configure(c[n + 1]);
-        wait_slots(done + n + 1);
-        check_results(c[n], 0);
-        flags |= cases.result(c[n], 0)[5:0];
-      end
-    join
+    for (int n = 0; n < 4; n++) queue_slot(c[n]);
+    for (int n = 0; n < 4; n++) begin
+      wait (frames_sent > sent + n);
+      if (n < 3) configure(c[n + 1]);
+      wait_slots(done + n + 1);
+      check_results(c[n], 0);
+      flags |= cases.result(c[n], 0)[5:0];
+    end
+    wait_stream();
     wait_pclk(20);
     expect_status({3'b000, flags}, "after the workload");
     check_counters("after the workload");
@@ -565,18 +588,14 @@ module olkhon_pre_tb;
     configure(e);
     ingest.frame_taken = 0;
     sent = frames_sent;
-    fork
-      start_slot(e);
-      begin
-        wait (ingest.frame_taken >= 600);
-        if (status_busy !== 1'b1) fail("status_busy low during ingest");
-        wait (frames_sent > sent);
-        configure(j);
-        if (status_busy !== 1'b1) fail("status_busy low during the update");
-        read(STATUS, data);
-        if (data[8] !== 1'b1) fail("STATUS busy bit low during the update");
-      end
-    join
+    queue_slot(e);
+    wait (ingest.frame_taken >= 600);
+    if (status_busy !== 1'b1) fail("status_busy low during ingest");
+    wait (frames_sent > sent);
+    configure(j);
+    if (status_busy !== 1'b1) fail("status_busy low during the update");
+    read(STATUS, data);
+    if (data[8] !== 1'b1) fail("STATUS busy bit low during the update");
     wait_slots(1);
     wait_pclk(8);
     if (status_busy !== 1'b0) fail("status_busy high in idle");
@@ -684,17 +703,13 @@ module olkhon_pre_tb;
     write(IRQ_ENABLE, 32'h04);
     sent = frames_sent;
     target = egress.slots_done + 1;
-    fork
-      start_slot(e);
-      begin
-        wait (frames_sent > sent);
-        wait_cycles(2000);
-        ingest.strobe();
-        overruns++;
-        ingest.send(cases.find("conj"), 0, 1280, 1279, 0, -1);
-        dropped++;
-      end
-    join
+    queue_slot(e);
+    wait (frames_sent > sent);
+    wait_cycles(2000);
+    ingest.strobe();
+    overruns++;
+    ingest.send(cases.find("conj"), 0, 1280, 1279, 0, -1);
+    dropped++;
     wait_slots(target);
     wait_pclk(8);
     read(STATUS, data);
@@ -718,15 +733,14 @@ module olkhon_pre_tb;
     configure(c[0]);
     sent = frames_sent;
     done = egress.slots_done;
-    fork
-      for (int n = 0; n < 4; n++) start_slot(c[n]);
-      for (int n = 0; n < 4; n++) begin
-        wait (frames_sent > sent + n);
-        if (n < 3) configure(c[n + 1]);
-        wait_slots(done + n + 1);
-        check_results(c[n], 0);
-      end
-    join
+    for (int n = 0; n < 4; n++) queue_slot(c[n]);
+    for (int n = 0; n < 4; n++) begin
+      wait (frames_sent > sent + n);
+      if (n < 3) configure(c[n + 1]);
+      wait_slots(done + n + 1);
+      check_results(c[n], 0);
+    end
+    wait_stream();
     check_counters("after the stalled slots");
   endtask
 
@@ -741,8 +755,8 @@ module olkhon_pre_tb;
     e = cases.find("easy");
     j = cases.find("conj");
 
-    note("frames: strobe in reset");
     // A strobe while the core is held in reset is lost, so its frame is stray.
+    note("frames: strobe in reset");
     @(posedge clk_core);
     #(0.3 * period);
     set_core_reset(0);
@@ -756,10 +770,10 @@ module olkhon_pre_tb;
     wait_core_ready();
     check_counters("strobe during reset");
 
-    note("frames: strobe in the first cycle after reset");
     // A strobe in the first cycle after a reset pairs with the next frame. The
     // reset clears the configuration, so the slot runs on the reset values and
     // is compared with the model only if a slot uses them.
+    note("frames: strobe in the first cycle after reset");
     d = -1;
     foreach (cases.names[n]) begin
       automatic bit same = 1;
@@ -777,8 +791,8 @@ module olkhon_pre_tb;
     check_counters("strobe in the first cycle after reset");
     if (d >= 0) check_results(d, 0);
 
-    note("frames: 1,281-beat frame");
     // 1,281 beats: beat 1,279 lacks tlast, so the rest of the frame is owed
+    note("frames: 1,281-beat frame");
     configure(j);
     write(STATUS, 32'h3F);
     ingest.strobe_when_ready();
@@ -790,8 +804,8 @@ module olkhon_pre_tb;
     check_counters("after a 1,281-beat frame");
     run_slot(j);
 
-    note("frames: short frame");
     // a frame cut short ends at its tlast
+    note("frames: short frame");
     configure(e);
     ingest.strobe_when_ready();
     ingest.send(j, 0, 700, 699, 1, -1);
@@ -799,9 +813,9 @@ module olkhon_pre_tb;
     check_counters("after a short frame");
     run_slot(e);
 
-    note("frames: strobe during ingest");
     // a strobe during ingest: the rest of the frame is owed, the new strobe pairs
     // with the frame after it
+    note("frames: strobe during ingest");
     ingest.strobe_when_ready();
     egress.expect_slot(e);
     ingest.send(j, 0, 1280, 1279, 0, 600);
@@ -813,22 +827,10 @@ module olkhon_pre_tb;
     wait_slots(target);
     check_counters("after a strobe during ingest");
 
-    note("frames: strobe with tlast");
-    // a strobe with the beat that carries tlast: nothing is owed
-    ingest.strobe_when_ready();
-    egress.expect_slot(e);
-    ingest.send(j, 0, 1280, 1279, 0, 1279);
-    frame_errors++;
-    target = egress.slots_done + 1;
-    ingest.send(e, 0, 1280, 1279, 1, -1);
-    egress.frame_ended(ingest.last_accept_time);
-    wait_slots(target);
-    check_counters("after a strobe with tlast");
-
-    note("frames: stale frame");
     // Egress held across a strobe: overrun, and the frame of that strobe is
     // owed. The next strobe comes before idle has taken a beat, and only the
     // old frame may be dropped.
+    note("frames: stale frame");
     write(STATUS, 32'h3F);
     target = egress.slots_done + 1;
     start_slot(e);
@@ -853,30 +855,26 @@ module olkhon_pre_tb;
     expect_status(9'h005, "after the stale-frame case");
     check_counters("after the stale-frame case");
 
-    note("frames: strobe during the update");
     // a strobe during the update whose frame waits at the port
+    note("frames: strobe during the update");
     target = egress.slots_done + 1;
     sent = frames_sent;
-    fork
-      start_slot(j);
-      begin
-        wait (frames_sent > sent);
-        wait_cycles(100);
-        ingest.strobe();
-        overruns++;
-        fork
-          ingest.send(j, 0, 1280, 1279, 0, -1);
-          configure(e);
-        join
-        dropped++;
-      end
-    join
+    queue_slot(j);
+    wait (frames_sent > sent);
+    wait_cycles(100);
+    ingest.strobe();
+    overruns++;
+    ingest.launch(j, 0, 1280, 1279, 0, -1);
+    configure(e);
+    ingest.finish();
+    dropped++;
+    wait_stream();
     wait_slots(target);
     run_slot(e);
     check_counters("after a strobe during the update");
 
-    note("frames: two strobes in idle");
     // two strobes in idle while a frame is still owed: the older one is overrun
+    note("frames: two strobes in idle");
     target = egress.slots_done + 1;
     start_slot(e);
     egress.ready_percent = 0;
@@ -899,15 +897,27 @@ module olkhon_pre_tb;
     wait_slots(target);
     check_counters("after two strobes in idle");
 
-    note("frames: stray beats");
     // stray beats, one of them with tlast
+    note("frames: stray beats");
     ingest.send(e, 0, 5, -1, 0, -1);
     ingest.send(e, 5, 3, 7, 0, -1);
     stray += 8;
     check_counters("after stray beats");
     configure(e);
     run_slot(e);
-    check_counters("at the end");
+    check_counters("before the last case");
+
+    // a strobe with the beat that carries tlast: nothing is owed
+    note("frames: strobe with tlast");
+    ingest.strobe_when_ready();
+    egress.expect_slot(e);
+    ingest.send(j, 0, 1280, 1279, 0, 1279);
+    frame_errors++;
+    target = egress.slots_done + 1;
+    ingest.send(e, 0, 1280, 1279, 1, -1);
+    egress.frame_ended(ingest.last_accept_time);
+    wait_slots(target);
+    check_counters("after a strobe with tlast");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -939,19 +949,15 @@ module olkhon_pre_tb;
     old_value = 32'h1357_9BDF ^ 32'(cycle * 32'h0101_0101);
     new_value = ~old_value;
     write(ALPHA, old_value);
-    fall_time = 0.0;
-    fork
-      apb.access(write_access, ALPHA, new_value, 40, 0);
-      begin
-        @(posedge pclk);
-        #(real'(cycle) * PCLK_NS + 1.0 + 8.0 * random_fraction());
-        set_core_reset(0);
-        fall_time = $realtime;
-        #(length_ns);
-        set_core_reset(1);
-        core_reset_done();
-      end
-    join
+    apb.launch(write_access, ALPHA, new_value, 40, 0);
+    @(posedge pclk);
+    #(real'(cycle) * PCLK_NS + 1.0 + 8.0 * random_fraction());
+    set_core_reset(0);
+    fall_time = $realtime;
+    #(length_ns);
+    set_core_reset(1);
+    core_reset_done();
+    apb.finish();
     if (!apb.done) fail($sformatf("access with a core reset in cycle %0d: no pready", cycle));
     else if (apb.end_time < fall_time) begin
       if (apb.slverr) fail($sformatf("access ended before the reset, with pslverr (cycle %0d)", cycle));
@@ -971,6 +977,7 @@ module olkhon_pre_tb;
   // 0 ingest, 1 update, 2 egress.
   task automatic core_reset_in_slot(int phase, real fraction);
     int e;
+    int point;
     int released_at;
     int taken;
     e = cases.find("easy");
@@ -978,32 +985,27 @@ module olkhon_pre_tb;
     egress.ready_percent = phase == 2 ? 70 : 100;
     taken = 0;
     released_at = 0;
-    ingest.frame_taken = 0;
-    fork
-      begin
-        ingest.strobe_when_ready();
-        egress.expect_slot(e);
-        ingest.send(e, 0, 1280, 1279, 0, -1);
-        taken = ingest.accepted;
+    ingest.strobe_when_ready();
+    egress.expect_slot(e);
+    ingest.launch(e, 0, 1280, 1279, 0, -1);
+    point = phase == 0 ? 200 + random_below(900) : phase == 1 ? 100 + random_below(7000) : 50 + random_below(900);
+    case (phase)
+      0: wait (ingest.frame_taken >= point);
+      1: begin
+        wait (ingest.frame_taken >= 1280);
+        wait_cycles(point);
       end
-      begin
-        case (phase)
-          0: wait (ingest.frame_taken >= 200 + random_below(900));
-          1: begin
-            wait (ingest.frame_taken >= 1280);
-            wait_cycles(100 + random_below(7000));
-          end
-          default: wait (egress.beat >= 50 + random_below(900));
-        endcase
-        @(posedge clk_core);
-        #(fraction * period);
-        set_core_reset(0);
-        #(core_reset_ns * (1.0 + random_fraction()));
-        set_core_reset(1);
-        core_reset_done();
-        released_at = ingest.accepted;
-      end
-    join
+      default: wait (egress.beat >= point);
+    endcase
+    @(posedge clk_core);
+    #(fraction * period);
+    set_core_reset(0);
+    #(core_reset_ns * (1.0 + random_fraction()));
+    set_core_reset(1);
+    core_reset_done();
+    released_at = ingest.accepted;
+    ingest.finish();
+    taken = ingest.accepted;
     egress.ready_percent = 100;
     stray += taken - released_at;
     wait_core_ready();
@@ -1021,17 +1023,14 @@ module olkhon_pre_tb;
     new_value = 32'h0FAC_ADE0 ^ 32'(cycle);
     write(ALPHA_STEP, old_value);
     write(GAIN_STEP, 32'h0000_0ACE);
-    fork
-      apb.access(1, ALPHA_STEP, new_value, 40, 1);
-      begin
-        @(posedge pclk);
-        #(real'(cycle) * PCLK_NS + 1.0 + 8.0 * random_fraction());
-        set_apb_reset(0);
-        #(apb_reset_ns);
-        set_apb_reset(1);
-        first_access(1, 0, 32'h0000_0ACE);
-      end
-    join
+    apb.launch(1, ALPHA_STEP, new_value, 40, 1);
+    @(posedge pclk);
+    #(real'(cycle) * PCLK_NS + 1.0 + 8.0 * random_fraction());
+    set_apb_reset(0);
+    #(apb_reset_ns);
+    apb.finish();
+    set_apb_reset(1);
+    first_access(1, 0, 32'h0000_0ACE);
     read(ALPHA_STEP, data);
     if (data !== old_value && data !== new_value)
       fail($sformatf("ALPHA_STEP %h after a write cut by rst_apb_n", data));
@@ -1079,14 +1078,11 @@ module olkhon_pre_tb;
     old_value = 32'h5EED_0000 ^ 32'(random_below(65536));
     new_value = ~old_value;
     write(ALPHA_STEP, old_value);
-    fork
-      apb.access(1, ALPHA_STEP, new_value, 40, 1);
-      begin
-        @(posedge pclk);
-        #(offset_ns);
-        pulse_resets(kind);
-      end
-    join
+    apb.launch(1, ALPHA_STEP, new_value, 40, 1);
+    @(posedge pclk);
+    #(offset_ns);
+    pulse_resets(kind);
+    apb.finish();
     if (kind == 0 && !apb.done) fail($sformatf("no pready after a core reset %.1f ns into a write", offset_ns));
     wait_core_ready();
     read(ALPHA_STEP, data);
@@ -1100,6 +1096,7 @@ module olkhon_pre_tb;
   // idle or while a slot is in ingest, update or egress.
   task automatic reset_from_random_state();
     int e;
+    int point;
     int kind;
     int phase;
     int released_at;
@@ -1112,33 +1109,29 @@ module olkhon_pre_tb;
     taken = 0;
     released_at = 0;
     ingest.frame_taken = 0;
-    fork
-      if (phase > 0) begin
-        ingest.strobe_when_ready();
-        egress.expect_slot(e);
-        ingest.send(e, 0, 1280, 1279, 0, -1);
-        taken = ingest.accepted;
+    if (phase > 0) begin
+      ingest.strobe_when_ready();
+      egress.expect_slot(e);
+      ingest.launch(e, 0, 1280, 1279, 0, -1);
+    end
+    point = phase == 0 ? random_below(300) : phase == 1 ? 1 + random_below(1278)
+            : phase == 2 ? random_below(8000) : 1 + random_below(1000);
+    case (phase)
+      0: wait_cycles(point);
+      1: wait (ingest.frame_taken >= point);
+      2: begin
+        wait (ingest.frame_taken >= 1280);
+        wait_cycles(point);
       end
-      begin
-        case (phase)
-          0: wait_cycles(random_below(300));
-          1: wait (ingest.frame_taken >= 1 + random_below(1278));
-          2: begin
-            wait (ingest.frame_taken >= 1280);
-            wait_cycles(random_below(8000));
-          end
-          default: wait (egress.beat >= 1 + random_below(1000));
-        endcase
-        fork
-          apb.access(1, GAIN_INIT, 32'h0000_4000, 40, 1);
-          begin
-            #(random_fraction() * 60.0);
-            pulse_resets(kind);
-            released_at = ingest.accepted;
-          end
-        join
-      end
-    join
+      default: wait (egress.beat >= point);
+    endcase
+    apb.launch(1, GAIN_INIT, 32'h0000_4000, 40, 1);
+    #(random_fraction() * 60.0);
+    pulse_resets(kind);
+    released_at = ingest.accepted;
+    apb.finish();
+    ingest.finish();
+    taken = ingest.accepted;
     if (phase > 0 && kind != 1) stray += taken - released_at;
     if (kind == 1) wait_slots(egress.slots_done + egress.expected_case.size());
     egress.ready_percent = 100;
@@ -1170,14 +1163,11 @@ module olkhon_pre_tb;
     configure(e);
     write(STATUS, 32'h3F);
     sent = frames_sent;
-    fork
-      start_slot(e);
-      begin
-        wait (frames_sent > sent);
-        for (int cycle = 0; cycle < 7; cycle++) apb_reset_in_access(cycle);
-        access_in_apb_reset();
-      end
-    join
+    queue_slot(e);
+    wait (frames_sent > sent);
+    for (int cycle = 0; cycle < 7; cycle++) apb_reset_in_access(cycle);
+    access_in_apb_reset();
+    wait_stream();
     wait_slots(egress.slots_done + egress.expected_case.size());
     wait_pclk(8);
     expect_register(ALPHA, cases.setting(e, 0), "ALPHA after APB resets");

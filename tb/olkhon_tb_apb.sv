@@ -19,7 +19,6 @@ module olkhon_tb_apb (
   int          waits;        // access-phase edges with pready low
   real         setup_time;   // the setup edge
   real         end_time;     // the edge that ended the access
-  bit          busy;
 
   initial begin
     psel = 0;
@@ -34,7 +33,6 @@ module olkhon_tb_apb (
     waits = 0;
     setup_time = 0.0;
     end_time = 0.0;
-    busy = 0;
   end
 
   // REQUEST
@@ -62,8 +60,14 @@ module olkhon_tb_apb (
   // stop_on_reset a fall of rst_apb_n ends the transfer, as a reset master would.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                         input int max_waits, input bit stop_on_reset, input bit now = 0);
-    while (busy) @(posedge pclk);
-    busy = 1;
+    launch(write, address, data, max_waits, stop_on_reset, now);
+    finish();
+  endtask
+
+  // A transfer that goes on while the caller does something else; finish waits for its end.
+  task automatic launch(input bit write, input logic [11:0] address, input logic [31:0] data,
+                        input int max_waits, input bit stop_on_reset, input bit now = 0);
+    wait (request == 0);
     request_write = write;
     request_address = address;
     request_data = data;
@@ -71,8 +75,10 @@ module olkhon_tb_apb (
     request_stop = stop_on_reset;
     request_now = now;
     request = 1;
+  endtask
+
+  task automatic finish();
     wait (request == 0);
-    busy = 0;
   endtask
 
   // The protocol runs in this one process, so that it is compiled once.

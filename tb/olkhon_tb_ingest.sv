@@ -92,6 +92,13 @@ module olkhon_tb_ingest (
 
   task automatic send(input int c, input int first, input int count, input int last_beat,
                       input bit expect_ready, input int strobe_beat);
+    launch(c, first, count, last_beat, expect_ready, strobe_beat);
+    finish();
+  endtask
+
+  // A frame that goes on while the caller does something else; finish waits for its end.
+  task automatic launch(input int c, input int first, input int count, input int last_beat,
+                        input bit expect_ready, input int strobe_beat);
     wait (request == 0);
     request_case = c;
     request_first = first;
@@ -102,6 +109,9 @@ module olkhon_tb_ingest (
     sending = 1;
     frame_taken = 0;
     request = 1;
+  endtask
+
+  task automatic finish();
     wait (request == 0);
   endtask
 
