@@ -141,8 +141,8 @@ module olkhon_regs
   logic [FLAGS-1:0] status;
 
   // DECODE, SECOND CYCLE
-  // The register group is decoded from the request itself, so the read multiplexer alone fills
-  // this cycle. The read data and the error are final here and wait a cycle for the acknowledge.
+  // The limits and gains are read into a register of their own, and every other register into a
+  // second one, so the read multiplexer takes two cycles.
   typedef enum logic [1:0] {
     GROUP_NONE = 2'd0,
     GROUP_MISC = 2'd1,
@@ -151,95 +151,106 @@ module olkhon_regs
   } group_t;
 
   group_t group;
-  group_t group_requested;
+  group_t group_decoded;
   logic writable;
-  logic writable_requested;
-  logic refused;
+  logic writable_decoded;
   logic [REG_W-1:0] misc_rdata;
+  logic [REG_W-1:0] table_rdata;
+  logic table_read;                     // LIMIT, GAIN_INIT or GAIN_FINAL
+  logic [REG_W-1:0] misc_decoded;
+  logic [REG_W-1:0] table_decoded;
 
   always_comb begin
-    group_requested = GROUP_MISC;
-    writable_requested = 1'b0;
-    if (req_addr[9:5] == 5'd1) begin
-      group_requested = GROUP_LIMIT;
-      writable_requested = 1'b1;
-    end else if (req_addr[9:3] == 7'd1) begin
-      group_requested = GROUP_GAIN_INIT;
-      writable_requested = 1'b1;
-    end else if (req_addr[9:3] != 7'd2) begin
-      case (req_addr)
-        ADDR_ID, ADDR_RESOLVE_CYCLES, ADDR_RESOLVE_COUNT, ADDR_LANES, ADDR_UPDATE_COUNT,
-        ADDR_BACKOFF_STEPS, ADDR_ALPHA_FINAL, ADDR_SLOT_COUNT, ADDR_FRAME_ERRORS, ADDR_OVERRUNS,
-        ADDR_STRAY_BEATS, ADDR_DROPPED_FRAMES: writable_requested = 1'b0;
-        ADDR_IRQ_ENABLE, ADDR_STATUS, ADDR_ALPHA, ADDR_ALPHA_STEP, ADDR_GAIN_STEP: writable_requested = 1'b1;
-        default: group_requested = GROUP_NONE;
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (access_start) begin
-      group <= group_requested;
-      writable <= writable_requested;
-    end
-  end
-
-  // GAIN_FINAL reads as part of the miscellaneous group.
-  always_comb begin
-    misc_rdata = '0;
-    if (addr[9:3] == 7'd2) begin
-      misc_rdata = REG_W'(gain_final[addr[2:0]]);
-    end else begin
+    group_decoded = GROUP_MISC;
+    writable_decoded = 1'b0;
+    misc_decoded = '0;
+    if (addr[9:5] == 5'd1) begin
+      group_decoded = GROUP_LIMIT;
+      writable_decoded = 1'b1;
+    end else if (addr[9:3] == 7'd1) begin
+      group_decoded = GROUP_GAIN_INIT;
+      writable_decoded = 1'b1;
+    end else if (addr[9:3] != 7'd2) begin
       case (addr)
-        ADDR_ID: misc_rdata = ID_VALUE;
-        ADDR_IRQ_ENABLE: misc_rdata = REG_W'(irq_enable);
-        ADDR_STATUS: begin
-          misc_rdata = REG_W'(status);
-          misc_rdata[STATUS_BUSY_BIT] = busy;
+        ADDR_ID: misc_decoded = ID_VALUE;
+        ADDR_IRQ_ENABLE: begin
+          misc_decoded = REG_W'(irq_enable);
+          writable_decoded = 1'b1;
         end
-        ADDR_ALPHA: misc_rdata = alpha_reg;
-        ADDR_ALPHA_STEP: misc_rdata = alpha_step_reg;
-        ADDR_GAIN_STEP: misc_rdata = REG_W'(gain_step_reg);
-        ADDR_RESOLVE_CYCLES: misc_rdata = REG_W'(resolve_cycles);
-        ADDR_RESOLVE_COUNT: misc_rdata = REG_W'(resolve_count);
-        ADDR_LANES: misc_rdata = REG_W'(LANES);
-        ADDR_UPDATE_COUNT: misc_rdata = REG_W'(update_count);
-        ADDR_BACKOFF_STEPS: misc_rdata = REG_W'(backoff_steps);
-        ADDR_ALPHA_FINAL: misc_rdata = alpha_final;
-        ADDR_SLOT_COUNT: misc_rdata = slot_count;
-        ADDR_FRAME_ERRORS: misc_rdata = frame_errors;
-        ADDR_OVERRUNS: misc_rdata = overruns;
-        ADDR_STRAY_BEATS: misc_rdata = stray_beats;
-        ADDR_DROPPED_FRAMES: misc_rdata = dropped_frames;
-        default: misc_rdata = '0;
+        ADDR_STATUS: begin
+          misc_decoded = REG_W'(status);
+          misc_decoded[STATUS_BUSY_BIT] = busy;
+          writable_decoded = 1'b1;
+        end
+        ADDR_ALPHA: begin
+          misc_decoded = alpha_reg;
+          writable_decoded = 1'b1;
+        end
+        ADDR_ALPHA_STEP: begin
+          misc_decoded = alpha_step_reg;
+          writable_decoded = 1'b1;
+        end
+        ADDR_GAIN_STEP: begin
+          misc_decoded = REG_W'(gain_step_reg);
+          writable_decoded = 1'b1;
+        end
+        ADDR_RESOLVE_CYCLES: misc_decoded = REG_W'(resolve_cycles);
+        ADDR_RESOLVE_COUNT: misc_decoded = REG_W'(resolve_count);
+        ADDR_LANES: misc_decoded = REG_W'(LANES);
+        ADDR_UPDATE_COUNT: misc_decoded = REG_W'(update_count);
+        ADDR_BACKOFF_STEPS: misc_decoded = REG_W'(backoff_steps);
+        ADDR_ALPHA_FINAL: misc_decoded = alpha_final;
+        ADDR_SLOT_COUNT: misc_decoded = slot_count;
+        ADDR_FRAME_ERRORS: misc_decoded = frame_errors;
+        ADDR_OVERRUNS: misc_decoded = overruns;
+        ADDR_STRAY_BEATS: misc_decoded = stray_beats;
+        ADDR_DROPPED_FRAMES: misc_decoded = dropped_frames;
+        default: group_decoded = GROUP_NONE;
       endcase
     end
   end
 
-  assign refused = (group == GROUP_NONE) || (write && !writable);
+  // Words 0x20 to 0x3F are the limits, 0x08 to 0x0F the initial and 0x10 to 0x17 the final gains.
+  always_comb begin
+    if (addr[5]) begin
+      table_decoded = limit_reg[addr[4:0]];
+    end else if (addr[4]) begin
+      table_decoded = REG_W'(gain_final[addr[2:0]]);
+    end else begin
+      table_decoded = REG_W'(gain_init_reg[addr[2:0]]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (decode_valid) begin
-      ack_error <= refused;
-      if (refused || write) begin
-        ack_rdata <= '0;
-      end else begin
-        case (group)
-          GROUP_LIMIT: ack_rdata <= limit_reg[addr[4:0]];
-          GROUP_GAIN_INIT: ack_rdata <= REG_W'(gain_init_reg[addr[2:0]]);
-          default: ack_rdata <= misc_rdata;
-        endcase
-      end
+      group <= group_decoded;
+      writable <= writable_decoded;
+      table_read <= addr[9:5] == 5'd1 || addr[9:4] == 6'd1 || addr[9:3] == 7'd1;
+      misc_rdata <= misc_decoded;
+      table_rdata <= table_decoded;
     end
   end
 
   // ANSWER, THIRD CYCLE
   // A LIMIT write waits while balancing converts the limits, and in the capture start cycle,
   // whose conversion must still find the old value.
+  logic refused;
   logic write_done;
 
-  assign answer_held = answer_valid && write && !ack_error && (group == GROUP_LIMIT) && (capture_start || limits_busy);
-  assign write_done = answer_done && write && !ack_error;
+  assign refused = (group == GROUP_NONE) || (write && !writable);
+  assign answer_held = answer_valid && write && !refused && (group == GROUP_LIMIT) && (capture_start || limits_busy);
+  assign write_done = answer_done && write && !refused;
+
+  always_ff @(posedge clk) begin
+    if (answer_valid) begin
+      ack_error <= refused;
+      if (refused || write) begin
+        ack_rdata <= '0;
+      end else begin
+        ack_rdata <= table_read ? table_rdata : misc_rdata;
+      end
+    end
+  end
 
   // The acknowledge follows the request down, which ends the four-phase handshake.
   always_ff @(posedge clk) begin

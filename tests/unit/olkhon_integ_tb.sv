@@ -81,6 +81,8 @@ module olkhon_integ_tb;
   localparam logic [11:0] RESOLVE_CYCLES = 12'h100;
   localparam logic [11:0] RESOLVE_COUNT = 12'h104;
   localparam logic [11:0] LANES = 12'h108;
+  localparam logic [11:0] UPDATE_COUNT = 12'h10C;
+  localparam logic [11:0] BACKOFF_STEPS = 12'h110;
   localparam logic [11:0] ALPHA_FINAL = 12'h114;
   localparam logic [11:0] SLOT_COUNT = 12'h118;
   localparam logic [11:0] FRAME_ERRORS = 12'h11C;
@@ -339,6 +341,11 @@ module olkhon_integ_tb;
     apb_expect(ALPHA_FINAL, alpha_value);
     apb_read(RESOLVE_CYCLES, value);
     check(value != 0, "resolve cycles zero");
+    for (int l = 0; l < 8; l++) begin
+      apb_expect(GAIN_FINAL + 12'(4 * l), {16'h0000, dut.u_ctrl.gain_final[l]});
+    end
+    apb_expect(UPDATE_COUNT, {16'h0000, dut.u_balance.update_count});
+    apb_expect(BACKOFF_STEPS, {16'h0000, dut.u_balance.backoff_steps});
     apb_write(STATUS, 32'h0000_0001);
     apb_read(STATUS, value);
     check(!value[0], "slot done not cleared");
