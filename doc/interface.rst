@@ -170,7 +170,7 @@ Addresses are byte addresses; every register is 32 bits. Configuration
 registers (rw) are copied to shadow registers in the cycle a frame's capture
 starts, and act on that slot. The limits have no shadow: the balancing
 controller converts LIMIT_0 to LIMIT_31 into Leff, one PA at a time, in the
-first 1,200 cycles of the capture, and a LIMIT write that arrives meanwhile is
+first 600 cycles of the capture, and a LIMIT write that arrives meanwhile is
 held (pready comes late) until the conversion ends. Result registers (ro) are written at the end of each slot's
 balancing or by the events they count. Writing a read-only register, or any
 access to an unmapped address, ends with ``apb_pslverr`` high and no effect.
@@ -307,7 +307,7 @@ follows.
      - takes effect at the next capture start
    * - LIMIT write during the Leff conversion
      - held until the conversion ends, then takes effect at the next capture
-       start; pready comes up to 13 pclk cycles late
+       start; pready comes up to 60 pclk cycles late
    * - write in the same clk_core cycle as the capture start that copies it
      - the shadow takes the old value; the new one acts on the next slot
    * - STATUS write one to clear in the cycle a flag is set
