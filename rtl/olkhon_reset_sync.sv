@@ -19,7 +19,29 @@ module olkhon_reset_sync (
   end
 
   // TEST MODE BYPASS
-  assign port_hold = test_mode ? !rst_pin_n : !stage[1];
-  assign rst_n = test_mode ? rst_pin_n : stage[2];
+  // The selects are kit AND-OR cells so that synthesis adds no consensus term: with test_mode held
+  // at 0 the pin then reaches no gate output, and only the synchronizer sees it.
+  logic normal_mode;
+  logic hold_n;
+
+  assign normal_mode = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_hold_select (
+    .A1(stage[1]),
+    .A2(normal_mode),
+    .B1(rst_pin_n),
+    .B2(test_mode),
+    .Y(hold_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_reset_select (
+    .A1(stage[2]),
+    .A2(normal_mode),
+    .B1(rst_pin_n),
+    .B2(test_mode),
+    .Y(rst_n)
+  );
+
+  assign port_hold = !hold_n;
 
 endmodule
