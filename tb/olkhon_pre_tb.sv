@@ -1004,11 +1004,11 @@ module olkhon_pre_tb;
     set_core_reset(1);
     core_reset_done();
     released_at = ingest.accepted;
+    first_access(0, 1, 0);
     ingest.finish();
     taken = ingest.accepted;
     egress.ready_percent = 100;
     stray += taken - released_at;
-    wait_core_ready();
     expect_status(9'h000, "after a core reset in a slot");
     expect_register(ALPHA, reset_value(ALPHA), "ALPHA after a core reset in a slot");
     check_counters($sformatf("after a core reset in phase %0d", phase));
@@ -1082,9 +1082,15 @@ module olkhon_pre_tb;
     @(posedge pclk);
     #(offset_ns);
     pulse_resets(kind);
-    apb.finish();
-    if (kind == 0 && !apb.done) fail($sformatf("no pready after a core reset %.1f ns into a write", offset_ns));
-    wait_core_ready();
+    // With the bus free at release, the next access starts in the first cycle.
+    if (apb.request == 0) begin
+      if (kind == 0 && !apb.done) fail($sformatf("no pready after a core reset %.1f ns into a write", offset_ns));
+      first_access(0, kind != 1, 0);
+    end else begin
+      apb.finish();
+      if (kind == 0 && !apb.done) fail($sformatf("no pready after a core reset %.1f ns into a write", offset_ns));
+      wait_core_ready();
+    end
     read(ALPHA_STEP, data);
     if (kind != 1 && data !== reset_value(ALPHA_STEP))
       fail($sformatf("ALPHA_STEP %h after a core reset %.1f ns into a write", data, offset_ns));

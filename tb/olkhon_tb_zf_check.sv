@@ -63,8 +63,6 @@ module olkhon_tb_zf_check;
     real lr [8][8];
     real li [8][8];
     real d [8];
-    real xr [8][8];
-    real xi [8][8];
     real vr [8][8];
     real vi [8][8];
     real alpha;
