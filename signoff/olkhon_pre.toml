@@ -94,3 +94,25 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "pclk"
 driver = "BUFx2_ASAP7_75t_R"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each reset pin enters its own three-flop synchronizer, which asserts and releases on its clock; the test-mode bypass is held off in func"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req", "u_regs.ack", "u_regs.core_ready", "u_regs.irq", "u_ctrl.busy"]
+reason = "four-phase request and acknowledge of the APB bridge, the core-ready flag and the status levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_addr", "u_apb_bridge.req_write", "u_apb_bridge.req_wdata"]
+reason = "address and data are held in pclk while the request is high; the core loads them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "read data and error are held in clk_core while the acknowledge is high; the bridge loads them only after its synchronized acknowledge rises"
