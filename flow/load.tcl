@@ -26,8 +26,9 @@ foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 
-# Flops stay RVT, and the scan flops come only from the swap.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL DHL* DLL*}
+# Flops stay RVT, and the scan flops come only from the swap. Repair may size the swapped SDFH
+# flops, whose x1 drives a multiplier row too slowly.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL DHL* DLL*}
 
 proc read_constraints {} {
     read_sdc $::flow_dir/constraints/olkhon_pre.sdc

@@ -6,5 +6,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 10
 global_connect
 save_stage 4_2_repair
