@@ -156,6 +156,12 @@ antennas 8g to 8g+3 and beat 2n+1 antennas 8g+4 to 8g+7 of word n.
 * ``s_axis_tready`` is high in idle and ingest, and low in update and egress
   and while the core is in reset. After the reset pin falls it can stay high
   for up to three edges; beats taken then belong to the aborted frame.
+* The handshake is seen through an input register, so near the end of a frame
+  ready is taken low early: once beat 1,278 is taken, ready is high only every
+  other cycle until beat 1,279 is taken, and no beat can follow the last one
+  into update. A pause of the neighbor there therefore shows ready low for one
+  to three cycles. After beat 1,279 without tlast (a framing error) ready is
+  low for up to two cycles while ingest returns to idle.
 * ``m_axis_tvalid`` rises with the first egress beat and stays high until the
   last beat is taken; data and tlast are held while tready is low.
 * A beat is taken at a rising edge of clk_core where valid and ready are both

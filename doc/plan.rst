@@ -319,8 +319,10 @@ strobe pending capture.
      - the older frame is owed (owed + 1), the new strobe is pending, overrun
    * - strobe
      - ingest
-     - framing error; the rest of the frame is owed (owed + 1) unless this
-       cycle's beat carries its last; the new strobe is pending
+     - framing error; the rest of the frame is owed (owed + 1); the new strobe
+       is pending. A beat in the same cycle is handled first: if it completes
+       the frame, the strobe meets update (overrun), and if it ends the frame
+       early, the strobe meets idle
    * - strobe
      - update or egress
      - overrun; its frame is owed (owed + 1)
