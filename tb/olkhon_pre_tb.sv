@@ -528,6 +528,8 @@ module olkhon_pre_tb;
     int e;
     int j;
     int sent;
+    int first_read;
+    int refused;
 
     // reset values
     for (int address = 0; address < 12'h12C; address += 4)
@@ -570,6 +572,28 @@ module olkhon_pre_tb;
           if ((data & field_mask(12'(address))) !== (pattern & field_mask(12'(address))))
             fail($sformatf("register %h reads %h after a write of %h", address, data, pattern));
         end
+    end
+
+    // back-to-back transfers, each raised only after the last acknowledge fell
+    for (int round = 0; round < 4; round++) begin
+      first_read = apb.read_log.size();
+      refused = apb.error_count;
+      apb.launch(1, ALPHA_STEP, 32'h0123_4567 + 32'(round), WAITS, 0);
+      apb.launch(0, ALPHA_STEP, '0, WAITS, 0);
+      apb.launch(1, GAIN_STEP, 32'h0000_0F0F ^ 32'(round), WAITS, 0);
+      apb.launch(0, GAIN_STEP, '0, WAITS, 0);
+      apb.launch(0, ID, '0, WAITS, 0);
+      apb.finish();
+      if (apb.error_count != refused) fail("back-to-back transfers ended with pslverr");
+      if (apb.read_log.size() != first_read + 3) fail("back-to-back reads without pready");
+      else begin
+        if (apb.read_log[first_read] !== 32'h0123_4567 + 32'(round))
+          fail($sformatf("back-to-back read of ALPHA_STEP: %h", apb.read_log[first_read]));
+        if (apb.read_log[first_read + 1][15:0] !== (16'h0F0F ^ 16'(round)))
+          fail($sformatf("back-to-back read of GAIN_STEP: %h", apb.read_log[first_read + 1]));
+        if (apb.read_log[first_read + 2] !== ID_VALUE)
+          fail($sformatf("back-to-back read of ID: %h", apb.read_log[first_read + 2]));
+      end
     end
 
     // address bits 1 and 0 are ignored
@@ -1083,7 +1107,7 @@ module olkhon_pre_tb;
     #(offset_ns);
     pulse_resets(kind);
     // With the bus free at release, the next access starts in the first cycle.
-    if (apb.request == 0) begin
+    if (apb.idle()) begin
       if (kind == 0 && !apb.done) fail($sformatf("no pready after a core reset %.1f ns into a write", offset_ns));
       first_access(0, kind != 1, 0);
     end else begin
