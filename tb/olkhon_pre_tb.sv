@@ -1204,8 +1204,9 @@ module olkhon_pre_tb;
     check_counters("after APB resets");
 
     // minimum-length resets alone and together in each clk_core cycle of a write
-    for (int offset = 0; offset < 64; offset++)
-      reset_in_transfer(offset % 3, real'(offset) * period + 0.1 + 0.8 * random_fraction() * period);
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < 64; offset++)
+        reset_in_transfer(kind, real'(offset) * period + 0.1 + 0.8 * random_fraction() * period);
 
     // random start states
     for (int round = 0; round < 5; round++) reset_from_random_state();
