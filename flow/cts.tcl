@@ -41,18 +41,57 @@ proc loads {net} {
 }
 
 # CLOCK GATES
-# Each gate stands at the centroid of its registers, so the branch behind it starts where its
-# registers are.
-set gated_nets {}
+# A gate with more registers than a leaf tree of three levels serves is copied, one copy for each
+# compact group of up to 256 registers, found by halving the group across x and y in turn. Each
+# gate, copies too, stands at the centroid of its registers, so the branch behind it starts where
+# they are, and is an LVT ICGx4: the RTL's ICGx1 took 45 ps into its first buffer.
+proc halves {iterms limit axis} {
+    if {[llength $iterms] <= $limit} { return [list $iterms] }
+    set keyed {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend keyed [list [expr {$axis ? $y : $x}] $iterm]
+    }
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set half [expr {[llength $sorted] / 2}]
+    concat [halves [lrange $sorted 0 [expr {$half - 1}]] $limit [expr {!$axis}]] \
+        [halves [lrange $sorted $half end] $limit [expr {!$axis}]]
+}
+
+set gate_group 256
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates {}
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set gated_nets {}
+set copies 0
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
-    $inst setLocation {*}[centroid [loads $gated]]
-    $inst setPlacementStatus PLACED
+    $gate swapMaster $gate_master
+    set groups [halves [loads $gated] $gate_group 0]
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy_[incr copies]"]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block "[$gated getName]_copy_$copies"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation {*}[centroid $group]
+        $copy setPlacementStatus PLACED
+        lappend gated_nets [$copy_net getName]
+    }
+    $gate setLocation {*}[centroid [loads $gated]]
+    $gate setPlacementStatus PLACED
     lappend gated_nets [$gated getName]
 }
-puts "Clock gates moved to their registers: [llength $gated_nets]"
+puts "Clock gates: [llength $gates] from the netlist, $copies copies, all beside their registers"
 
 # TRUNK
 # Two large LVT buffers carry clk_core from the southwest corner pin east along the logic band to
@@ -87,8 +126,10 @@ global_connect
 detailed_placement
 foreach inst [list $root $tap] { $inst setPlacementStatus FIRM }
 
-# Double width and spacing on the trunk, against resistance and coupling over 120 um.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Double spacing on the trunk against coupling along its length. Its width stays the least, because
+# the M6 and M7 width tables allow 32 nm or 160 nm and nothing between, and the router wrote a
+# double-width rule as a taper of least width.
+create_ndr -name clock_trunk -spacing *2
 assign_ndr -ndr clock_trunk -net clock_trunk
 
 # TREE
@@ -103,7 +144,7 @@ if {[llength $gated_nets]} {
 }
 clock_tree_synthesis {*}$tree_options -clk_nets [list clock_tap [get_full_name [get_nets pclk]]]
 unset_dont_use $other_buffers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL DHL* DLL*}
+set_dont_use $dont_use_cells
 
 # MACROS ON THE REGISTER TREE
 # The SRAM clock pins stay connected. Built from the tap, they are sinks of the register tree and

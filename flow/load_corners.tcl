@@ -35,7 +35,8 @@ foreach corner $corners {
     }
 }
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL DHL* DLL*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL DHL* DLL*}
+set_dont_use $dont_use_cells
 
 # CLOCK CELLS
 # The tree is LVT, because an RVT tree is about a quarter slower at SS and misses 350 ps.

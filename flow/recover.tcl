@@ -34,9 +34,12 @@ proc cell_slack {inst} {
     return $worst
 }
 
+# Swaps may take slack down to this much at an end that had more, since sign-off extracts anew.
+set kept_slack 5.0
+
 proc failing_ends {} {
     set ends [dict create]
-    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay max -slack_max $::kept_slack -group_path_count 100000 -endpoint_path_count 1] {
         dict set ends [get_full_name [get_property $end endpoint]] [get_property $end slack]
     }
     return $ends
@@ -50,24 +53,36 @@ proc worst_slacks {} {
 
 set swapped_from [dict create]
 
-# Every swapped cell on the worst path into an end that now fails, or fails by more than before,
-# goes back to its original master.
-proc revert_paths {before} {
+proc is_worse {before end} {
+    set name [get_full_name [get_property $end endpoint]]
+    expr {![dict exists $before $name] || [get_property $end slack] < [dict get $before $name] - 0.5}
+}
+
+proc worse_ends {before} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay max -slack_max $::kept_slack -group_path_count 100000 -endpoint_path_count 1] {
+        if {[is_worse $before $end]} { lappend ends $end }
+    }
+    return $ends
+}
+
+proc restore {inst} {
+    set original [dict get $::swapped_from [$inst getName]]
+    if {[[$inst getMaster] getName] eq $original} { return 0 }
+    $inst swapMaster [$::db findMaster $original]
+    return 1
+}
+
+# Every swapped cell on the worst path into an end that is now under the kept slack, and was not
+# before or has lost more, goes back to its original master.
+proc revert_paths {ends} {
     set reverted 0
-    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-        set name [get_full_name [get_property $end endpoint]]
-        if {[dict exists $before $name] && [get_property $end slack] >= [dict get $before $name] - 0.5} continue
+    foreach end $ends {
         foreach point [get_property $end points] {
             set pin [get_property $point pin]
             if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            set cell [$inst getName]
-            if {![dict exists $::swapped_from $cell]} continue
-            set original [dict get $::swapped_from $cell]
-            if {[[$inst getMaster] getName] ne $original} {
-                $inst swapMaster [$::db findMaster $original]
-                incr reverted
-            }
+            if {[dict exists $::swapped_from [$inst getName]]} { incr reverted [restore $inst] }
         }
     }
     return $reverted
@@ -91,17 +106,28 @@ foreach threshold {200 120 80 50 30 20 12} {
         if {[cell_slack $inst] < $threshold} continue
         lappend chosen $inst $higher
     }
+    set previous {}
     foreach {inst higher} $chosen {
         if {![dict exists $swapped_from [$inst getName]]} {
             dict set swapped_from [$inst getName] [[$inst getMaster] getName]
         }
+        lappend previous $inst [$inst getMaster]
         $inst swapMaster [$db findMaster $higher]
     }
     set reverted 0
     for {set round 0} {$round < 10} {incr round} {
-        set step [revert_paths $before]
-        incr reverted $step
-        if {!$step} break
+        set ends [worse_ends $before]
+        if {![llength $ends]} break
+        incr reverted [revert_paths $ends]
+    }
+    # Where reverting along paths did not restore every end, the whole pass is taken back.
+    if {[llength [worse_ends $before]]} {
+        foreach {inst master} $previous {
+            if {[$inst getMaster] ne $master} {
+                $inst swapMaster $master
+                incr reverted
+            }
+        }
     }
     lassign [worst_slacks] setup hold
     puts [format "Recovery pass over %d ps: %d swapped, %d reverted, setup %.1f ps, hold %.1f ps" \
