@@ -8,7 +8,8 @@ BACKEND_LOAD := flow/load_corners.tcl $(FLOW_SDC)
 PYTHON_EXE ?= /opt/eda/bin/python
 SIGNOFF_OUT ?= build/signoff/full
 
-.PHONY: cts route eco recover gds picture views backend reports clock-report vt-mix scan-shift signoff
+.PHONY: cts route eco recover leakage gds picture views backend clock-report vt-mix scan-shift \
+    backend-cases signoff
 
 $(BACKEND_BUILD):
 	mkdir -p $@
@@ -33,6 +34,10 @@ $(eval $(call BACKEND_INPUTS,5_1_cts,$(BACKEND_LOAD) flow/cts.tcl $(BACKEND_PLAC
 $(eval $(call BACKEND_INPUTS,5_2_route,$(BACKEND_LOAD) flow/route.tcl $(BACKEND_BUILD)/5_1_cts.odb))
 $(eval $(call BACKEND_INPUTS,5_3_eco,$(BACKEND_LOAD) flow/eco.tcl $(BACKEND_BUILD)/5_2_route.odb))
 $(eval $(call BACKEND_INPUTS,5_4_recover,$(BACKEND_LOAD) flow/recover.tcl scripts/vt_mix.tcl $(BACKEND_BUILD)/5_3_eco.odb))
+$(eval $(call BACKEND_INPUTS,leakage,$(BACKEND_LOAD) flow/leakage.tcl scripts/vt_mix.tcl $(BACKEND_BUILD)/5_3_eco.odb $(BACKEND_BUILD)/5_4_recover.odb))
+$(eval $(call BACKEND_INPUTS,gds,flow/gds.py $(BACKEND_BUILD)/5_4_recover.odb))
+$(eval $(call BACKEND_INPUTS,picture,flow/picture.tcl $(BACKEND_BUILD)/5_4_recover.odb))
+$(eval $(call BACKEND_INPUTS,views,$(BACKEND_LOAD) flow/views.tcl $(BACKEND_BUILD)/5_4_recover.odb))
 
 # STAGES
 $(BACKEND_BUILD)/5_1_cts.odb: $(BACKEND_BUILD)/5_1_cts.inputs
@@ -51,3 +56,128 @@ cts: $(BACKEND_BUILD)/5_1_cts.odb
 route: $(BACKEND_BUILD)/5_2_route.odb
 eco: $(BACKEND_BUILD)/5_3_eco.odb
 recover: $(BACKEND_BUILD)/5_4_recover.odb
+
+# TT LEAKAGE AND VT MIX, CLOSED AGAINST RECOVERED
+$(BACKEND_BUILD)/leakage.rpt: $(BACKEND_BUILD)/leakage.inputs
+	LEAKAGE_STAGE=5_3_eco $(call BACKEND_STAGE,flow/leakage.tcl,leakage_closed,tt)
+	LEAKAGE_STAGE=5_4_recover $(call BACKEND_STAGE,flow/leakage.tcl,leakage_recovered,tt)
+	grep -h -E "^(LEAKAGE|VT_MIX)" $(BACKEND_BUILD)/leakage_closed.log $(BACKEND_BUILD)/leakage_recovered.log > $@
+	cat $@
+
+leakage: $(BACKEND_BUILD)/leakage.rpt
+
+# GDS
+# The SRAMs have no layout in the kit and stay black boxes.
+MACRO_NAMES := fakeram7_256x256 fakeram_256x128 fakeregfile_64x64
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BACKEND_GDS := $(BACKEND_BUILD)/olkhon_pre.gds
+
+$(BACKEND_GDS): $(BACKEND_BUILD)/gds.inputs
+	$(PYTHON_EXE) flow/gds.py --def $(BACKEND_BUILD)/5_4_recover.def --top olkhon_pre \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	    --allow-empty 'fake.*' --out $@ > $(BACKEND_BUILD)/gds.log 2>&1 || (tail -20 $(BACKEND_BUILD)/gds.log; exit 1)
+
+gds: $(BACKEND_GDS)
+
+$(BACKEND_BUILD)/layout.png: $(BACKEND_BUILD)/picture.inputs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BACKEND_BUILD)/5_4_recover.def PICTURE_OUT=$@ \
+	    openroad -no_init -exit flow/picture.tcl > $(BACKEND_BUILD)/picture.log 2>&1 || (tail -20 $(BACKEND_BUILD)/picture.log; exit 1)
+
+picture: $(BACKEND_BUILD)/layout.png
+
+# HAND-OFF VIEWS
+# One Liberty view a corner, each in a session of its own. The slow session also writes the LEF
+# abstract, the netlist and the constraints as read.
+VIEWS := $(BACKEND_BUILD)/views
+
+$(VIEWS)/olkhon_pre_views.sdc: $(FLOW_SDC) | $(BACKEND_BUILD)
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS)/olkhon_pre_ss.lib: $(BACKEND_BUILD)/views.inputs $(VIEWS)/olkhon_pre_views.sdc
+	$(call BACKEND_STAGE,flow/views.tcl,views_ss,ss)
+	$(call BACKEND_STAGE,flow/views.tcl,views_ff,ff)
+	$(call BACKEND_STAGE,flow/views.tcl,views_tt,tt)
+	cp $(BACKEND_BUILD)/5_4_recover.spef $(VIEWS)/olkhon_pre.spef
+	cp $(FLOW_SDC) $(VIEWS)/olkhon_pre.sdc
+
+views: $(VIEWS)/olkhon_pre_ss.lib
+
+backend: gds picture views leakage
+
+# PROJECT CHECKS
+# Each check runs on the recovered database; the bad cases in tests/cases must make each fail.
+CLOCK_CORNERS := ss tt ff
+CLOCK_MODES := func shift
+
+define CLOCK_REPORT
+failed=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+    CLOCK_DB=$(BACKEND_BUILD)/5_4_recover.odb CLOCK_SPEF=$(BACKEND_BUILD)/5_4_recover.spef CLOCK_EDIT=$(1) MODE=$$mode \
+    $(call BACKEND_STAGE,scripts/clock_report.tcl,clock_$$corner$$mode$(2),$$corner) > /dev/null || failed=1; \
+    grep "^CLOCK" $(BACKEND_BUILD)/clock_$$corner$$mode$(2).log; done; done; exit $$failed
+endef
+
+clock-report: $(BACKEND_BUILD)/5_4_recover.odb
+	$(call CLOCK_REPORT,,)
+
+VT_MIX_RUN = VT_MIX_DB=$(BACKEND_BUILD)/5_4_recover.odb VT_MIX_EDIT=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+    $(call RUN_STAGE,scripts/vt_mix.tcl,$(FLOW_TO_ROOT)/$(BACKEND_BUILD)/vt_mix$(2)) > /dev/null; \
+    status=$$?; grep "^VT_MIX" $(BACKEND_BUILD)/vt_mix$(2).log; exit $$status
+
+vt-mix: $(BACKEND_BUILD)/5_4_recover.odb
+	$(call VT_MIX_RUN,,)
+
+# SCAN SHIFT SIMULATION
+# The kit's models are RVT only: the LVT and SLVT cells are copies under their own names. A
+# flop output gets 50 ps, since with zero-delay clock buffers a bit would otherwise race through
+# two flops on one edge.
+SCAN := $(BACKEND_BUILD)/scan
+STDCELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SRAM_MODELS := $(foreach macro,$(MACRO_NAMES),rtl/models/$(macro).sv)
+
+$(SCAN)/cells.v: $(STDCELL_MODELS) | $(BACKEND_BUILD)
+	mkdir -p $(SCAN)
+	cat $(STDCELL_MODELS) > $@.new
+	for vt in L SL; do for model in $(STDCELL_MODELS); do \
+	    awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $$model | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; \
+	done; done >> $@.new
+	sed -i 's/\tbuf (QN, /\tbuf #0.05 (QN, /; s/\tbuf (Q, /\tbuf #0.05 (Q, /' $@.new
+	mv $@.new $@
+
+# The stream runs a quarter of the flop count plus 1,024 cycles, over twice the longest of the 15
+# balanced chains, so that each chain's length can be found from it.
+define SCAN_SHIFT
+SCAN_DB=$(BACKEND_BUILD)/5_4_recover.odb SCAN_NETLIST=$(SCAN)/netlist$(2).v SCAN_EDIT=$(1) \
+    $(call RUN_STAGE,scripts/scan_netlist.tcl,$(FLOW_TO_ROOT)/$(SCAN)/netlist$(2)) && \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-initial unique --x-assign unique \
+    -j $(FLOW_THREADS) --top-module scan_shift_tb -Mdir $(SCAN)/obj$(2) scripts/scan_shift_tb.sv $(SCAN)/netlist$(2).v \
+    $(SCAN)/cells.v $(SRAM_MODELS) > $(SCAN)/verilate$(2).log 2>&1 && \
+flops=$$(sed -n 's/^SCAN_FLOPS //p' $(SCAN)/netlist$(2).log) && \
+$(SCAN)/obj$(2)/Vscan_shift_tb +verilator+rand+reset+2 +flops=$$flops +cycles=$$((flops / 4 + 1024)) > $(SCAN)/sim$(2).log 2>&1; \
+    status=$$?; grep "^SCAN" $(SCAN)/sim$(2).log; exit $$status
+endef
+
+scan-shift: $(BACKEND_BUILD)/5_4_recover.odb $(SCAN)/cells.v
+	$(call SCAN_SHIFT,,)
+
+# Every check must fail on its bad case; this target fails if one passes.
+backend-cases: $(BACKEND_BUILD)/5_4_recover.odb $(SCAN)/cells.v
+	! ( $(call CLOCK_REPORT,tests/cases/clock_late_sram.tcl,_late_sram) )
+	! ( $(call CLOCK_REPORT,tests/cases/clock_slew_limit.tcl,_slew_limit) )
+	! ( $(call VT_MIX_RUN,tests/cases/vt_mix_slvt_heavy.tcl,_slvt_heavy) )
+	! ( $(call SCAN_SHIFT,tests/cases/scan_broken_chain.tcl,_broken) )
+	@echo "every check failed on its bad case"
+
+# SIGN-OFF
+# From a clean checkout: synthesis, layout, GDS and views, then the sign-off command and the
+# project's own checks. Every one of them runs, and the target fails if any failed.
+signoff: backend $(SCAN)/cells.v
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	( $(call CLOCK_REPORT,,) ) || status=1; \
+	( $(call VT_MIX_RUN,,) ) || status=1; \
+	( $(call SCAN_SHIFT,,) ) || status=1; \
+	exit $$status
