@@ -486,10 +486,10 @@ module olkhon_solve
   // CHECKS
   // Every lane issues in every cycle of the window, and the window is exactly
   // 16 x 64 x 8 cycles.
-  lanes_issue_together: assert property (@(posedge clk) disable iff (!rst_n) issued == '0 || issued == '1);
-  no_issue_after_gap: assert property (@(posedge clk) disable iff (!rst_n) !(window_gap && issued[0]));
-  window_length: assert property (@(posedge clk) disable iff (!rst_n) done |-> window_cycles == 16'(WINDOW));
-  factor_buffer_full: assert property (@(posedge clk) disable iff (!rst_n) fs_rd_en |-> fs_full[fs_rd_buf]);
-  one_ring_write: assert property (@(posedge clk) disable iff (!rst_n) !(write_pipe[7] && rhs_writing));
+  lanes_issue_together: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issued == '0 || issued == '1);
+  no_issue_after_gap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(window_gap && issued[0]));
+  window_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) done |-> window_cycles == 16'(WINDOW));
+  factor_buffer_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fs_rd_en |-> fs_full[fs_rd_buf]);
+  one_ring_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_pipe[7] && rhs_writing));
 
 endmodule
