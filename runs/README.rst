@@ -1,0 +1,51 @@
+Runs
+====
+
+One row a run that decided something. Timing is at the slow corner (SS, 0.63 V,
+100 C) in func mode, with 5% derates and the locked uncertainties; before the
+clock tree the clocks are ideal. Area is the placed design's (standard cells and
+macros). A record of each run is beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first full synthesis
+     - b7897e4
+     - detailed placement
+     - -58.1
+     - -293.6
+     - -6.9
+     - not routed
+     - not routed
+     - 37,080
+     - trial_synthesis.rst
+   * - cell rework
+     - 5a463a2
+     - detailed placement
+     - -78.8
+     - -1,782.6
+     - -6.6
+     - not routed
+     - not routed
+     - 34,317
+     - placement_repair.rst
+   * - setup repair at placement
+     - 291b97e
+     - detailed placement
+     - +29.1
+     - 0
+     - -6.5
+     - not routed
+     - not routed
+     - 34,282
+     - placement_repair.rst
