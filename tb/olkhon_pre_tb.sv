@@ -931,17 +931,55 @@ module olkhon_pre_tb;
     run_slot(e);
     check_counters("before the last case");
 
-    // a strobe with the beat that carries tlast: nothing is owed
-    note("frames: strobe with tlast");
+    // A strobe with the beat that completes a frame meets the update: the
+    // frame is computed, the strobe is an overrun and the next frame is owed.
+    note("frames: strobe with the last beat");
+    write(STATUS, 32'h3F);
     ingest.strobe_when_ready();
     egress.expect_slot(e);
-    ingest.send(j, 0, 1280, 1279, 0, 1279);
+    ingest.send(e, 0, 1280, 1279, 1, 1279);
+    egress.frame_ended(ingest.last_accept_time);
+    overruns++;
+    target = egress.slots_done + 1;
+    ingest.send(j, 0, 1280, 1279, 0, -1);
+    dropped++;
+    wait_slots(target);
+    wait_pclk(8);
+    expect_status(9'h005, "after a strobe with the last beat");
+    check_counters("after a strobe with the last beat");
+
+    // A strobe with a tlast that ends a frame early meets idle: one framing
+    // error, and the strobe pairs with the next frame.
+    note("frames: strobe with an early tlast");
+    write(STATUS, 32'h3F);
+    ingest.strobe_when_ready();
+    ingest.send(j, 0, 700, 699, 1, 699);
     frame_errors++;
+    egress.expect_slot(e);
     target = egress.slots_done + 1;
     ingest.send(e, 0, 1280, 1279, 1, -1);
     egress.frame_ended(ingest.last_accept_time);
     wait_slots(target);
-    check_counters("after a strobe with tlast");
+    wait_pclk(8);
+    expect_status(9'h003, "after a strobe with an early tlast");
+    check_counters("after a strobe with an early tlast");
+
+    // A strobe with beat 1,279 of a 1,281-beat frame meets idle with the rest
+    // of the frame owed, so it pairs with the frame after that rest.
+    note("frames: strobe with beat 1,279 of a 1,281-beat frame");
+    write(STATUS, 32'h3F);
+    ingest.strobe_when_ready();
+    ingest.send(j, 0, 1281, 1280, 1, 1279);
+    frame_errors++;
+    dropped++;
+    egress.expect_slot(e);
+    target = egress.slots_done + 1;
+    ingest.send(e, 0, 1280, 1279, 1, -1);
+    egress.frame_ended(ingest.last_accept_time);
+    wait_slots(target);
+    wait_pclk(8);
+    expect_status(9'h003, "after a strobe with beat 1,279 of a 1,281-beat frame");
+    check_counters("after a strobe with beat 1,279 of a 1,281-beat frame");
   endtask
 
   // ---------------------------------------------------------------------------

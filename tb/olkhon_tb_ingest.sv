@@ -70,7 +70,6 @@ module olkhon_tb_ingest (
   // beat last_beat, and slot_start with beat strobe_beat. A frame that the block
   // must capture has tready high from its first beat to its last. The first
   // beat is presented at the next edge.
-  int low_cycles;
   int request_case;
   int request_first;
   int request_count;
@@ -87,7 +86,6 @@ module olkhon_tb_ingest (
     request_ready = 0;
     request_strobe = -1;
     request = 0;
-    low_cycles = 0;
   end
 
   task automatic send(input int c, input int first, input int count, input int last_beat,
@@ -115,28 +113,57 @@ module olkhon_tb_ingest (
     wait (request == 0);
   endtask
 
-  // One error a frame, with the count of cycles, for tready low during a
-  // frame that the block must capture.
+  // READY RULE OF A FRAME THAT THE BLOCK MUST TAKE
+  // Ready is high at every edge until beat 1,278 is taken. The input register
+  // on the handshake then lets it be high only at every other edge, from the
+  // first edge after that beat, until beat 1,279 is taken. After beat 1,279
+  // without tlast it may be low for two edges, then idle takes the rest.
+  int since_penultimate;   // edges since beat 1,278 was taken, 0 before
+  int since_error;         // edges since beat 1,279 was taken without tlast, 0 before
+  int wrong_cycles;
 
-  function automatic void low_ready(int beat);
-    if (low_cycles == 0) begin
-      $display("ERROR: %0t s_axis_tready low during ingest, before beat %0d", $realtime, beat);
+  function automatic void check_ready(int beat, logic ready);
+    bit expected;
+    bit either;
+    if (!request_ready) return;
+    either = since_error > 0 && since_error <= 2;
+    if (since_error > 0) expected = 1;
+    else if (since_penultimate > 0) expected = since_penultimate % 2 == 1;
+    else expected = 1;
+    if (either || ready === expected) return;
+    if (wrong_cycles == 0) begin
+      $display("ERROR: %0t s_axis_tready %b during ingest, before beat %0d (%0d edges after beat 1,278, %0d after beat 1,279)",
+               $realtime, ready, beat, since_penultimate, since_error);
       errors++;
     end
-    low_cycles++;
+    wrong_cycles++;
+  endfunction
+
+  // Counts one edge of the frame, after its check.
+  function automatic void count_edge();
+    if (since_error > 0) since_error++;
+    else if (since_penultimate > 0) since_penultimate++;
+  endfunction
+
+  function automatic void beat_taken(bit with_last);
+    if (frame_taken == 1279) since_penultimate = 1;
+    if (frame_taken == 1280 && !with_last) since_error = 1;
   endfunction
 
   // The stream runs in this one process, so that it is compiled once.
   initial forever begin
     wait (request == 1);
-    low_cycles = 0;
+    wrong_cycles = 0;
+    since_penultimate = 0;
+    since_error = 0;
     @(posedge clk);
     #(skew);
     for (int beat = request_first; beat < request_first + request_count; beat++) begin
       while (gap_percent > 0 && random_below(100) < gap_percent && !stop) begin
         tvalid = 0;
         @(posedge clk);
-        if (request_ready && tready !== 1'b1) low_ready(beat);
+        check_ready(beat, tready);
+        count_edge();
         #(skew);
       end
       if (stop) break;
@@ -146,8 +173,9 @@ module olkhon_tb_ingest (
       if (request_strobe >= 0) slot_start = beat == request_strobe;
       forever begin
         @(posedge clk);
+        check_ready(beat, tready);
         if (tready === 1'b1) break;
-        if (request_ready) low_ready(beat);
+        count_edge();
         if (stop) break;
         #(skew);
         if (request_strobe >= 0) slot_start = 0;
@@ -156,13 +184,15 @@ module olkhon_tb_ingest (
       accepted++;
       frame_taken++;
       last_accept_time = $realtime;
+      count_edge();
+      beat_taken(tlast);
       #(skew);
       if (request_strobe >= 0) slot_start = 0;
     end
     tvalid = 0;
     tlast = 0;
     tdata = ~tdata;
-    if (low_cycles > 0) $display("%0t: s_axis_tready was low in %0d cycles of that frame", $realtime, low_cycles);
+    if (wrong_cycles > 0) $display("%0t: s_axis_tready broke its rule in %0d cycles of that frame", $realtime, wrong_cycles);
     stop = 0;
     sending = 0;
     request = 0;
