@@ -303,15 +303,23 @@ module olkhon_pre_tb;
   endfunction
 
   // APB ACCESS
-  // pready normally comes 3 to 5 cycles after penable; a LIMIT write can be held
-  // 13 cycles longer while the limits are converted.
-  localparam int WAITS = 8;
-  localparam int LIMIT_WAITS = WAITS + 13;
+  // pready normally comes 3 to 5 cycles after penable, so after at most four
+  // wait states. A LIMIT write can be held 60 cycles longer while the limits
+  // are converted. The first access after a reset may meet core-ready as it
+  // rises, and is given eight.
+  localparam int WAITS = 4;
+  localparam int LIMIT_WAITS = WAITS + 60;
+  localparam int RELEASE_WAITS = 8;
+
+  int limit_waits;        // most wait states of a LIMIT write
 
   task automatic write(input logic [11:0] address, input logic [31:0] data);
-    apb.access(1, address, data, address >= LIMIT && address <= LIMIT + 12'h7F ? LIMIT_WAITS : WAITS, 0);
+    bit limit_word;
+    limit_word = address >= LIMIT && address <= LIMIT + 12'h7F;
+    apb.access(1, address, data, limit_word ? LIMIT_WAITS : WAITS, 0);
     if (!apb.done) fail($sformatf("write of %h to %h: no pready", data, address));
     else if (apb.slverr) fail($sformatf("write of %h to %h: pslverr", data, address));
+    if (limit_word && apb.waits > limit_waits) limit_waits = apb.waits;
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data);
@@ -337,7 +345,7 @@ module olkhon_pre_tb;
   // Polls ID until the bridge serves it, as after a reset.
   task automatic wait_core_ready();
     for (int attempt = 0; attempt < 40; attempt++) begin
-      apb.access(0, ID, '0, WAITS, 0);
+      apb.access(0, ID, '0, RELEASE_WAITS, 0);
       if (apb.done && !apb.slverr) begin
         if (apb.rdata !== ID_VALUE) fail($sformatf("ID reads %h", apb.rdata));
         return;
@@ -349,6 +357,12 @@ module olkhon_pre_tb;
 
   task automatic configure(int c);
     for (int index = 0; index < config_words; index++) write(cases.setting_address(index), cases.setting(c, index));
+  endtask
+
+  // LIMIT_31 down to LIMIT_0 first, so that the first writes meet the Leff
+  // conversion of a capture that has just started.
+  task automatic configure_limits_first(int c);
+    for (int index = config_words - 1; index >= 0; index--) write(cases.setting_address(index), cases.setting(c, index));
   endtask
 
   task automatic check_counters(string where);
@@ -486,7 +500,9 @@ module olkhon_pre_tb;
   // ---------------------------------------------------------------------------
   // WORKLOAD
   // Four slots back to back, each with four re-solves and the back-off. The
-  // next slot's configuration is written during the current slot's update.
+  // next slot's configuration is written from the current slot's capture start
+  // on, so its first LIMIT writes are held by the Leff conversion and must act
+  // only on the next slot.
   task automatic test_workload();
     int c [4];
     int sent;
@@ -501,13 +517,14 @@ module olkhon_pre_tb;
     done = egress.slots_done;
     for (int n = 0; n < 4; n++) queue_slot(c[n]);
     for (int n = 0; n < 4; n++) begin
-      wait (frames_sent > sent + n);
-      if (n < 3) configure(c[n + 1]);
+      wait (frames_sent == sent + n && ingest.sending && ingest.frame_taken > 0);
+      if (n < 3) configure_limits_first(c[n + 1]);
       wait_slots(done + n + 1);
       check_results(c[n], 0);
       flags |= cases.result(c[n], 0)[5:0];
     end
     wait_stream();
+    $display("LIMIT writes: at most %0d wait states", limit_waits);
     wait_pclk(20);
     expect_status({3'b000, flags}, "after the workload");
     check_counters("after the workload");
@@ -991,7 +1008,7 @@ module olkhon_pre_tb;
     logic [31:0] value;
     bit refused;
     value = 32'h0000_1234 ^ 32'(random_below(65536));
-    apb.access(write_access, write_access ? GAIN_STEP : ALPHA_STEP, value, WAITS, 0, 1);
+    apb.access(write_access, write_access ? GAIN_STEP : ALPHA_STEP, value, RELEASE_WAITS, 0, 1);
     refused = apb.slverr;
     if (!apb.done) fail("first access after a reset: no pready");
     else if (apb.slverr && apb.waits > 1) fail($sformatf("refused access took %0d wait states", apb.waits));
@@ -1300,6 +1317,7 @@ module olkhon_pre_tb;
     dropped = 0;
     stray = 0;
     frames_sent = 0;
+    limit_waits = 0;
     rst_core_n = 0;
     rst_apb_n = 0;
     scan_en = 0;
