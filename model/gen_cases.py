@@ -105,6 +105,35 @@ def weak(rng):
                                  gain_init=gains, limits=[0xFFFFFFFF] * 32)
 
 
+def parallel(rng):
+    # Layer 2 is at full scale with alternating signs, orthogonal to layer 0,
+    # and layer 1 is layer 0 plus c h_2 with |c| = 1/40, turned a quarter turn
+    # from one subband to the next. D_1 is then about 0.04 and L_21 = 1 / conj(c)
+    # saturates in every subband, in each direction. Layer 5 starts at gain 0
+    # and stays there through the back-off's shrink steps.
+    turns = [(1, 0), (-1, 0), (0, 1), (0, -1)]
+    channel = gaussian_channel(rng, power=0.05)
+    for s, rows in enumerate(channel):
+        turn_re, turn_im = turns[s % 4]
+        for a, row in enumerate(rows):
+            sign = 1 if a % 2 == 0 else -1
+            base = (9830, 0)
+            full = (sign * 32767, sign * 32767)
+            offset = ((turn_re * full[0] - turn_im * full[1]) * 819 // 32767,
+                      (turn_re * full[1] + turn_im * full[0]) * 819 // 32767)
+            row[0] = base
+            row[1] = (base[0] + offset[0], base[1] + offset[1])
+            row[2] = full
+    grams = model.gram_from_channel(channel)
+    gains = [0x8000] * model.LAYERS
+    gains[5] = 0
+    weights = first_weights(grams, channel, 0x10000)
+    limits = [int(unrounded_power(weights, gains, a) * 0.5 * rng.uniform(0.9, 1.1)) >> 30
+              for a in range(model.ANTENNAS)]
+    return channel, model.Config(alpha=0x10000, alpha_step=0x40000, gain_step=0x100,
+                                 gain_init=gains, limits=limits)
+
+
 def zero(rng):
     channel = gaussian_channel(rng)
     return channel, model.Config(alpha=0xF0000000, alpha_step=0x08000000, gain_step=0x1000,
@@ -123,6 +152,7 @@ SLOTS = [
     ("clamp", "clamp", 501, clamp),
     ("weak", "weak", 502, weak),
     ("zero", "zero", 601, zero),
+    ("parallel", "parallel", 701, parallel),
 ]
 
 
