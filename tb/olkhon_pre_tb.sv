@@ -688,11 +688,11 @@ module olkhon_pre_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // DR-4 AND THE LIMITS
+  // DR-4, THE LIMITS AND THE SATURATED FACTOR
   task automatic test_limits();
-    string names [3];
+    string names [4];
     int c;
-    names = '{"tight", "dr4", "zero"};
+    names = '{"tight", "dr4", "zero", "parallel"};
     foreach (names[n]) begin
       c = cases.find(names[n]);
       configure(c);
