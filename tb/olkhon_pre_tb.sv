@@ -938,6 +938,31 @@ module olkhon_pre_tb;
     wait_slots(target);
     check_counters("after two strobes in idle");
 
+    // Seventeen strobes during an update leave 15 frames owed, the saturated
+    // count. In idle one strobe is then pending and a second is an overrun,
+    // and 15 one-beat frames pay what is owed, so the next frame is captured.
+    note("frames: owed count saturates");
+    configure(e);
+    target = egress.slots_done + 1;
+    sent = frames_sent;
+    queue_slot(e);
+    wait (frames_sent > sent);
+    wait_cycles(100);
+    repeat (17) ingest.strobe();
+    overruns += 17;
+    wait_slots(target);
+    ingest.strobe_when_ready();
+    ingest.strobe_when_ready();
+    overruns++;
+    repeat (15) ingest.send(j, 0, 1, 0, 0, -1);
+    dropped += 15;
+    egress.expect_slot(e);
+    target = egress.slots_done + 1;
+    ingest.send(e, 0, 1280, 1279, 1, -1);
+    egress.frame_ended(ingest.last_accept_time);
+    wait_slots(target);
+    check_counters("after the owed count saturated");
+
     // stray beats, one of them with tlast
     note("frames: stray beats");
     ingest.send(e, 0, 5, -1, 0, -1);
