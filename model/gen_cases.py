@@ -134,6 +134,43 @@ def parallel(rng):
                                  gain_init=gains, limits=limits)
 
 
+def ties(rng):
+    # Layer l sits on antennas 4l to 4l+3 with alpha 1.0 and G = I, so A = 2 I.
+    # In layers 0 to 5 every h is 0.5 turned a random quarter turn, so every
+    # weight is 8,192 LSB, S = 2^30 and E = g^2 2^30. Their limits put
+    # isqrt(limit) - 8 at g, at both ends of its range, so every PA is
+    # exactly at Leff and none is over. The squares of gains 0 and 2 end in
+    # the bit patterns 001 (bits 5 to 3) and 010 (bits 7 to 5). Layers 6 and 7
+    # carry one full-scale h a subband in subbands 0 to 7, so w = 0.5, and
+    # gains 65,530 and 65,535 stream q = 32,765 and q at both full-scale ends.
+    turns = [(1, 0), (0, 1), (-1, 0), (0, -1)]
+    channel = [[[(0, 0)] * model.LAYERS for _ in range(model.ANTENNAS)] for _ in range(model.SUBBANDS)]
+    for s, rows in enumerate(channel):
+        for l in range(6):
+            for k in range(4):
+                turn = rng.choice(turns)
+                rows[4 * l + k][l] = (turn[0] * 16384, turn[1] * 16384)
+        for l in (6, 7):
+            if s < 8:
+                value = 32767 if s % 2 == 0 else -32768
+                rows[4 * l + s % 4][l] = (value, 0) if (s + l) % 2 == 0 else (0, value)
+            else:
+                for k in range(4):
+                    rows[4 * l + k][l] = (1000, -600)
+    candidates = range(0x6001, 0xF000, 2)
+    gains = [rng.choice([g for g in candidates if (g * g) % 64 // 8 == 1]),
+             rng.choice(candidates),
+             rng.choice([g for g in candidates if (g * g) % 256 // 32 == 2 and (g * g) % 64 // 8 == 1]),
+             rng.choice(candidates), rng.choice(candidates), rng.choice(candidates),
+             65530, 65535]
+    limits = [0xFFFFFFFF] * model.ANTENNAS
+    for a in range(24):
+        root = gains[a // 4] + 8
+        limits[a] = root * root if a % 2 == 0 else (root + 1) * (root + 1) - 1
+    return channel, model.Config(alpha=0x1000000, alpha_step=0x100000, gain_step=0x1000,
+                                 gain_init=gains, limits=limits)
+
+
 def zero(rng):
     channel = gaussian_channel(rng)
     return channel, model.Config(alpha=0xF0000000, alpha_step=0x08000000, gain_step=0x1000,
@@ -153,6 +190,7 @@ SLOTS = [
     ("weak", "weak", 502, weak),
     ("zero", "zero", 601, zero),
     ("parallel", "parallel", 701, parallel),
+    ("ties", "ties", 801, ties),
 ]
 
 
