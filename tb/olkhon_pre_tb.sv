@@ -688,11 +688,11 @@ module olkhon_pre_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // DR-4, THE LIMITS AND THE SATURATED FACTOR
+  // DR-4, THE LIMITS, EXACT TIES AND THE SATURATED FACTOR
   task automatic test_limits();
-    string names [4];
+    string names [5];
     int c;
-    names = '{"tight", "dr4", "zero", "parallel"};
+    names = '{"tight", "dr4", "zero", "parallel", "ties"};
     foreach (names[n]) begin
       c = cases.find(names[n]);
       configure(c);

@@ -1,6 +1,6 @@
 module olkhon_tb_cases;
 
-  localparam int CASES = 12;
+  localparam int CASES = 13;
   localparam int INGEST_BEATS = 1280;
   localparam int EGRESS_BEATS = 1024;
   localparam int CONFIG_WORDS = 43;
@@ -58,6 +58,7 @@ module olkhon_tb_cases;
     names[9] = "weak";
     names[10] = "zero";
     names[11] = "parallel";
+    names[12] = "ties";
     for (int c = 0; c < CASES; c++) begin
       load(c, "ingest.hex", "ingest");
       load(c, "egress.hex", "egress");
