@@ -422,11 +422,28 @@ module olkhon_pre_tb;
     if (egress.slots_done < count) fail($sformatf("egress of slot %0d did not end", count - 1));
   endtask
 
-  task automatic run_slot(int c);
+  // A slot of two or more re-solves cannot end its balancing within 16,384
+  // cycles of its last beat, so 12,000 cycles after that beat the final
+  // alpha and gains must still read as the previous slot left them.
+  task automatic expect_held_results(int c, int previous);
+    real due;
+    string name;
+    if (cases.result(c, 1) < 2) return;
+    name = cases.names[c];
+    due = ingest.last_accept_time + 12000.0 * period;
+    if ($realtime < due) #(due - $realtime);
+    expect_register(ALPHA_FINAL, previous < 0 ? 32'd0 : cases.result(previous, 4), {name, ": ALPHA_FINAL during the update"});
+    for (int l = 0; l < layers; l++)
+      expect_register(GAIN_FINAL + 12'(4*l), previous < 0 ? 32'd0 : cases.result(previous, 5 + l),
+                      $sformatf("%s: GAIN_FINAL_%0d during the update", name, l));
+  endtask
+
+  task automatic run_slot(int c, int previous = -2);
     int target;
     target = egress.slots_done + 1;
     write(STATUS, 32'h3F);
     start_slot(c);
+    if (previous >= -1) expect_held_results(c, previous);
     wait_slots(target);
     check_results(c, 1);
   endtask
@@ -519,6 +536,8 @@ module olkhon_pre_tb;
     for (int n = 0; n < 4; n++) begin
       wait (frames_sent == sent + n && ingest.sending && ingest.frame_taken > 0);
       if (n < 3) configure_limits_first(c[n + 1]);
+      wait (frames_sent > sent + n);
+      expect_held_results(c[n], n == 0 ? -1 : c[n - 1]);
       wait_slots(done + n + 1);
       check_results(c[n], 0);
       flags |= cases.result(c[n], 0)[5:0];
@@ -692,11 +711,14 @@ module olkhon_pre_tb;
   task automatic test_limits();
     string names [5];
     int c;
+    int previous;
     names = '{"tight", "dr4", "zero", "parallel", "ties"};
+    previous = -1;
     foreach (names[n]) begin
       c = cases.find(names[n]);
       configure(c);
-      run_slot(c);
+      run_slot(c, previous);
+      previous = c;
     end
     check_counters("after the limit slots");
   endtask
