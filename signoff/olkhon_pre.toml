@@ -1,9 +1,13 @@
 include = "signoff/olkhon_pre.limits.toml"
 design = "design.json"
 
+[vars]
+backend = "build/backend"
+
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/4_3_detail_place.def"
+def = "$backend/5_4_recover.def"
+gds = "$backend/olkhon_pre.gds"
 
 [[mode]]
 name = "func"
@@ -26,6 +30,11 @@ model = ["rtl/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored, as the interface specifies"
 
 [[inserted]]
 hold = { scan_en = 0 }
