@@ -141,8 +141,9 @@ def ties(rng):
     # isqrt(limit) - 8 at g, at both ends of its range, so every PA is
     # exactly at Leff and none is over. The squares of gains 0 and 2 end in
     # the bit patterns 001 (bits 5 to 3) and 010 (bits 7 to 5). Layers 6 and 7
-    # carry one full-scale h a subband in subbands 0 to 7, so w = 0.5, and
-    # gains 65,530 and 65,535 stream q = 32,765 and q at both full-scale ends.
+    # carry one full-scale h a subband in subbands 0 to 7, so w = 0.5, in each
+    # of the eight parts of a beat in turn. Gain 65,530 streams q = 32,765 in
+    # every part, and gain 65,535 q at both full-scale ends.
     turns = [(1, 0), (0, 1), (-1, 0), (0, -1)]
     channel = [[[(0, 0)] * model.LAYERS for _ in range(model.ANTENNAS)] for _ in range(model.SUBBANDS)]
     for s, rows in enumerate(channel):
@@ -152,8 +153,8 @@ def ties(rng):
                 rows[4 * l + k][l] = (turn[0] * 16384, turn[1] * 16384)
         for l in (6, 7):
             if s < 8:
-                value = 32767 if s % 2 == 0 else -32768
-                rows[4 * l + s % 4][l] = (value, 0) if (s + l) % 2 == 0 else (0, value)
+                value = -32768 if l == 7 and s % 2 == 1 else 32767
+                rows[4 * l + s // 2][l] = (value, 0) if s % 2 == 0 else (0, value)
             else:
                 for k in range(4):
                     rows[4 * l + k][l] = (1000, -600)
