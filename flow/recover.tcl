@@ -24,12 +24,30 @@ proc higher_vt {name} {
     return ""
 }
 
+# Cells on untimed paths give no slack and stay as they are, since nothing would catch a slew
+# that their swap breaks.
 proc cell_slack {inst} {
-    set worst 1e30
+    set worst ""
     foreach pin [get_pins -quiet -of_objects [sta::db_inst_to_sta $inst]] {
         if {[get_property $pin direction] ne "output"} continue
         set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack < $worst} { set worst $slack }
+        if {$slack eq "" || abs($slack) > 1e6} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# The Liberty limit at SS is 320 ps; a swapped cell whose output comes within 40 ps of it goes back.
+set slew_cap 280.0
+
+proc cell_slew {inst} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [sta::db_inst_to_sta $inst]] {
+        if {[get_property $pin direction] ne "output"} continue
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+            set slew [get_property $load slew_max]
+            if {$slew ne "" && $slew > $worst} { set worst $slew }
+        }
     }
     return $worst
 }
@@ -103,7 +121,8 @@ foreach threshold {200 120 80 50 30 20 12} {
         if {[$master isBlock] || [is_fill $master] || [dict exists $clock_cells [$inst getName]]} continue
         set higher [higher_vt [$master getName]]
         if {$higher eq "" || [$db findMaster $higher] eq "NULL"} continue
-        if {[cell_slack $inst] < $threshold} continue
+        set slack [cell_slack $inst]
+        if {$slack eq "" || $slack < $threshold} continue
         lappend chosen $inst $higher
     }
     set previous {}
@@ -119,6 +138,12 @@ foreach threshold {200 120 80 50 30 20 12} {
         set ends [worse_ends $before]
         if {![llength $ends]} break
         incr reverted [revert_paths $ends]
+    }
+    foreach {inst master} $previous {
+        if {[$inst getMaster] ne $master && [cell_slew $inst] > $slew_cap} {
+            $inst swapMaster $master
+            incr reverted
+        }
     }
     # Where reverting along paths did not restore every end, the whole pass is taken back.
     if {[llength [worse_ends $before]]} {
