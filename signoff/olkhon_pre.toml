@@ -125,3 +125,25 @@ reason = "address and data are held in pclk while the request is high; the core 
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_error"]
 reason = "read data and error are held in clk_core while the acknowledge is high; the bridge loads them only after its synchronized acknowledge rises"
+
+# CODE THAT NO PORT SEQUENCE REACHES
+# An exclusion takes whole lines, so where one arm of a line is reachable the reason says so.
+[[coverage.exclude]]
+module = "olkhon_apb_bridge"
+text = ["BRIDGE_WAIT: begin", "if (!ready_sync) begin", "end else if (!ack_sync) begin", "state <= ack_sync ? BRIDGE_WAIT : BRIDGE_REQUEST;"]
+reason = "BRIDGE_WAIT is entered only when an access is taken while the previous acknowledge is still high in pclk. The core drops ack three clk_core edges after req falls, which with the bench's 1 ns clk_core is before the next pclk edge, so ack_sync is low two pclk edges after pready. The input registers and the answered term keep a back-to-back access from being taken before the third edge. Only a clk_core near the 4:1 minimum ratio reaches the state. The BRIDGE_REQUEST arm of the entry line is reached in every access."
+
+[[coverage.exclude]]
+module = "olkhon_balance"
+text = ["end else if (start && (slot_init || init_active)) begin", "last_resolve <= start_pending ? last_pending : last;"]
+reason = "A balancing start comes after the frame's 1,280 beats and a re-solve of 8,192 cycles, while slot_init and init_active, the Leff conversion, end within 600 cycles of the capture start. A start therefore never waits for the conversion, and last_resolve always takes last, the arm that every re-solve reaches."
+
+[[coverage.exclude]]
+module = "olkhon_factor"
+text = ["assign l_entry = (read_l_index < 5'd28)", "assign c_entry = (read_c_index < 5'd28)"]
+reason = "read_l_index and read_c_index load only at an issue, from triangle(row) + term with term below row, or from the lower-triangle index of (row, column) with row above column. Both stay within 0 to 27, so only the store arm, which every factorization reaches, is taken."
+
+[[coverage.exclude]]
+module = "olkhon_solve"
+text = ["if (fs_full[0]) begin"]
+reason = "STATE_WAIT is entered at a re-solve start, when subband 0's factors are already stored: for re-solve 0 they are factored from Gram beat 256 on, at least 1,024 cycles before the last beat, and for a later re-solve in buffer 0 while the array works on subband 15. The factor unit takes under 480 cycles a subband, so the array never waits and only the arm that leaves the state, reached at every re-solve, is taken."
