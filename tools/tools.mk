@@ -29,3 +29,10 @@ endef
 define PROVE_EQUAL
 $(EQCHECK_SCRIPT) $(1) $(FLOW_BUILD)/eqcheck $(PLATFORM_DIR) $(FLOW_BUILD)/synth_stages $(RTL_FILES)
 endef
+
+# FOUR-STATE RESET RUN
+# This file is included first, so the rule is kept from becoming make's default goal.
+.PHONY: fourstate
+fourstate:
+	tools/fourstate.sh
+.DEFAULT_GOAL :=
