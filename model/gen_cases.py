@@ -134,12 +134,41 @@ def parallel(rng):
                                  gain_init=gains, limits=limits)
 
 
+def square_sum(n, count):
+    # n as a sum of count squares of at most 16,383, or None
+    if count == 1:
+        root = math.isqrt(n)
+        return (root,) if root * root == n and root <= 16383 else None
+    first = min(math.isqrt(n), 16383)
+    for x in range(first, max(first - 2000, -1), -1):
+        rest = square_sum(n - x * x, count - 1)
+        if rest is not None:
+            return (x,) + rest
+    return None
+
+
+def hair_layer(total):
+    # Halves of h for the four antennas of a layer, 16 subbands: the first
+    # antenna's |h / 2|^2 sums to total, and each subband's four sum to 2^28.
+    base = math.isqrt(total // 16)
+    for x in range(base, base - 3000, -1):
+        last = square_sum(total - 15 * x * x, 2)
+        if last is None:
+            continue
+        rows = []
+        for first in [(x, 0)] * 15 + [last]:
+            rest = square_sum((1 << 28) - first[0] ** 2 - first[1] ** 2, 4)
+            rows.append([first, rest[0:2], rest[2:4], (0, 0)])
+        return rows
+    raise ValueError("no layer for %d" % total)
+
+
 def ties(rng):
     # Layer l sits on antennas 4l to 4l+3 with alpha 1.0 and G = I, so A = 2 I.
-    # In layers 0 to 5 every h is 0.5 turned a random quarter turn, so every
-    # weight is 8,192 LSB, S = 2^30 and E = g^2 2^30. Their limits put
-    # isqrt(limit) - 8 at g, at both ends of its range, so every PA is
-    # exactly at Leff and none is over. The squares of gains 0 and 2 end in
+    # In layers 0, 1, 2, 4 and 5 every h is 0.5 turned a random quarter turn, so
+    # every weight is 8,192 LSB, S = 2^30 and E = g^2 2^30. Their limits put
+    # isqrt(limit) - 8 at g, at both ends of its range, so every such PA is
+    # exactly at Leff and is not over. The squares of gains 0 and 2 end in
     # the bit patterns 001 (bits 5 to 3) and 010 (bits 7 to 5). Layers 6 and 7
     # carry one full-scale h a subband in subbands 0 to 7, so w = 0.5, in each
     # of the eight parts of a beat in turn. Gain 65,530 streams q = 32,765 in
@@ -158,16 +187,27 @@ def ties(rng):
             else:
                 for k in range(4):
                     rows[4 * l + k][l] = (1000, -600)
+    # Layer 3 puts PA 12 over by a hair: with gain 0x9003 and S = ceil(52,592^2
+    # 2^30 / g^2), E exceeds Leff 2^30 by 17,642, so one update runs.
+    hair_gain = 0x9003
+    hair_root = 52592
+    hair_sum = -(-(hair_root * hair_root << 30) // (hair_gain * hair_gain))
+    for s, halves in enumerate(hair_layer(hair_sum)):
+        for k, half in enumerate(halves):
+            channel[s][12 + k][3] = (2 * half[0], 2 * half[1])
     candidates = range(0x6001, 0xF000, 2)
     gains = [rng.choice([g for g in candidates if (g * g) % 64 // 8 == 1]),
              rng.choice(candidates),
              rng.choice([g for g in candidates if (g * g) % 256 // 32 == 2 and (g * g) % 64 // 8 == 1]),
              rng.choice(candidates), rng.choice(candidates), rng.choice(candidates),
              65530, 65535]
+    gains[3] = hair_gain
     limits = [0xFFFFFFFF] * model.ANTENNAS
     for a in range(24):
         root = gains[a // 4] + 8
-        limits[a] = root * root if a % 2 == 0 else (root + 1) * (root + 1) - 1
+        if a // 4 != 3:
+            limits[a] = root * root if a % 2 == 0 else (root + 1) * (root + 1) - 1
+    limits[12] = (hair_root + 8) ** 2
     return channel, model.Config(alpha=0x1000000, alpha_step=0x100000, gain_step=0x1000,
                                  gain_init=gains, limits=limits)
 
