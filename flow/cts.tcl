@@ -148,9 +148,10 @@ set_dont_use $dont_use_cells
 
 # MACROS ON THE REGISTER TREE
 # The SRAM clock pins stay connected. Built from the tap, they are sinks of the register tree and
-# get leaf buffers at its last level, which keeps them within a few ps of the registers. The
-# stock practice of taking them off and hanging them on leaf nets afterwards was tried here, and
-# it put up to 100 um of wire on those leaves (494 ps of insertion against 301).
+# get leaf buffers at its last level, which keeps them within a few ps of the registers. Taking
+# them off before the tree and hanging each on the nearest buffered net of the register tree
+# afterwards was tried: the wire up the channel, up to 100 um, slowed those nets and raised the
+# insertion delay from 301 to 494 ps.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
