@@ -1,11 +1,7 @@
-# Stages after detailed placement, from the placed database of flow.mk to GDS, hand-off views and
-# the sign-off run. Like the placement stages, each runs again only when the sha256 sums of its
-# inputs change.
-
 BACKEND_BUILD ?= build/backend
 BACKEND_PLACED ?= $(FLOW_BUILD)/4_3_detail_place.odb
 BACKEND_LOAD := flow/load_corners.tcl $(FLOW_SDC)
-PYTHON_EXE ?= /opt/eda/bin/python
+PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_OUT ?= build/signoff/full
 
 .PHONY: cts route eco recover leakage gds picture views backend clock-report vt-mix scan-shift \
@@ -15,6 +11,7 @@ $(BACKEND_BUILD):
 	mkdir -p $@
 
 # INPUT STAMPS
+# As in the placement stages, a stage runs again only when the sha256 sums of its inputs change.
 define BACKEND_INPUTS
 $(BACKEND_BUILD)/$(1).inputs: $(2) FORCE | $(BACKEND_BUILD)
 	@sha256sum $(2) > $$@.new
@@ -123,7 +120,7 @@ endef
 clock-report: $(BACKEND_BUILD)/5_4_recover.odb
 	$(call CLOCK_REPORT,,)
 
-VT_MIX_RUN = VT_MIX_DB=$(BACKEND_BUILD)/5_4_recover.odb VT_MIX_EDIT=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+VT_MIX_RUN = VT_MIX_DB=$(BACKEND_BUILD)/5_4_recover.odb VT_MIX_EDIT=$(1) \
     $(call RUN_STAGE,scripts/vt_mix.tcl,$(FLOW_TO_ROOT)/$(BACKEND_BUILD)/vt_mix$(2)) > /dev/null; \
     status=$$?; grep "^VT_MIX" $(BACKEND_BUILD)/vt_mix$(2).log; exit $$status
 
