@@ -41,10 +41,11 @@ proc loads {net} {
 }
 
 # CLOCK GATES
-# A gate with more registers than a leaf tree of three levels serves is copied, one copy for each
-# compact group of up to 256 registers, found by halving the group across x and y in turn. Each
-# gate, copies too, stands at the centroid of its registers, so the branch behind it starts where
-# they are, and is an LVT ICGx4: the RTL's ICGx1 took 45 ps into its first buffer.
+# A gate with more than 64 registers is copied, one copy for each compact group of up to 64,
+# found by halving the group across x and y in turn, so a gate drives one leaf level. Each gate,
+# copies too, stands at the centroid of its registers, so the branch behind it starts where they
+# are, and is an ICGx4 of the tree's flavour: the RTL's ICGx1 took 45 ps into its first buffer.
+# Groups of 256 needed two levels behind each gate, 24 ps more of insertion.
 proc halves {iterms limit axis} {
     if {[llength $iterms] <= $limit} { return [list $iterms] }
     set keyed {}
@@ -58,8 +59,8 @@ proc halves {iterms limit axis} {
         [halves [lrange $sorted $half end] $limit [expr {!$axis}]]
 }
 
-set gate_group 256
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gate_group 64
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
@@ -94,7 +95,7 @@ foreach gate $gates {
 puts "Clock gates: [llength $gates] from the netlist, $copies copies, all beside their registers"
 
 # TRUNK
-# Two large LVT buffers carry clk_core from the southwest corner pin east along the logic band to
+# Two large buffers carry clk_core from the southwest corner pin east along the logic band to
 # the middle of its sinks, where the tree builder takes over. A repeater halfway was slower.
 set clock_net [[$block findBTerm clk_core] getNet]
 set sinks [loads $clock_net]
@@ -135,8 +136,8 @@ assign_ndr -ndr clock_trunk -net clock_trunk
 # TREE
 # The gated branches are built first. The second build from the tap then sees each gate's own
 # insertion delay and balances the free registers against it.
-# Only LVT buffers may enter the tree; the sizing inside the builder would otherwise pick SLVT.
-set other_buffers [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_R */INV*_ASAP7_75t_SL */CKINV*}]
+# Only SLVT buffers may enter the tree; the sizing inside the builder would otherwise mix flavours.
+set other_buffers [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L */INV*_ASAP7_75t_R */INV*_ASAP7_75t_L */CKINV*}]
 set_dont_use $other_buffers
 set tree_options [list -buf_list $clock_buffers -max_skew 40 -sink_clustering_size 24 -apply_ndr none]
 if {[llength $gated_nets]} {

@@ -39,9 +39,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DFF*_A
 set_dont_use $dont_use_cells
 
 # CLOCK CELLS
-# The tree is LVT, because an RVT tree is about a quarter slower at SS and misses 350 ps.
-set clock_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set trunk_buffer BUFx24_ASAP7_75t_L
+# The tree is SLVT. An RVT tree is about a quarter slower at SS than LVT, and the LVT tree of
+# this block reached 394 ps of insertion against the 350 ps limit; the flops stay RVT.
+set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set clock_gate_master ICGx4_ASAP7_75t_SL
 
 proc read_constraints {} {
     read_sdc $::flow_dir/constraints/olkhon_pre.sdc
