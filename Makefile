@@ -29,7 +29,7 @@ coverage:
 units: unit-factor unit-solve unit-balance unit-egress unit-integ
 
 # LANDING CHECK
-CI_STEPS := model-test bench flow-ci
+CI_STEPS := model-test bench mutants coverage flow-ci
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
