@@ -49,3 +49,23 @@ macros). A record of each run is beside this file.
      - not routed
      - 34,282
      - placement_repair.rst
+   * - first route, LVT clock tree
+     - 291b97e
+     - recovered database, GDS
+     - +4.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 35,897
+     - clock_tree.rst
+   * - SLVT clock tree, gates for 64 registers
+     - c31ef90
+     - recovered database, GDS
+     - +5.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 36,133
+     - clock_tree.rst
