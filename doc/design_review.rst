@@ -112,8 +112,9 @@ First review
        figures leave out the macro clock pins.
      - high, not locked
      - A project script measures insertion and skew at every register and
-       macro clock pin, at every corner.
-     - clock script after each tree build (listed until the tree is built)
+       macro clock pin, at every corner and mode, and fails over either limit.
+     - scripts/clock_report.tcl in make signoff, seen to fail on a late SRAM
+       clock and on the first routed tree (394 ps)
    * - DR-13
      - The planned storage left too little area for the other cells; a lane is
        nearer 10,400 cells than 8,000.
@@ -125,8 +126,11 @@ First review
      - An RVT clock tree lands near 380 ps; an LVT-first library list would
        make every flop LVT.
      - medium
-     - Flops RVT, clock buffers from an LVT list.
-     - clock tree run with insertion, skew and Vt-mix scripts (listed)
+     - Flops RVT, clock buffers from an explicit list. The list became SLVT
+       once the routed LVT tree of this 32,000-sink block measured 394 ps at
+       SS; the SLVT tree measures 324 ps.
+     - clock script on the recovered database at every corner and mode;
+       Vt-mix script (runs/clock_tree.rst)
 
 Second review
 -------------

@@ -531,7 +531,11 @@ These figures are the plan; the placed results are in runs/.
   band; APB, slot strobe, status, scan and resets on the south edge; clk_core at
   the southwest corner.
 * Clock: insertion delay at most 350 ps from the corner pin and skew at most
-  80 ps (we aim at 300 and 60 at SS). A trunk of LVT buffers on M6 and M7 runs
-  east along the logic band; the macro clock pins hang on the register tree.
+  80 ps (we aim at 300 and 60 at SS). A trunk of two large buffers on M6 and M7
+  carries the clock from the corner pin to the centre of the sinks, and the
+  tree builder balances the leaves below it. The tree's buffers and clock
+  gates are SLVT, since an LVT tree of this block reached 394 ps at SS; the
+  flops stay RVT. Each clock gate is copied beside every group of up to 64 of
+  its registers. The SRAM clock pins are sinks of the register tree.
 * Power: M1 and M2 followpins, M5 and M6 straps, a macro grid on M5, M7 straps,
   and an M8 and M9 mesh whose M9 straps are the supply pins. Signals use M2 to M7.
