@@ -98,14 +98,23 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # RESETS
-# Both resets are asynchronous pins that change at any time and reach the logic through their own
-# synchronizer, so only a bound on their wire to the synchronizers and the forced-low outputs is
-# kept. The input delay of 0 only names the clock that samples each pin, so that the first stage
-# counts as constrained; the bound replaces its setup check.
-set_input_delay {*}$core_ports 0 [get_ports rst_core_n]
-set_input_delay {*}$apb_ports 0 [get_ports rst_apb_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
+# In func both resets are asynchronous pins that change at any time and reach the logic only
+# through their own synchronizer, so only a bound on their wire to the first stage is kept. The
+# input delay of 0 only names the clock that samples each pin, so that the first stage counts as
+# constrained; the bound replaces its setup check.
+# In shift the synchronizers are bypassed and the tester drives the resets like the scan inputs,
+# so they carry the scan budget and reach every flop's reset term.
+if {$MODE eq "shift"} {
+    set_input_delay {*}$core_ports -max 4000 [get_ports rst_core_n]
+    set_input_delay {*}$core_ports -min 0 [get_ports rst_core_n]
+    set_input_delay {*}$apb_ports -max 4000 [get_ports rst_apb_n]
+    set_input_delay {*}$apb_ports -min 0 [get_ports rst_apb_n]
+} else {
+    set_input_delay {*}$core_ports 0 [get_ports rst_core_n]
+    set_input_delay {*}$apb_ports 0 [get_ports rst_apb_n]
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
+    set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
