@@ -509,6 +509,20 @@ Floorplan and clocking
 
 These figures are the plan; the placed results are in runs/.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 0e0b7ae (the last change to rtl/), and the outline
+with it. Synthesis gives 20,107 um2 of standard cells after the scan swap and
+13,513 um2 of macros, so 53% utilization at 1.4:1 gives::
+
+    core area = (20,107 + 13,513) / 0.53 = 63,400 um2
+    core      = 298.0 x 212.8 um   (1.40 : 1)
+    die       = 302.3 x 217.1 um   (2.16 um margin on each side)
+
+After this, an RTL change needs a reason from a report, a review or a failing
+test, and the outline stays as it is.
+
 * Outline: a rectangle 1.4 times as wide as tall whose core gives 53%
   utilization (standard cells after the scan swap, taps and macros over the
   core) at the first placement.
