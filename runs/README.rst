@@ -51,14 +51,14 @@ macros). A record of each run is beside this file.
      - placement_repair.rst
    * - first route, LVT clock tree
      - 291b97e
-     - recovered database, GDS
+     - recovered database, GDS, sign-off (stopped)
      - +4.7
      - 0
      - +7.8
      - 0
      - 0
      - 35,897
-     - clock_tree.rst
+     - clock_tree.rst, signoff_first.rst
    * - SLVT clock tree, gates for 64 registers
      - c31ef90
      - recovered database, GDS
