@@ -94,6 +94,12 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
