@@ -177,4 +177,5 @@ signoff: backend $(SCAN)/cells.v
 	( $(call CLOCK_REPORT,,) ) || status=1; \
 	( $(call VT_MIX_RUN,,) ) || status=1; \
 	( $(call SCAN_SHIFT,,) ) || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
 	exit $$status
