@@ -30,7 +30,8 @@ foreach net [$block getNets] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
-repair_design
+# Sign-off's extracted slews read up to 5% above the router's own, so 10% of each limit is kept.
+repair_design -case_ports -slew_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 

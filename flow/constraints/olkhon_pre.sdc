@@ -109,6 +109,10 @@ if {$MODE eq "shift"} {
     set_input_delay {*}$core_ports -min 0 [get_ports rst_core_n]
     set_input_delay {*}$apb_ports -max 4000 [get_ports rst_apb_n]
     set_input_delay {*}$apb_ports -min 0 [get_ports rst_apb_n]
+    # The synchronizer flops still sample the pins in shift, but their outputs reach only the A1
+    # inputs of the bypass AND-OR cells, whose A2 is !test_mode = 0 here, so what they capture
+    # is never used and their hold from the pin is not checked.
+    set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}] -to [get_cells {u_core_reset.stage* u_apb_reset.stage*}]
 } else {
     set_input_delay {*}$core_ports 0 [get_ports rst_core_n]
     set_input_delay {*}$apb_ports 0 [get_ports rst_apb_n]
