@@ -69,3 +69,13 @@ macros). A record of each run is beside this file.
      - 0
      - 36,133
      - clock_tree.rst
+   * - ports buffered, shift constraints
+     - 08fdba4
+     - recovered database, GDS, whole sign-off
+     - +17.4 (sign-off)
+     - 0
+     - +8.2 func, -12.6 shift
+     - 0
+     - 0 beyond stock rules (windows read)
+     - 36,133
+     - signoff_whole.rst, leakage.rst
