@@ -3,7 +3,12 @@ Whole sign-off run
 
 The whole sign-off ran on the recovered database of run build/be3 (flow of
 commit 08fdba4, RTL frozen at 0e0b7ae, SLVT clock tree, every port buffered),
-with four cores. The checks as they reported::
+with four cores. An earlier start of the same run was killed by the machine's
+memory limit while a simulator build of the netlist ran beside it; this one
+ran alone. It had not finished when the session's time for landing came: the
+checks gatesim (27 of the final netlist's runs done), drc (58 of 137 windows),
+routing, mutants, goals, faults and record had not reported, so there is no
+verdict and no runs/signoff.csv yet. The checks as they reported::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
