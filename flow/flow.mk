@@ -8,7 +8,7 @@ FLOW_SDC := flow/constraints/olkhon_pre.sdc
 FLOW_LOAD := flow/load.tcl $(FLOW_SDC)
 SIGNOFF_CONFIG ?= signoff/olkhon_pre.toml
 
-.PHONY: synth floorplan power place flow-ci check-design check-floorplan check-floorplan-case check-design-case netlist eqcheck early FORCE
+.PHONY: synth floorplan power place flow-ci check-design check-floorplan check-floorplan-case check-design-case netlist equivalence early FORCE
 FORCE:
 
 $(FLOW_BUILD):
@@ -80,13 +80,13 @@ $(FLOW_BUILD)/$(CHECK_STAGE).noscan.v: $(FLOW_BUILD)/$(CHECK_STAGE).odb flow/wri
 
 netlist: $(FLOW_BUILD)/$(CHECK_STAGE).noscan.v
 
-eqcheck: $(FLOW_BUILD)/$(CHECK_STAGE).noscan.v
+equivalence: $(FLOW_BUILD)/$(CHECK_STAGE).noscan.v
 	$(call PROVE_EQUAL,$(FLOW_BUILD)/$(CHECK_STAGE).noscan.v)
 
 early: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/$(CHECK_STAGE).def --out $(FLOW_BUILD)/signoff_early
 
-flow-ci: check-design check-design-case check-floorplan check-floorplan-case eqcheck early
+flow-ci: check-design check-design-case check-floorplan check-floorplan-case equivalence early
 
 # The floorplan check must fail on a known bad floorplan.
 check-floorplan-case: $(FLOW_BUILD)/$(CHECK_STAGE).odb
