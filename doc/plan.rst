@@ -480,7 +480,10 @@ synchronizers are bypassed and the resets come from the pins.
 A reset of clk_core alone aborts the slot in flight, empties both streams'
 handshakes and clears every core register to its reset value, the
 configuration included. Beats accepted at up to three clk_core edges after
-the pin falls, before the port hold acts, belong to the aborted frame. The pclk side learns of
+the pin falls, before the port hold acts, belong to the aborted frame. From an
+unknown power-on state the same first edges of the power-on reset may show a
+beat that belongs to no frame; a consumer discards what it takes while its own
+reset is asserted. The pclk side learns of
 the reset through a core-ready flag, synchronized into pclk: while it is low
 the bridge answers every access at once with ``apb_pslverr`` high and no effect,
 an access in flight when it falls ends the same way, and no new request is

@@ -153,7 +153,11 @@ module olkhon_tb_egress (
 
     if (tvalid === 1'b1 && tready === 1'b1) begin
       if (expected_case.size() == 0) begin
-        if (checking) fail("egress beat with no slot expected");
+        // While rst_core_n is low the reset watch judges handshakes: the
+        // specification lets the port hold begin at the third edge after the
+        // pin falls, so from an unknown power-on state a beat may be taken in
+        // the first edges of the power-on reset, before any slot exists.
+        if (checking && rst_core_n === 1'b1) fail("egress beat with no slot expected");
         stray_beats++;
       end else begin
         // A slot on the reset configuration has no vectors: only the framing is checked.
