@@ -173,7 +173,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 estimate_parasitics -placement
 # scan_en is under case analysis, so repair leaves its net alone unless told; the gate copies above
 # added their test-enable pins to its leaves.
-repair_design -case_ports
+repair_design_held -case_ports
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
 global_connect

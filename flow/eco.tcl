@@ -31,7 +31,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 # Sign-off's extracted slews read up to 5% above the router's own, so 10% of each limit is kept.
-repair_design -case_ports -slew_margin 10
+repair_design_held -case_ports -slew_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 

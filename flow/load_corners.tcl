@@ -55,6 +55,17 @@ proc read_constraints {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Sign-off reads slews on every net, those that case analysis holds constant included, but this
+# timer computes none on a held net, so repair would leave the scan-enable and test-mode trees as
+# they are (36 test-enable pins at 335 ps against 320 in the first whole sign-off). The holds are
+# lifted for the electrical repair and put back for timing. The flow repairs in func mode.
+proc repair_design_held {args} {
+    set held [get_ports {scan_en test_mode}]
+    unset_case_analysis $held
+    repair_design {*}$args
+    set_case_analysis [expr {[info exists ::MODE] && $::MODE eq "shift" ? 1 : 0}] $held
+}
+
 proc save_stage {name} {
     write_db $::backend/$name.odb
     write_def $::backend/$name.def
