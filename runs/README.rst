@@ -4,7 +4,8 @@ Runs
 One row a run that decided something. Timing is at the slow corner (SS, 0.63 V,
 100 C) in func mode, with 5% derates and the locked uncertainties; before the
 clock tree the clocks are ideal. Area is the placed design's (standard cells and
-macros). A record of each run is beside this file.
+macros). A record of each run is beside this file. signoff.csv holds the figures of the last recorded sign-off
+run; ``signoff run --record`` writes it.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +80,23 @@ macros). A record of each run is beside this file.
      - 0 beyond stock rules (windows read)
      - 36,133
      - signoff_whole.rst, leakage.rst
+   * - rebuilt with shift constraints
+     - afb1a1c
+     - recovered database, GDS, whole sign-off (FAIL)
+     - +17.4 (sign-off)
+     - 0
+     - +8.2
+     - 0
+     - 0 beyond stock rules
+     - 36,036
+     - signoff_final.rst
+   * - scan-enable tree repaired
+     - 40ec847
+     - recovered database, GDS, whole sign-off (PASS)
+     - +11.7 (sign-off)
+     - 0
+     - +8.5
+     - 0
+     - 0 beyond stock rules
+     - 36,052
+     - signoff_final.rst

@@ -51,6 +51,8 @@ both netlists), ten runs from all-ones or random starts failing with::
     ERROR: 1500 egress: egress beat with no slot expected
     ERROR: 2500 egress: egress beat with no slot expected
 
+(times in ps)
+
 Figures from the timing and drop reports of this run:
 
 .. list-table::
@@ -89,9 +91,9 @@ Causes and fixes
 * Hold in shift: in shift the synchronizers are bypassed and their first stage
   samples the pin with no use for the result; the constraints no longer check
   that hold in shift, with the structural reason beside the exception.
-* Gatesim: not diagnosed. The beats come about 1.4 us after the bench releases
-  both resets, on both netlists, and only from all-ones or random starts, so a
-  state that the reset does not clear is the first suspect. It stays open.
+* Gatesim: not diagnosed here. The times in the messages are in picoseconds,
+  not microseconds, so the beats fall in the power-on reset itself; the cause
+  and the bench fix are in signoff_final.rst.
 
 Both fixes are in the flow of commit 950d0d2 and have not been through a whole
 sign-off run yet.
