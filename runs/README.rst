@@ -4,8 +4,8 @@ Runs
 One row a run that decided something. Timing is at the slow corner (SS, 0.63 V,
 100 C) in func mode, with 5% derates and the locked uncertainties; before the
 clock tree the clocks are ideal. Area is the placed design's (standard cells and
-macros). A record of each run is beside this file. signoff.csv holds the figures of the last recorded sign-off
-run; ``signoff run --record`` writes it.
+macros). A record of each run is beside this file. signoff.csv holds the
+figures of the last recorded sign-off run; ``signoff run --record`` writes it.
 
 .. list-table::
    :header-rows: 1
