@@ -13,6 +13,7 @@ include tests/unit/factor.mk
 include tests/unit/solve.mk
 include tests/unit/balance.mk
 include tests/unit/integ.mk
+include tests/unit/gating.mk
 
 SIGNOFF_CHECKS := build/signoff
 
@@ -26,10 +27,10 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_CHECKS)/coverage
 
-units: unit-factor unit-solve unit-balance unit-egress unit-integ
+units: unit-factor unit-solve unit-balance unit-egress unit-integ unit-gating unit-gating-mutants
 
 # LANDING CHECK
-CI_STEPS := model-test bench mutants coverage flow-ci
+CI_STEPS := model-test bench mutants unit-gating unit-gating-mutants coverage flow-ci
 
 ci:
 	scripts/ci.sh $(CI_STEPS)

@@ -118,9 +118,12 @@ What these figures rest on, as the run's notes say:
   only.
 * DRC ran on 137 of the die's 682 windows.
 * Power comes from a zero-delay run, so glitch power is left out.
-* Six mutants survived (gram and channel read registers, the factor issue
-  term, the solve lane enable and read reset, and the factor run flag). They
-  have no test that kills them in the top testbench.
+* Six mutants survived the top testbench (gram and channel read registers,
+  the factor issue term, the solve lane enable and read reset, and the factor
+  run flag). The clock-gate unit testbench (``make unit-gating-mutants``)
+  kills five. Mutant 94 drops the idle-phase term of the factor unit's issue
+  condition, which is redundant in every state after reset, since the run
+  flag and a phase other than idle are set and cleared at the same edges.
 
 Gate-level runs from random starts
 ----------------------------------

@@ -11,7 +11,7 @@ FACTOR_STRESS ?= 1 2 3 4 5 6 7 8
 
 $(FACTOR_SIM): $(FACTOR_SOURCES)
 	mkdir -p $(FACTOR_BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal --top-module factor_tb \
+	verilator --binary --timing --assert -j 4 -Wno-fatal --top-module factor_tb \
 		-Mdir $(FACTOR_BUILD)/obj -o Vfactor_tb $(FACTOR_SOURCES) > $(FACTOR_BUILD)/verilator.txt
 
 unit-factor: $(FACTOR_SIM)
