@@ -144,13 +144,16 @@ $(SCAN)/cells.v: $(STDCELL_MODELS) | $(BACKEND_BUILD)
 	sed -i 's/\tbuf (QN, /\tbuf #0.05 (QN, /; s/\tbuf (Q, /\tbuf #0.05 (Q, /' $@.new
 	mv $@.new $@
 
+# Four compile jobs keep the build near 8 GB, so it can run beside the sign-off command.
+SCAN_JOBS ?= 4
+
 # The stream runs a quarter of the flop count plus 1,024 cycles, over twice the longest of the 15
 # balanced chains, so that each chain's length can be found from it.
 define SCAN_SHIFT
 SCAN_DB=$(BACKEND_BUILD)/5_4_recover.odb SCAN_NETLIST=$(SCAN)/netlist$(2).v SCAN_EDIT=$(1) \
     $(call RUN_STAGE,scripts/scan_netlist.tcl,$(FLOW_TO_ROOT)/$(SCAN)/netlist$(2)) && \
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-initial unique --x-assign unique \
-    -j $(FLOW_THREADS) --top-module scan_shift_tb -Mdir $(SCAN)/obj$(2) scripts/scan_shift_tb.sv $(SCAN)/netlist$(2).v \
+    -j $(SCAN_JOBS) --top-module scan_shift_tb -Mdir $(SCAN)/obj$(2) scripts/scan_shift_tb.sv $(SCAN)/netlist$(2).v \
     $(SCAN)/cells.v $(SRAM_MODELS) > $(SCAN)/verilate$(2).log 2>&1 && \
 flops=$$(sed -n 's/^SCAN_FLOPS //p' $(SCAN)/netlist$(2).log) && \
 $(SCAN)/obj$(2)/Vscan_shift_tb +verilator+rand+reset+2 +flops=$$flops +cycles=$$((flops / 4 + 1024)) > $(SCAN)/sim$(2).log 2>&1; \
@@ -171,11 +174,17 @@ backend-cases: $(BACKEND_BUILD)/5_4_recover.odb $(SCAN)/cells.v
 # SIGN-OFF
 # From a clean checkout: synthesis, layout, GDS and views, then the sign-off command and the
 # project's own checks. Every one of them runs, and the target fails if any failed.
+# The scan shift simulation, an hour of simulator build and run, goes beside the sign-off command,
+# which takes about 90 minutes on six cores and peaks near 20 GB.
+SIGNOFF_JOBS ?= 6
+
 signoff: backend $(SCAN)/cells.v
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	( $(call SCAN_SHIFT,,) ) > $(SCAN)/shift.out 2>&1 & scan=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -D backend=$(BACKEND_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	( $(call CLOCK_REPORT,,) ) || status=1; \
 	( $(call VT_MIX_RUN,,) ) || status=1; \
-	( $(call SCAN_SHIFT,,) ) || status=1; \
+	wait $$scan || status=1; \
+	cat $(SCAN)/shift.out; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	exit $$status
