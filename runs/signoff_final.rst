@@ -176,3 +176,22 @@ database and was not run again.
 A rebuild of the clock tree, routing, ECO and recovery stages with eight
 threads gave DEF files identical to those of the four-thread build that was
 signed off.
+
+Clean checkout
+--------------
+
+``make signoff`` ran on a fresh clone of commit 53f26e1 with an empty home
+folder, from synthesis to GDS and views, then the sign-off command with the
+scan shift simulation beside it, then the clock, Vt-mix and four-state checks.
+It took about 90 minutes and exited 0::
+
+    SIGNOFF PASS olkhon_pre: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    CLOCK ss func PASS
+    VT_MIX PASS
+    SCAN PASS: 16 chains, 32140 flops, 9059 cycles
+    FOURSTATE PASS
+
+Its setup and hold slacks (+11.7 and +8.5 ps), cell count, power and IR drop
+equal those above. The lock check had nothing to compare in the clone, since
+the locked limits are kept outside the project; in the project's own checkout
+it passed (2 of 2 items).
