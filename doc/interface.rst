@@ -292,6 +292,12 @@ A write to STATUS clears the flags whose bits are 1 (write one to clear).
      - ro
      - 0
      - owed frames drained since reset
+   * - 0x12C
+     - LAYER_SCALE
+     - ro
+     - 0
+     - scale e_l of layer l in the last slot, bits 3l+2 to 3l (l = 0 to 7);
+       the streamed weights of layer l carry the factor 2^e_l
 
 Counters are 32 bits and wrap, except STRAY_BEATS.
 

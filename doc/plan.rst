@@ -39,9 +39,12 @@ are exact.
    * - quantity
      - format
      - range
-   * - channel h, weight w (I and Q)
+   * - channel h, stored weight w (I and Q)
      - s16.15
      - [-1, 1)
+   * - layer scale e
+     - u3
+     - 0 to 4
    * - Gram entry G (real diagonal, complex lower entries)
      - s32.24
      - [-128, 128)
@@ -164,12 +167,44 @@ Back substitution (L^H x = z), 28 steps::
             acc = sat(acc - p(conj(L_ki), x_k), 40)
         x_i = narrow(acc, 15, 20)
 
-Weights::
+Weights, with e_i the scale of layer i::
 
-    w_ai = (sat(Re x_i, 16), sat(-Im x_i, 16))     (s16.15)
+    w_ai = (narrow(Re x_i, e_i, 16), narrow(-Im x_i, e_i, 16))     (s16.15)
 
-A weight that saturates sets the weight-saturation flag, which collects over
-the re-solves of the slot.
+The stored weight is x / 2^e_i. A weight that saturates sets the
+weight-saturation flag, which collects over the re-solves that the slot keeps.
+With every scale at 0 this is sat(Re x_i, 16) and sat(-Im x_i, 16).
+
+Layer scale
+~~~~~~~~~~~
+
+A layer whose channel is weak next to the others has weights of magnitude 1 or
+more, which the s16.15 store can't hold. For example, with |h| = 0.02 on every
+antenna of one layer, that layer orthogonal to the others and alpha near 0, the
+layer's weights reach 1.56. Each layer l therefore has a power-of-two scale
+e_l: the store holds the weights divided by 2^e_l, and the power scan, the
+balancing and egress carry 2^e_l as part of the layer's gain.
+
+The need of a lane result v (Re x_i or -Im x_i, exact, as a 21-bit value) is the
+smallest e >= 0 with -2^(15+e) <= v < 2^(15+e). The need of layer l in a
+re-solve is the largest need of all its 1,024 results (16 subbands, 32
+antennas, I and Q), capped at 4.
+
+The scales are chosen once a slot, in re-solve 0:
+
+1. Re-solve 0 runs with every e_l = 0.
+2. If every layer's need is 0, the scales stay 0 and the slot goes on as
+   before.
+3. Otherwise each e_l becomes the need of layer l, and re-solve 0 runs again
+   with the same alpha_0 (the scale pass). Its weights, power sums and flags
+   replace those of the first run, whose clamp and saturation flags are
+   dropped.
+4. Re-solves 1 to 3 keep the scales of re-solve 0.
+
+A weight can still saturate after this: a need above 4, a need above the kept
+scale in a later re-solve, or a result that rounds up to 2^15 at its scale.
+Such a weight sets the weight-saturation flag. The scales of the last slot are
+read in LAYER_SCALE. The scale pass runs at most once a slot.
 
 Conjugation convention
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -193,11 +228,11 @@ Balancing
 ---------
 
 The controller judges each PA on the power that the streamed weights can carry.
-The streamed weight component is q = narrow(g w, 15, 16), which is off from g w
-by at most half an LSB. Over the 256 components of one PA (16 subbands, 8
+The streamed weight component is q = narrow(g w 2^e, 15, 16), which is off from
+g w 2^e by at most half an LSB. Over the 256 components of one PA (16 subbands, 8
 layers, I and Q) the Cauchy-Schwarz inequality gives::
 
-    sum q^2  <=  (sqrt(P) + 8)^2,    P = sum over l of g_l^2 S_al / 2^30
+    sum q^2  <=  (sqrt(P) + 8)^2,    P = sum over l of g_l^2 S_al 2^(2 e_l) / 2^30
 
 so P <= (sqrt(limit) - 8)^2 guarantees that the streamed power is within the
 limit. At the start of the slot each limit is replaced by::
@@ -207,21 +242,23 @@ limit. At the start of the slot each limit is replaced by::
 with isqrt the integer square root (floor). Every pass or fail decision uses
 Leff, so the bound holds whether or not a back-off is needed. A PA is over when::
 
-    E_a = sum over l of g_l^2 * S_al  >  Leff_a * 2^30
+    E_a = sum over l of g_l^2 * S_al * 2^(2 e_l)  >  Leff_a * 2^30
 
-evaluated exactly (72 bits).
+evaluated exactly (80 bits). The product g_l^2 S_al is shifted left by 2 e_l,
+so the scale costs no multiplier.
 
 One gain update:
 
 1. Evaluate E_a for all 32 PAs. If no PA is over, balancing ends.
 2. Pick the worst PA a*, the one with the largest E_a - Leff_a 2^30 (the lowest
    index on a tie).
-3. For every layer l with g_l > 0 and 8 g_l^2 S_a*l >= E_a*, lower the gain::
+3. For every layer l with g_l > 0 and 8 g_l^2 S_a*l 2^(2 e_l) >= E_a*, lower the
+   gain::
 
        g_l = g_l - max(1, narrow(g_l * gain_step, 16, 17))
 
 These are the layers that carry at least an eighth of the worst PA's power, so
-the step follows the gradient of that PA's power, 2 g_l S_a*l. Every layer is
+the step follows the gradient of that PA's power, 2 g_l S_a*l 2^(2 e_l). Every layer is
 tested against the gains from before the update.
 
 The slot runs up to four re-solves. After re-solve r the controller makes up to
@@ -244,7 +281,8 @@ Egress
 ------
 
 Egress streams the stored weights of the last re-solve, in subband, layer,
-antenna-group order, each component scaled as q = narrow(g_l w, 15, 16).
+antenna-group order, each component scaled as q = narrow(g_l w 2^(e_l), 15, 16),
+which is narrow(g_l w, 15 - e_l, 16).
 
 Stores
 ------
@@ -362,6 +400,8 @@ egress beat accepted, with ``m_axis_tready`` high (``update_cycles``).
      - 8,192, four times
    * - pipeline fill and drain of a re-solve
      - under 40, four times
+   * - scale pass (re-solve 0 again, after a factor lead-in of one subband)
+     - under 8,800, at most once
    * - gain update (64 bank reads, two products a cycle, compare)
      - under 170, up to 32
    * - back-off
@@ -369,9 +409,9 @@ egress beat accepted, with ``m_axis_tready`` high (``update_cycles``).
    * - egress
      - 1,024 and the read pipeline
    * - worst case
-     - about 46,000
+     - about 55,000
 
-The margin of about 35% is kept for pipeline stages added in timing closure.
+The margin of about 22% is kept for pipeline stages added in timing closure.
 The evaluations run at two products a cycle, half the rate of the four banks,
 which costs about 5,000 cycles in the worst case and saves two of the four
 32 x 36 multipliers.
@@ -380,7 +420,8 @@ The re-solve issue window runs from the first to the last cycle in which the
 lanes issue a step of one re-solve, and is exactly 8,192 cycles at LANES = 4:
 subband seams and factor-buffer swaps cost no cycle. RESOLVE_CYCLES holds the
 longest window of the last slot, RESOLVE_COUNT the number of re-solves, and
-LANES the lane count.
+LANES the lane count. The scale pass counts in RESOLVE_CYCLES but not in
+RESOLVE_COUNT.
 
 LANES
 ~~~~~
@@ -458,7 +499,9 @@ store (buffer s mod 2), each holding 28 L entries and 8 reciprocals. It must
 finish a subband within 480 cycles of its buffer being released, so the array
 never waits. When it finishes subband 15 of re-solve r it starts subband 0 of
 re-solve r+1 with alpha_(r+1) at once; if no further re-solve follows, that
-work is dropped. The first factorization starts after the 256th Gram beat, so it
+work is dropped. When re-solve 0 ends with a scale pass, the work on alpha_1 is
+dropped too, and the unit starts subband 0 of re-solve 0 again with alpha_0;
+the array waits for that one subband. The first factorization starts after the 256th Gram beat, so it
 never meets an ingest write on the Gram macro.
 
 Clocks and resets

@@ -99,3 +99,9 @@ max = 71000
 figure = "resolve_lane_cycles"       # solve array issue window of one re-solve, times the lane count
 value = "bench_max_resolve_cycles * bench_lanes"
 max = 32770                          # ceil(32768 / LANES) * LANES for LANES = 3, 4, 5; exactly 32768 at 4
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"              # die 302.3 x 217.1 um: core 298.0 x 212.8 um at 53% and 1.4:1, 2.16 um margins
+min = 65620
+max = 65640
