@@ -31,10 +31,8 @@ $(eval $(call BACKEND_INPUTS,5_1_cts,$(BACKEND_LOAD) flow/cts.tcl $(BACKEND_PLAC
 $(eval $(call BACKEND_INPUTS,5_2_route,$(BACKEND_LOAD) flow/route.tcl $(BACKEND_BUILD)/5_1_cts.odb))
 $(eval $(call BACKEND_INPUTS,5_3_eco,$(BACKEND_LOAD) flow/eco.tcl $(BACKEND_BUILD)/5_2_route.odb))
 $(eval $(call BACKEND_INPUTS,5_4_recover,$(BACKEND_LOAD) flow/recover.tcl scripts/vt_mix.tcl $(BACKEND_BUILD)/5_3_eco.odb))
-$(eval $(call BACKEND_INPUTS,leakage,$(BACKEND_LOAD) flow/leakage.tcl scripts/vt_mix.tcl $(BACKEND_BUILD)/5_3_eco.odb $(BACKEND_BUILD)/5_4_recover.odb))
 $(eval $(call BACKEND_INPUTS,gds,flow/gds.py $(BACKEND_BUILD)/5_4_recover.odb))
 $(eval $(call BACKEND_INPUTS,picture,flow/picture.tcl $(BACKEND_BUILD)/5_4_recover.odb))
-$(eval $(call BACKEND_INPUTS,views,$(BACKEND_LOAD) flow/views.tcl $(BACKEND_BUILD)/5_4_recover.odb))
 
 # STAGES
 $(BACKEND_BUILD)/5_1_cts.odb: $(BACKEND_BUILD)/5_1_cts.inputs
@@ -54,14 +52,50 @@ route: $(BACKEND_BUILD)/5_2_route.odb
 eco: $(BACKEND_BUILD)/5_3_eco.odb
 recover: $(BACKEND_BUILD)/5_4_recover.odb
 
-# TT LEAKAGE AND VT MIX, CLOSED AGAINST RECOVERED
-$(BACKEND_BUILD)/leakage.rpt: $(BACKEND_BUILD)/leakage.inputs
-	LEAKAGE_STAGE=5_3_eco $(call BACKEND_STAGE,flow/leakage.tcl,leakage_closed,tt)
-	LEAKAGE_STAGE=5_4_recover $(call BACKEND_STAGE,flow/leakage.tcl,leakage_recovered,tt)
-	grep -h -E "^(LEAKAGE|VT_MIX)" $(BACKEND_BUILD)/leakage_closed.log $(BACKEND_BUILD)/leakage_recovered.log > $@
+# TT LEAKAGE, VT MIX AND SLACK, CLOSED AGAINST RECOVERED
+# The sessions write into LEAKAGE_BUILD, so that the record of a run folder that must stay as it
+# is can be made in another folder.
+LEAKAGE_BUILD ?= $(BACKEND_BUILD)
+LEAKAGE_INPUTS := $(BACKEND_LOAD) flow/leakage.tcl scripts/vt_mix.tcl scripts/stage_slack.tcl \
+    $(BACKEND_BUILD)/5_3_eco.odb $(BACKEND_BUILD)/5_4_recover.odb
+
+$(LEAKAGE_BUILD)/leakage.inputs: $(LEAKAGE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(LEAKAGE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# One session on a database of the run: LEAKAGE_SESSION,script,log name,corner
+define LEAKAGE_SESSION
+BACKEND_BUILD=$(BACKEND_BUILD) BACKEND_PLACED=$(BACKEND_PLACED) CORNERS=$(3) \
+    $(call RUN_STAGE,$(1),$(FLOW_TO_ROOT)/$(LEAKAGE_BUILD)/$(2))
+endef
+
+$(LEAKAGE_BUILD)/leakage.rpt: $(LEAKAGE_BUILD)/leakage.inputs
+	for stage in 5_3_eco 5_4_recover; do \
+	    LEAKAGE_STAGE=$$stage $(call LEAKAGE_SESSION,flow/leakage.tcl,leakage_$$stage,tt) || exit 1; \
+	    for corner in ss ff; do for mode in func shift; do \
+	        SLACK_STAGE=$$stage MODE=$$mode \
+	            $(call LEAKAGE_SESSION,scripts/stage_slack.tcl,slack_$${stage}_$$corner$$mode,$$corner) || exit 1; \
+	    done; done; \
+	done
+	for stage in 5_3_eco 5_4_recover; do \
+	    grep -h -E "^(LEAKAGE|SLACK)" $(LEAKAGE_BUILD)/leakage_$$stage.log $(LEAKAGE_BUILD)/slack_$${stage}_*.log; \
+	    grep "^VT_MIX" $(LEAKAGE_BUILD)/leakage_$$stage.log | sed "s/^VT_MIX /VT_MIX $$stage /"; \
+	done > $@.new
+	mv $@.new $@
 	cat $@
 
-leakage: $(BACKEND_BUILD)/leakage.rpt
+leakage: $(LEAKAGE_BUILD)/leakage.rpt
+
+# The record in runs/. Frozen figures come from the sign-off report when it was run on the same
+# DEFs, and from the project's own DEF comparison otherwise.
+.PHONY: leakage-report
+LEAKAGE_REPORT ?= runs/leakage.rst
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+
+leakage-report: $(LEAKAGE_BUILD)/leakage.rpt
+	python3 scripts/leakage_report.py --figures $< --run $(BACKEND_BUILD) --signoff-report "$(SIGNOFF_REPORT)" \
+	    --out $(LEAKAGE_REPORT)
 
 # GDS
 # The SRAMs have no layout in the kit and stay black boxes.
@@ -85,23 +119,7 @@ $(BACKEND_BUILD)/layout.png: $(BACKEND_BUILD)/picture.inputs
 
 picture: $(BACKEND_BUILD)/layout.png
 
-# HAND-OFF VIEWS
-# One Liberty view a corner, each in a session of its own. The slow session also writes the LEF
-# abstract, the netlist and the constraints as read.
-VIEWS := $(BACKEND_BUILD)/views
-
-$(VIEWS)/olkhon_pre_views.sdc: $(FLOW_SDC) | $(BACKEND_BUILD)
-	mkdir -p $(VIEWS)
-	grep -v set_driving_cell $< > $@
-
-$(VIEWS)/olkhon_pre_ss.lib: $(BACKEND_BUILD)/views.inputs $(VIEWS)/olkhon_pre_views.sdc
-	$(call BACKEND_STAGE,flow/views.tcl,views_ss,ss)
-	$(call BACKEND_STAGE,flow/views.tcl,views_ff,ff)
-	$(call BACKEND_STAGE,flow/views.tcl,views_tt,tt)
-	cp $(BACKEND_BUILD)/5_4_recover.spef $(VIEWS)/olkhon_pre.spef
-	cp $(FLOW_SDC) $(VIEWS)/olkhon_pre.sdc
-
-views: $(VIEWS)/olkhon_pre_ss.lib
+include flow/views.mk
 
 backend: gds picture views leakage
 

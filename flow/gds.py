@@ -75,7 +75,10 @@ def main():
 
     if errors:
         sys.exit(f"gds: {errors} errors, nothing written")
-    merged.write(args.out)
+    # No time stamps, so that a rebuild of the same database gives the same file and checksum.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    merged.write(args.out, save)
     print(f"gds: wrote {args.out}")
 
 
