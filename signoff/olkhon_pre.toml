@@ -153,3 +153,38 @@ reason = "read_l_index and read_c_index load only at an issue, from triangle(row
 module = "olkhon_solve"
 text = ["if (fs_full[0]) begin"]
 reason = "STATE_WAIT is entered at a re-solve start, when subband 0's factors are already stored: for re-solve 0 they are factored from Gram beat 256 on, at least 1,024 cycles before the last beat, and for a later re-solve in buffer 0 while the array works on subband 15. The factor unit takes under 480 cycles a subband, so the array never waits and only the arm that leaves the state, reached at every re-solve, is taken."
+
+# LEAKAGE RECOVERY AS AN ECO
+# The recovery only swaps cells to a higher Vt flavor of the same footprint on the closed
+# database. The swap changes the master of a cell and its Vt implant, so netlist and base_layers
+# are left out of keep, and logic still holds the function.
+[frozen]
+start = "$backend/5_3_eco.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+
+# The fault remakes only the recovered database in the copy, from the closed one that it keeps.
+[[fault]]
+patch = "tests/faults/recover_moves_cell.patch"
+build = "make FLOW_THREADS=4 BACKEND_BUILD=$backend -o $backend/5_3_eco.odb $backend/5_4_recover.odb"
+needs = ["$backend/5_3_eco.odb", "$backend/5_3_eco.spef"]
+fails = "frozen"
+
+# HAND-OFF VIEWS
+# make views copies the text views into views/ when they change; the GDS, the netlists and the
+# SPEF are given by their checksums.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$backend/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$backend/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$backend/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.sha256"
+built = "$backend/views/*.sha256"
