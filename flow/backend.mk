@@ -202,6 +202,7 @@ signoff: backend $(SCAN)/cells.v
 	signoff run $(SIGNOFF_CONFIG) -D backend=$(BACKEND_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	( $(call CLOCK_REPORT,,) ) || status=1; \
 	( $(call VT_MIX_RUN,,) ) || status=1; \
+	$(MAKE) --no-print-directory views-ports views-timing || status=1; \
 	wait $$scan || status=1; \
 	cat $(SCAN)/shift.out; \
 	$(MAKE) --no-print-directory fourstate || status=1; \

@@ -1,6 +1,8 @@
 # HAND-OFF VIEWS
 # Every view is written from the recovered database into VIEWS_BUILD, beside copies of its GDS and
-# SPEF. The text views and the sha256 sums of the rest then go to VIEWS_OUT, which is committed.
+# SPEF. make views-commit copies the text views and the sha256 sums of the rest to VIEWS_OUT, which
+# is committed; make views never writes there, so that sign-off compares the committed views with
+# those just built.
 # For a run folder that must stay as it is, set VIEWS_BUILD outside it and pass make -o with the
 # paths of its 5_4_recover.odb and olkhon_pre.gds. Otherwise make stamps and may rebuild the
 # stages that made them, in that folder.
@@ -12,7 +14,7 @@ VIEWS_TEXT := olkhon_pre.lef $(VIEWS_CORNERS:%=olkhon_pre_%.lib) $(VIEWS_MODES:%
 VIEWS_LARGE := olkhon_pre.gds olkhon_pre.v olkhon_pre_physical.v olkhon_pre.spef
 VIEWS_SUMS := olkhon_pre.sha256
 
-.PHONY: views views-ports views-timing views-cases
+.PHONY: views views-commit views-ports views-timing views-cases
 
 $(VIEWS_BUILD):
 	mkdir -p $@
@@ -60,22 +62,24 @@ $(VIEWS_OUT)/%: $(VIEWS_BUILD)/% FORCE
 	@mkdir -p $(VIEWS_OUT)
 	@cmp -s $< $@ || cp $< $@
 
-views: $(VIEWS_TEXT:%=$(VIEWS_OUT)/%) $(VIEWS_OUT)/$(VIEWS_SUMS)
-	cd $(VIEWS_OUT) && wc -c $(VIEWS_TEXT) $(VIEWS_SUMS)
+views: $(VIEWS_TEXT:%=$(VIEWS_BUILD)/%) $(VIEWS_BUILD)/$(VIEWS_SUMS)
+	cd $(VIEWS_BUILD) && wc -c $(VIEWS_TEXT) $(VIEWS_SUMS)
+
+views-commit: $(VIEWS_TEXT:%=$(VIEWS_OUT)/%) $(VIEWS_OUT)/$(VIEWS_SUMS)
 
 # PROJECT CHECKS
-# Ports must agree across the committed views and both netlists.
+# Ports must agree across the views just built and both netlists.
 VIEWS_CHECK := $(VIEWS_BUILD)/check
 
 define VIEWS_PORTS
 python3 scripts/view_ports.py --top olkhon_pre --lef $(1) \
-    --liberty $(VIEWS_CORNERS:%=$(VIEWS_OUT)/olkhon_pre_%.lib) \
+    --liberty $(VIEWS_CORNERS:%=$(VIEWS_BUILD)/olkhon_pre_%.lib) \
     --verilog $(VIEWS_BUILD)/olkhon_pre.v --physical-verilog $(VIEWS_BUILD)/olkhon_pre_physical.v \
-    --sdc $(VIEWS_MODES:%=$(VIEWS_OUT)/olkhon_pre_%.sdc)
+    --sdc $(VIEWS_MODES:%=$(VIEWS_BUILD)/olkhon_pre_%.sdc)
 endef
 
 views-ports: views
-	$(call VIEWS_PORTS,$(VIEWS_OUT)/olkhon_pre.lef)
+	$(call VIEWS_PORTS,$(VIEWS_BUILD)/olkhon_pre.lef)
 
 # Each timing view must give the block's own port timing at its corner, on the routed database
 # with its SPEF, for an ingest input, an egress output, an APB input and a status output. Early
@@ -86,7 +90,7 @@ VIEWS_ARCS := s_axis_tdata[0]:clk_core m_axis_tdata[0]:clk_core apb_pwdata[0]:pc
 VIEWS_TOLERANCE := 1.0
 VIEWS_ARC_ARGS = --top olkhon_pre --arcs $(foreach arc,$(VIEWS_ARCS),'$(arc)')
 
-$(VIEWS_CHECK)/arcs_%.measured: $(VIEWS_OUT)/olkhon_pre_%.lib $(VIEWS_BUILD)/views.inputs scripts/view_arcs.py \
+$(VIEWS_CHECK)/arcs_%.measured: $(VIEWS_BUILD)/olkhon_pre_%.lib $(VIEWS_BUILD)/views.inputs scripts/view_arcs.py \
     scripts/liberty_reader.py scripts/view_timing.tcl
 	mkdir -p $(VIEWS_CHECK)
 	python3 scripts/view_arcs.py points $(VIEWS_ARC_ARGS) --liberty $< --points $(VIEWS_CHECK)/arcs_$*.points
@@ -97,17 +101,17 @@ $(VIEWS_CHECK)/arcs_%.measured: $(VIEWS_OUT)/olkhon_pre_%.lib $(VIEWS_BUILD)/vie
 
 views-timing: $(VIEWS_CORNERS:%=$(VIEWS_CHECK)/arcs_%.measured)
 	status=0; for corner in $(VIEWS_CORNERS); do \
-	    python3 scripts/view_arcs.py compare $(VIEWS_ARC_ARGS) --liberty $(VIEWS_OUT)/olkhon_pre_$$corner.lib \
+	    python3 scripts/view_arcs.py compare $(VIEWS_ARC_ARGS) --liberty $(VIEWS_BUILD)/olkhon_pre_$$corner.lib \
 	        --measured $(VIEWS_CHECK)/arcs_$$corner.measured --tolerance $(VIEWS_TOLERANCE) || status=1; \
 	done; exit $$status
 
 # Each check must fail on its bad case: a pin dropped from the abstract, and a setup time of the
 # slow view moved by 5 ps.
 views-cases: views $(VIEWS_CHECK)/arcs_ss.measured
-	sed -f tests/cases/views_dropped_pin.sed $(VIEWS_OUT)/olkhon_pre.lef > $(VIEWS_CHECK)/dropped_pin.lef
+	sed -f tests/cases/views_dropped_pin.sed $(VIEWS_BUILD)/olkhon_pre.lef > $(VIEWS_CHECK)/dropped_pin.lef
 	! $(call VIEWS_PORTS,$(VIEWS_CHECK)/dropped_pin.lef) > $(VIEWS_CHECK)/dropped_pin.out
 	grep "^VIEW_PORTS FAIL .*no port" $(VIEWS_CHECK)/dropped_pin.out
-	awk -f tests/cases/views_moved_setup.awk $(VIEWS_OUT)/olkhon_pre_ss.lib > $(VIEWS_CHECK)/moved_setup_ss.lib
+	awk -f tests/cases/views_moved_setup.awk $(VIEWS_BUILD)/olkhon_pre_ss.lib > $(VIEWS_CHECK)/moved_setup_ss.lib
 	! python3 scripts/view_arcs.py compare $(VIEWS_ARC_ARGS) --liberty $(VIEWS_CHECK)/moved_setup_ss.lib \
 	    --measured $(VIEWS_CHECK)/arcs_ss.measured --tolerance $(VIEWS_TOLERANCE) > $(VIEWS_CHECK)/moved_setup.out
 	grep "^VIEW_ARCS FAIL s_axis_tdata\[0\] setup" $(VIEWS_CHECK)/moved_setup.out
