@@ -1,95 +1,349 @@
 Integration notes
 =================
 
-Olkhon-PRE is delivered as one hard block, ``olkhon_pre``, on ASAP7. The radio
-SoC carries two copies, one per 100 MHz carrier. These notes are for the chip
-team that places it; the pins and registers are in doc/interface.rst.
+Olkhon-PRE is one flat hard block, ``olkhon_pre``, on ASAP7 with nine SRAM
+macros. It computes the power-balanced precoding weights of one 100 MHz
+carrier, so the radio SoC places two copies. The beam-weight neighbor streams
+into the west edge, the weights leave the east edge for the precoding array,
+and APB, slot strobe, status, resets and scan share the south edge, with
+clk_core at its west end. The ports, streams and registers are specified in
+Olkhon-PRE interface, and the algorithm, clocks and resets in Olkhon-PRE
+specification.
+
+These notes are for the chip team. The figures of the run are read from the
+hand-off database by ``make integration-figures`` into an included file, so
+they change only with the database.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin source
+   :end-before: .. end source
 
 Views
 -----
 
-``make views`` writes the hand-off views into build/backend/views/ from the
-recovered database: the LEF abstract, Liberty at the SS, TT and FF corners
-(each written in a session of its own, from the constraints without the
-driving-cell lines), the final netlist, the SPEF and the constraints.
-``make gds`` writes the merged GDS. The SRAM macros are black boxes in the GDS,
-as in the kit.
+The text views are committed in views/. The GDS, the two netlists and the SPEF
+are too large to commit, so views/ holds only their sha256 sums, and we hand
+over the files that match them. ``make views`` writes every
+view from the recovered database into the build folder, and ``make
+views-commit`` copies the text views and the sums into views/.
 
-Placement in the floorplan
---------------------------
+.. list-table::
+   :header-rows: 1
 
-* The block's outline is fixed at RTL freeze (see doc/plan.rst). Its ingest pins
-  are on the west edge, its egress pins on the east edge, and APB, slot strobe,
-  status, scan, resets and pclk on the south edge. clk_core enters at the
-  south-west corner.
-* Put the beam-weight neighbor on the west side and the clock generator at the
-  south-west corner. The precoding array may be distant: egress carries a
-  550 ps output budget.
-* Signal routing inside the block uses M2 to M7. M8 and M9 carry the block's
-  power mesh; the M9 straps are its supply pins, and the chip's grid connects to
-  them from above.
+   * - view
+     - file
+     - corners and modes
+     - in views/
+   * - abstract
+     - olkhon_pre.lef
+     -
+     - file
+   * - timing
+     - olkhon_pre_ss.lib, olkhon_pre_tt.lib, olkhon_pre_ff.lib
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), func
+     - file
+   * - constraints
+     - olkhon_pre_func.sdc, olkhon_pre_shift.sdc
+     - func, shift
+     - file
+   * - layout
+     - olkhon_pre.gds
+     -
+     - sha256
+   * - netlist
+     - olkhon_pre.v (no fill, decap or tap cells)
+     -
+     - sha256
+   * - physical netlist
+     - olkhon_pre_physical.v (every instance, with supplies)
+     -
+     - sha256
+   * - parasitics
+     - olkhon_pre.spef
+     - all three corners
+     - sha256
 
-Clocks and resets
------------------
+* One SPEF serves every corner because the kit has one set of extraction
+  rules. The corners differ only in their cell libraries.
+* The constraint views are plain SDC, written by the timer from the block's
+  constraints, and need none of the project's scripts. They carry the 5%
+  derate on cells and nets and the 10% derate on the SRAMs.
+* The Liberty views are written in func mode, one corner a session, from the
+  func constraints without the driving cells, which would otherwise be counted
+  into every arc.
+* Every output has two arcs from its clock edge. The early arc carries
+  ``sdf_cond : "1'b1"``, as the writer produces it, and the late arc has no
+  condition. The condition is always true, so a tool must keep both arcs and
+  not treat the early one as state-dependent.
+* The SRAM views are typical only. Paths through the macros carry 10% derate
+  at every corner, and every figure that rests on the SRAMs (their timing,
+  power and leakage, and the IR drop) is an estimate.
+* The SRAMs are black boxes in the GDS, as in the kit.
 
-* clk_core runs at 1.0 GHz, pclk at 100 MHz, asynchronous to each other.
-  clk_core must be at least four times pclk.
-* The clock tree's insertion delay from the clk_core pin is at most 350 ps, and
-  its skew at most 80 ps, so that the block balances with the precoding array.
-  The chip's tree should deliver clk_core to the pin with the array's latency
-  less the block's.
-* rst_core_n and rst_apb_n are asynchronous and active low. Each is
-  synchronized inside the block on both edges, so the chip may drive them from
-  any source. Hold each low for at least 16 clk_core and 4 pclk cycles.
+.. include:: integration_figures.rst
+   :start-after: .. begin checksums
+   :end-before: .. end checksums
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze. Ingest pins are on the west edge and
+egress pins on the east edge, both below the macro band along the north edge.
+All other pins are on the south edge. The beam-weight neighbor should be placed
+on the west side and the clock generator at the south-west corner.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+* apb_paddr bits 1 and 0 are not read, since registers are 32-bit words at
+  byte addresses.
+* The abstract obstructs M1 to M7 over the interior. A band of 2 um along the
+  edges keeps the block's own wires to the pins, so the chip can reach each pin
+  on its track. On M8 and M9 only the block's straps are obstructed.
+* Signals inside the block use M2 to M7.
+
+Supply pins
+~~~~~~~~~~~
+
+M8 and M9 carry the block's power mesh, and its M9 straps are the supply pins.
+The IR analysis puts an ideal supply on every strap, so the chip's grid must
+connect to all of them.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, func
+     - period, shift
+     - setup uncertainty
+     - hold uncertainty
+   * - clk_core
+     - 1.0 ns
+     - 10 ns
+     - 30 ps
+     - 10 ps
+   * - pclk
+     - 10 ns
+     - 10 ns
+     - 300 ps
+     - 10 ps
+
+The two clocks are asynchronous. In func mode clk_core must be at least four
+times pclk. Every crossing inside the block goes through a synchronizer or a
+handshake word held stable, so the chip needs no phase relation between
+them.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock report measures the late arrival of the rising clk_core edge from
+its pin at every register and SRAM clock pin, with extracted parasitics and the
+derates. The limits are 350 ps insertion delay and 80 ps skew at every corner.
+Insertion is the latest arrival, and skew the latest less the earliest. The
+tree is the same in both modes.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin clock-tree
+   :end-before: .. end clock-tree
+
+The port budgets below count from the mean clock arrival at the block's port
+registers. The sign-off report gives that mean, and the skew among the port
+registers, for both clocks.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin port-clocks
+   :end-before: .. end port-clocks
+
+To balance the block with the precoding array, the chip's tree must deliver
+clk_core to the block's pin earlier than to the array's registers by the
+clk_core mean at the corner in question. The same holds for the beam-weight
+neighbor on the ingest side.
 
 Port budgets
 ------------
+
+The block was closed to these budgets. Each is the largest delay outside the
+block, counted from the mean clock arrival at the port registers. The smallest
+is 0 for every port, so hold is checked with no delay outside. In the
+constraint views every budget is referenced to the clock pin of the port
+register nearest that mean.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
+     - ports
      - clock
-     - input delay (max)
-     - output delay (max)
-   * - ingest, s_axis_*
+     - input
+     - output
+     - modes
+   * - ingest
+     - s_axis_tdata, s_axis_tvalid, s_axis_tlast in, s_axis_tready out
      - clk_core
      - 450 ps
      - 450 ps
-   * - egress, m_axis_*
+     - func, shift
+   * - egress
+     - m_axis_tdata, m_axis_tvalid, m_axis_tlast out, m_axis_tready in
      - clk_core
      - 550 ps
      - 550 ps
-   * - slot_start
+     - func, shift
+   * - slot strobe
+     - slot_start
      - clk_core
      - 400 ps
      -
-   * - APB and status
+     - func, shift
+   * - APB
+     - apb_*
      - pclk
      - 4.0 ns
      - 4.0 ns
-   * - scan (shift mode)
-     - both
+     - func, shift
+   * - status
+     - status_irq, status_busy
+     - pclk
+     -
+     - 4.0 ns
+     - func, shift
+   * - scan data
+     - scan_in, scan_out
+     - clk_core (0 to 14), pclk (15)
      - 4.0 ns
      - 4.0 ns
+     - shift (func: hold only)
+   * - scan enable
+     - scan_en
+     - clk_core and pclk
+     - 4.0 ns
+     -
+     - shift (func: held at 0)
+   * - test mode
+     - test_mode
+     -
+     -
+     -
+     - held at 1 in shift, 0 in func
+   * - resets
+     - rst_core_n, rst_apb_n
+     - clk_core (rst_core_n), pclk (rst_apb_n)
+     - 4.0 ns
+     -
+     - shift (func: see below)
 
-Delays count from the mean clock arrival at the block's port registers. Every
-output is driven by a register. m_axis_tready is the exception among inputs:
-it enables the egress output register in the same cycle, as AXI4-Stream
-requires, and reaches about 130 flops.
+* The block was closed with every input driven by a BUFx2_ASAP7_75t_R and
+  every output loaded with 4 fF, or 10 fF on egress for the distance to the
+  precoding array.
+* Every output is driven straight from a register. m_axis_tready is the one
+  input that acts in its own cycle, since it enables the egress output
+  register as AXI4-Stream requires.
+* In func mode the resets are asynchronous. Only the wire from each pin to the
+  first stage of its synchronizer is bounded, to 1.0 ns.
+* In shift mode scan_en is not held. It is timed against its 4.0 ns budget at
+  both clocks, so the shift and capture paths and the enable's own buffer tree
+  are timed at 100 MHz. The resets carry the same budget in shift, because
+  test mode bypasses their synchronizers.
 
-Test
+Resets
+------
+
+rst_core_n and rst_apb_n are active low and asynchronous, so the chip can drive
+them from any source. Each enters its own three-flop synchronizer, which
+asserts and releases on its clock. The second stage holds the port handshakes
+(s_axis_tready, m_axis_tvalid, apb_pready) low, and the third resets the logic
+one cycle later, so no port takes a transfer while the logic behind it is in
+reset. Both clocks must run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - rst_core_n
+     - 16 clk_core cycles and 4 pclk cycles
+     - Aborts the slot in flight, empties both stream handshakes and clears
+       every core register, the configuration included. Until the core is
+       ready again, APB accesses end at once with apb_pslverr high and no
+       effect.
+   * - rst_apb_n
+     - 4 pclk cycles and 16 clk_core cycles
+     - Clears the APB bridge and the status outputs. An access in flight is
+       dropped, and the core completes or ignores it.
+
+The order of the resets does not matter. Either can be asserted alone, both
+can overlap, and they can be released in either order. Beats taken at up to
+three clk_core edges after rst_core_n falls belong to the aborted frame, and
+the neighbor and the precoding array must discard what they take while their
+own reset is asserted. In test mode the synchronizers are bypassed and the
+resets act straight from the pins.
+
+Scan
 ----
 
-Full scan with 16 chains: chains 0 to 14 on clk_core, chain 15 on pclk.
-scan_en and test_mode are 1 in shift mode and 0 in functional mode. Test mode
-bypasses the reset synchronizers, so the resets act straight from the pins.
-Both clocks shift at 100 MHz from their own pins.
+The block has full scan in 16 chains. Chains 0 to 14 shift on clk_core and are
+balanced to within one flop, and chain 15 holds the pclk flops. scan_in[n]
+feeds chain n and scan_out[n] returns it. To shift, the tester sets test_mode
+and scan_en to 1 and runs both clocks at 100 MHz from their own pins. In
+functional use the chip ties test_mode and scan_en to 0.
 
-Power
------
+.. include:: integration_figures.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
 
-Static IR drop is held within 3% on each rail with the SRAMs' fixed power
-(3.0 mW for each 256x256, 1.8 mW for the 256x128 and 0.6 mW for each 64x64).
-The chip's share of the drop comes on top of the block's, so the chip grid must
-keep its own part within the chip's budget less the block's measured figure.
+Every ASAP7 scan flop has only an inverted output, so some chains return their
+data inverted. The table gives which. We have not run ATPG, and capture is
+timed only at the 100 MHz shift clock.
+
+Power and IR drop
+-----------------
+
+Power is measured on the testbench's workload run in func mode at TT, with the
+activity of a zero-delay simulation, so glitch power is left out. Each SRAM is
+counted at the power that its typical view gives on the workload, plus a fixed
+3.0 mW for each 256x256, 1.8 mW for the 256x128 and 0.6 mW for each 64x64
+macro. The SRAM share and the IR drop that rests on it are therefore
+estimates.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+The IR drop is static, with an ideal supply on every M9 strap, and the block's
+limit is 3% a rail. The chip's drop down to the straps adds to the block's, so
+the chip's grid must hold its own share within the chip's total budget less
+the block's figure.
+
+Known limitations
+-----------------
+
+These follow the open items of the project README and will be updated with
+them.
+
+* A weak layer's weights can saturate in the s16.15 store before the gains
+  apply (review case SR-6). The saturation is flagged in STATUS (bit 4), not
+  corrected.
+* The block has about twice the cells of the requirements' early estimate of
+  52,000, within sign-off's size bar.
+* Six mutants survive the top testbench. Five change only a clock-gate enable
+  or a reset that the ports cannot show, and the clock-gate unit testbench
+  kills them. The sixth is equivalent.
+* From a random start state, the RTL's assertions in the solve unit fire in
+  the first edges of the power-on reset, before the synchronized reset
+  reaches them. The RTL runs start from zeros, and the gate-level runs carry
+  no assertions.
+* ATPG and a gate-level run with timing have not been run. The sign-off
+  gate-level runs are zero-delay.
+* Equivalence rests on random simulation for a small part of the compare
+  points, and sign-off's DRC reads only part of the die's windows.
+* The SRAM views exist at the typical corner only, so their timing, power and
+  leakage figures are estimates, derated by 10% in the constraints.

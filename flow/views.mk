@@ -116,3 +116,33 @@ views-cases: views $(VIEWS_CHECK)/arcs_ss.measured
 	    --measured $(VIEWS_CHECK)/arcs_ss.measured --tolerance $(VIEWS_TOLERANCE) > $(VIEWS_CHECK)/moved_setup.out
 	grep "^VIEW_ARCS FAIL s_axis_tdata\[0\] setup" $(VIEWS_CHECK)/moved_setup.out
 	@echo "every view check failed on its bad case"
+
+# INTEGRATION FIGURES
+# The run's figures in the integration notes are read from the committed views, the clock report,
+# the scan shift simulation and the sign-off report of the database in BACKEND_BUILD, after make
+# signoff and make views-commit. Nothing is built here. The script fails when an input is missing or
+# describes another database.
+INTEGRATION_FIGURES ?= doc/integration_figures.rst
+INTEGRATION_CHECK ?= $(VIEWS_CHECK)
+
+define INTEGRATION_RUN
+python3 scripts/integration_figures.py --build $(BACKEND_BUILD) --lef $(VIEWS_OUT)/olkhon_pre.lef \
+    --sums $(VIEWS_OUT)/$(VIEWS_SUMS) --sum-files $(VIEWS_LARGE) --corners $(CLOCK_CORNERS) --modes $(CLOCK_MODES) \
+    --signoff-report $(SIGNOFF_OUT)/report.json --scan-log $(SCAN)/sim.log --clock-logs $(1) --out $(2)
+endef
+
+.PHONY: integration-figures integration-figures-case
+
+integration-figures:
+	$(call INTEGRATION_RUN,$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),\
+	    $(BACKEND_BUILD)/clock_$(corner)$(mode).log)),$(INTEGRATION_FIGURES))
+
+# The script must fail, and write nothing, on a clock report that lacks the FF corner.
+integration-figures-case:
+	mkdir -p $(INTEGRATION_CHECK)
+	rm -f $(INTEGRATION_CHECK)/without_ff.rst
+	! $(call INTEGRATION_RUN,tests/cases/integration_clock_without_ff.txt,$(INTEGRATION_CHECK)/without_ff.rst) \
+	    > $(INTEGRATION_CHECK)/without_ff.out
+	grep "^INTEGRATION_FIGURES FAIL the clock report has no corner ff in mode func" $(INTEGRATION_CHECK)/without_ff.out
+	test ! -e $(INTEGRATION_CHECK)/without_ff.rst
+	@echo "the figures script failed on its bad case"
