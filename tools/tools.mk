@@ -35,4 +35,31 @@ endef
 .PHONY: fourstate
 fourstate:
 	tools/fourstate.sh
+
+# RANDOM START STATE
+# One slot of the top bench with the block's flops and memories drawn at random, in two
+# states, before the power-on reset, with the RTL's assertions on. A seed passes only with
+# the pass line, exit 0 and no failed assertion.
+RANDOM_START_SEEDS ?= 1 2 3 4
+RANDOM_START_CASE ?= easy
+RANDOM_START_BUILD ?= build/random_start
+
+.PHONY: random-start
+random-start:
+	mkdir -p $(RANDOM_START_BUILD)
+	python3 -c 'import glob, json; d = json.load(open("design.json")); \
+		print("\n".join(sorted(glob.glob("rtl/models/*.sv")) + d["files"] + d["bench"]["files"]))' \
+		> $(RANDOM_START_BUILD)/files.f
+	status=0; \
+	for seed in $(RANDOM_START_SEEDS); do \
+		log=$(RANDOM_START_BUILD)/seed$$seed.log; \
+		poppy sim -f $(RANDOM_START_BUILD)/files.f --timescale 1ns/1ps --top olkhon_pre_tb --seed $$seed \
+			--two-state=random:$$seed --two-state-module olkhon_pre \
+			+test=slot +case=$(RANDOM_START_CASE) +period_ns=1 > $$log 2>&1 || status=1; \
+		grep -q '^BENCH PASS$$' $$log || status=1; \
+		! grep -Eq 'assertion failed|BENCH FAIL|^ERROR' $$log || status=1; \
+		echo "seed $$seed: $$(grep -Ec 'assertion failed' $$log) failed assertions, $$(grep -E '^BENCH' $$log)"; \
+		grep -E -A1 'assertion failed|^ERROR' $$log | head -12; \
+	done; \
+	exit $$status
 .DEFAULT_GOAL :=
