@@ -105,6 +105,68 @@ def weak(rng):
                                  gain_init=gains, limits=[0xFFFFFFFF] * 32)
 
 
+def weak_null(rng):
+    # Layer 7 is 0.045 (1,475) on antennas 0 to 15 and 0 on the rest, and the
+    # other layers sum to exactly 0 over those antennas, so it is orthogonal to
+    # them. With alpha 0, G_77 = 0.0324 stays above the clamp and every weight
+    # of the layer is 1.39, which needs e_7 = 1: the first run stores 32,767
+    # and the scale pass 22,749. Registers other than ALPHA are at their reset
+    # values.
+    weak = 7
+    channel = gaussian_channel(rng)
+    for rows in channel:
+        for l in range(model.LAYERS):
+            for part in range(2):
+                values = [rows[a][l][part] for a in range(16)]
+                mean = round(sum(values) / 16)
+                values = [v - mean for v in values]
+                values[0] -= sum(values)
+                assert sum(values) == 0 and max(abs(v) for v in values) <= PEAK
+                for a in range(16):
+                    rows[a][l] = (values[a], rows[a][l][1]) if part == 0 else (rows[a][l][0], values[a])
+        for a in range(model.ANTENNAS):
+            rows[a][weak] = (1475, 0) if a < 16 else (0, 0)
+    return channel, model.Config(alpha=0)
+
+
+def weak_phases(rng):
+    # Layer 2 reaches only antennas 1, 5, 9 ... 29, at |h| = 0.08 with random
+    # phases, and the other layers are projected onto its orthogonal
+    # complement. D_2 = 8 * 0.08^2 = 0.051 stays above the clamp, and with
+    # alpha near 0 its weights reach 1 / (8 * 0.08) = 1.56, so it needs
+    # e_2 = 1. Every PA that carries layer 2 is over even the largest limit at
+    # gain 1, so the balancing brings that gain to about 0.24. The phases
+    # spread the parts, so clipping them in the store would turn each weight
+    # and undo the nulls.
+    weak = 2
+    magnitude = 0.08 * LSB
+    channel = gaussian_channel(rng)
+    for rows in channel:
+        column = [complex(0, 0)] * model.ANTENNAS
+        for a in range(1, model.ANTENNAS, 4):
+            phase = rng.uniform(0, 2 * math.pi)
+            column[a] = complex(round(magnitude * math.cos(phase)), round(magnitude * math.sin(phase)))
+        energy = sum(abs(v) ** 2 for v in column)
+        for l in range(model.LAYERS):
+            if l == weak:
+                continue
+            h = [complex(*rows[a][l]) for a in range(model.ANTENNAS)]
+            c = sum(column[a].conjugate() * h[a] for a in range(model.ANTENNAS)) / energy
+            for a in range(model.ANTENNAS):
+                v = h[a] - c * column[a]
+                rows[a][l] = (min(max(round(v.real), -PEAK), PEAK), min(max(round(v.imag), -PEAK), PEAK))
+        for a in range(model.ANTENNAS):
+            rows[a][weak] = (int(column[a].real), int(column[a].imag))
+    return channel, model.Config(alpha=0x100, alpha_step=0x100, gain_step=0x1000)
+
+
+def weak_zero(rng):
+    # A channel built as for weak_phases, with limits of 0: a scale pass, four re-solves,
+    # 32 updates and a back-off to gains of 0, the longest update of the cases.
+    channel, _ = weak_phases(rng)
+    return channel, model.Config(alpha=0x100, alpha_step=0x100, gain_step=0x1000, limits=[0] * 32)
+
+
 def parallel(rng):
     # Layer 2 is at full scale with alternating signs, orthogonal to layer 0,
     # and layer 1 is layer 0 plus c h_2 with |c| = 1/40, turned a quarter turn
@@ -229,6 +291,9 @@ SLOTS = [
     ("dr4", "tight", 402, dr4),
     ("clamp", "clamp", 501, clamp),
     ("weak", "weak", 502, weak),
+    ("weak_null", "weak", 503, weak_null),
+    ("weak_phases", "weak", 504, weak_phases),
+    ("weak_zero", "zero", 505, weak_zero),
     ("zero", "zero", 601, zero),
     ("parallel", "parallel", 701, parallel),
     ("ties", "ties", 801, ties),
@@ -248,15 +313,38 @@ def diagonal_deviation(channel, weights):
     return worst
 
 
-def write_slot(folder, channel, config):
+def clamp_edge():
+    # Layer 7 at 1/32 on every antenna and Walsh rows of 0.25 on the others:
+    # G_77 and D_7 are 1/32 exactly, the edge of the clamp, where a check in
+    # floating point cannot tell whether the factor unit clamps. Low gains end
+    # the slot in re-solve 0, with alpha 0.
+    channel = []
+    for a in range(model.ANTENNAS):
+        walsh = [8192 if bin(a & (l + 1)).count("1") % 2 == 0 else -8192 for l in range(model.LAYERS - 1)]
+        channel.append([(v, 0) for v in walsh] + [(1024, 0)])
+    return [channel] * model.SUBBANDS, model.Config(alpha=0, gain_init=[0x1000] * model.LAYERS)
+
+
+# The slot as a store without the layer scale gives it: every need is
+# dropped, so re-solve 0 runs once and the weights saturate.
+def clipped_slot(grams, channel, config):
+    def resolver(r, alpha, scales=None):
+        resolve = model.run_resolve(r, alpha, grams, channel)
+        resolve.needs = [0] * model.LAYERS
+        return resolve
+    return model.balance_slot(config, resolver)
+
+
+def write_slot(folder, channel, config, run=model.run_slot):
     grams = model.gram_from_channel(channel)
-    slot = model.run_slot(grams, channel, config)
+    slot = run(grams, channel, config)
     os.makedirs(folder, exist_ok=True)
     model.write_hex(os.path.join(folder, "ingest.hex"), model.pack_ingest(grams, channel), 32)
     model.write_hex(os.path.join(folder, "config.hex"), config.words(), 8)
     model.write_hex(os.path.join(folder, "egress.hex"), slot.egress, 32)
     model.write_hex(os.path.join(folder, "result.hex"), slot.result_words(), 8)
     model.write_hex(os.path.join(folder, "power.hex"), slot.pa_stream_power, 10)
+    model.write_hex(os.path.join(folder, "scale.hex"), [slot.layer_scale], 8)
     return slot
 
 
@@ -275,12 +363,22 @@ def main():
         slot = write_slot(os.path.join(args.out, name), channel, config)
         saturated_q = sum(1 for beat in slot.egress for k in range(8)
                           if (beat >> (16 * k)) & 0xFFFF in (0x7FFF, 0x8000))
-        line = "%-11s status %02x resolves %d updates %2d back-off %2d alpha %08x q at full scale %d" % (
+        line = "%-11s status %02x resolves %d updates %2d back-off %2d alpha %08x scales %s q at full scale %d" % (
             name, slot.status(), slot.resolve_count, slot.update_count, slot.backoff_steps,
-            slot.alpha_final, saturated_q)
+            slot.alpha_final, "".join("%d" % e for e in slot.scales), saturated_q)
         if kind == "conj":
             line += " H^H W off I by %.5f" % diagonal_deviation(channel, slot.resolves[-1].weights)
         print(line)
+
+    # bad inputs of the bench's zero-forcing check, not slots
+    channel, config = weak_phases(random.Random(504))
+    slot = write_slot(os.path.join(args.out, "weak_phases_clipped"), channel, config, clipped_slot)
+    print("%-11s status %02x resolves %d updates %2d, the stream of weak_phases from a clipping store" % (
+        "weak_phases_clipped", slot.status(), slot.resolve_count, slot.update_count))
+    channel, config = clamp_edge()
+    slot = write_slot(os.path.join(args.out, "clamp_edge"), channel, config)
+    print("%-11s status %02x resolves %d scales %s, D_7 at the clamp" % (
+        "clamp_edge", slot.status(), slot.resolve_count, "".join("%d" % e for e in slot.scales)))
     return 0
 
 

@@ -13,6 +13,7 @@ CHANNEL_BEATS = 1024
 EGRESS_BEATS = 1024
 RESOLVES = 4
 UPDATES = 8
+SCALE_MAX = 4
 
 # Lower-triangle entries in Gram store order: (1,0), (2,0), (2,1), (3,0) ...
 LOWER = [(i, j) for i in range(1, LAYERS) for j in range(i)]
@@ -171,11 +172,40 @@ def right_hand_side(h):
     return [(re, -im) for (re, im) in h]
 
 
-def weight_from_x(x):
-    return [(sat(re, 16), sat(-im, 16)) for (re, im) in x]
+def weight_from_x(x, scales=None):
+    scales = scales or [0] * LAYERS
+    return [(narrow(re, e, 16), narrow(-im, e, 16)) for (re, im), e in zip(x, scales)]
 
 
-def solve(f, h):
+# LAYER SCALE
+
+# A work value at either end of s20.15 may have been clipped by the lane.
+RAILS = (-(1 << 19), (1 << 19) - 1)
+
+
+def result_saturates(v, e):
+    return narrow(v, e, 16) != narrow(v, e, 24)
+
+
+def result_need(v, railed=False):
+    if railed:
+        return SCALE_MAX + 1
+    for e in range(SCALE_MAX + 1):
+        if not result_saturates(v, e):
+            return e
+    return SCALE_MAX + 1
+
+
+def x_needs(x):
+    return [max(result_need(re, re in RAILS), result_need(-im, im in RAILS)) for (re, im) in x]
+
+
+def pack_scales(scales):
+    return sum(e << (3 * l) for l, e in enumerate(scales))
+
+
+def solve(f, h, scales=None):
+    scales = scales or [0] * LAYERS
     b = right_hand_side(h)
 
     # forward substitution
@@ -204,8 +234,8 @@ def solve(f, h):
             acc_im = sat(acc_im - product[1], 40)
         x[i] = (narrow(acc_re, 15, 20), narrow(acc_im, 15, 20))
 
-    w = weight_from_x(x)
-    saturated = any(re != sat(re, 16) or -im != sat(-im, 16) for (re, im) in x)
+    w = weight_from_x(x, scales)
+    saturated = any(need > e for need, e in zip(x_needs(x), scales))
     return w, y, z, x, saturated
 
 
@@ -216,8 +246,13 @@ def leff(limit):
     return (root - 8) ** 2 if root > 8 else 0
 
 
-def pa_powers(gains, sums):
-    return [sum(gains[l] * gains[l] * sums[a][l] for l in range(LAYERS)) for a in range(ANTENNAS)]
+def layer_power(g, s, e):
+    return g * g * s << (2 * e)
+
+
+def pa_powers(gains, sums, scales=None):
+    scales = scales or [0] * LAYERS
+    return [sum(layer_power(gains[l], sums[a][l], scales[l]) for l in range(LAYERS)) for a in range(ANTENNAS)]
 
 
 def worst_pa(powers, leffs):
@@ -231,11 +266,12 @@ def worst_pa(powers, leffs):
     return worst
 
 
-def gain_update(gains, sums, powers, worst, gain_step):
+def gain_update(gains, sums, powers, worst, gain_step, scales=None):
+    scales = scales or [0] * LAYERS
     new = list(gains)
     for l in range(LAYERS):
         g = gains[l]
-        if g > 0 and 8 * g * g * sums[worst][l] >= powers[worst]:
+        if g > 0 and 8 * layer_power(g, sums[worst][l], scales[l]) >= powers[worst]:
             new[l] = g - max(1, narrow(g * gain_step, 16, 17))
     return new
 
@@ -267,11 +303,13 @@ class Config:
 
 
 class Resolve:
-    def __init__(self, index, alpha):
+    def __init__(self, index, alpha, scales=None):
         self.index = index
         self.alpha = alpha
+        self.scales = list(scales) if scales else [0] * LAYERS
+        self.needs = [0] * LAYERS
         self.factors = []          # per subband
-        self.weights = []          # [s][a][l] = (I, Q)
+        self.weights = []          # [s][a][l] = (I, Q), stored, x / 2^e
         self.lane = []             # [s][a] = (y, z, x)
         self.sums = None           # [a][l]
         self.saturated = False
@@ -281,6 +319,8 @@ class Resolve:
 class Slot:
     def __init__(self):
         self.resolves = []
+        self.unscaled = None       # the run that the scale pass replaced
+        self.scales = [0] * LAYERS
         self.leffs = []
         self.backoff = []          # gains after each back-off step
         self.gains = []
@@ -305,6 +345,14 @@ class Slot:
     def alpha_final(self):
         return self.resolves[-1].alpha
 
+    @property
+    def layer_scale(self):
+        return pack_scales(self.scales)
+
+    @property
+    def resolve_windows(self):
+        return self.resolve_count + (self.unscaled is not None)
+
     def status(self):
         return (1 | (int(self.clamp) << 3) | (int(self.weight_saturation) << 4)
                 | (int(self.backoff_steps > 0) << 5))
@@ -324,8 +372,8 @@ def power_sums(weights):
     return sums
 
 
-def run_resolve(index, alpha, grams, channel):
-    resolve = Resolve(index, alpha)
+def run_resolve(index, alpha, grams, channel, scales=None):
+    resolve = Resolve(index, alpha, scales)
     for s in range(SUBBANDS):
         diagonal, lower = grams[s]
         f = factor(diagonal, lower, alpha)
@@ -333,8 +381,9 @@ def run_resolve(index, alpha, grams, channel):
         weights = []
         lane = []
         for a in range(ANTENNAS):
-            w, y, z, x, saturated = solve(f, channel[s][a])
+            w, y, z, x, saturated = solve(f, channel[s][a], resolve.scales)
             resolve.saturated |= saturated
+            resolve.needs = [max(n, e) for n, e in zip(resolve.needs, x_needs(x))]
             weights.append(w)
             lane.append((y, z, x))
         resolve.weights.append(weights)
@@ -344,9 +393,11 @@ def run_resolve(index, alpha, grams, channel):
 
 
 def run_slot(grams, channel, config):
-    return balance_slot(config, lambda r, alpha: run_resolve(r, alpha, grams, channel))
+    return balance_slot(config, lambda r, alpha, scales=None: run_resolve(r, alpha, grams, channel, scales))
 
 
+# A resolver is called as resolver(r, alpha) while every scale is 0, and as
+# resolver(r, alpha, scales) after a scale pass.
 def balance_slot(config, resolver):
     slot = Slot()
     slot.leffs = [leff(limit) for limit in config.limits]
@@ -355,20 +406,27 @@ def balance_slot(config, resolver):
 
     for r in range(RESOLVES):
         alpha = min(config.alpha + r * config.alpha_step, (1 << 32) - 1)
-        resolve = resolver(r, alpha)
+        resolve = resolver(r, alpha, slot.scales) if any(slot.scales) else resolver(r, alpha)
+
+        # scale pass: the same re-solve again, which replaces the run before it
+        if slot.unscaled is None and any(n > e for n, e in zip(resolve.needs, slot.scales)):
+            slot.unscaled = resolve
+            slot.scales = [min(SCALE_MAX, max(e, n)) for n, e in zip(resolve.needs, slot.scales)]
+            resolve = resolver(r, alpha, slot.scales)
+
         slot.resolves.append(resolve)
         slot.clamp |= any(any(f.clamp) for f in resolve.factors)
         slot.weight_saturation |= resolve.saturated
 
         while True:
-            powers = pa_powers(gains, resolve.sums)
+            powers = pa_powers(gains, resolve.sums, slot.scales)
             worst = worst_pa(powers, slot.leffs)
             if worst is None:
                 passed = True
                 break
             if len(resolve.updates) == UPDATES:
                 break
-            gains = gain_update(gains, resolve.sums, powers, worst, config.gain_step)
+            gains = gain_update(gains, resolve.sums, powers, worst, config.gain_step, slot.scales)
             resolve.updates.append((worst, list(gains)))
         if passed:
             break
@@ -377,22 +435,25 @@ def balance_slot(config, resolver):
     if not passed:
         sums = slot.resolves[-1].sums
         while True:
-            powers = pa_powers(gains, sums)
+            powers = pa_powers(gains, sums, slot.scales)
             if worst_pa(powers, slot.leffs) is None:
                 break
             gains = backoff_step(gains, powers, slot.leffs)
             slot.backoff.append(list(gains))
 
     slot.gains = gains
-    slot.egress, slot.pa_stream_power = egress(slot.resolves[-1].weights, gains)
+    slot.egress, slot.pa_stream_power, clipped = egress(slot.resolves[-1].weights, gains, slot.scales)
+    slot.weight_saturation |= clipped
     return slot
 
 
 # EGRESS
 
-def egress(weights, gains):
+def egress(weights, gains, scales=None):
+    scales = scales or [0] * LAYERS
     beats = []
     power = [0] * ANTENNAS
+    clipped = False
     for s in range(SUBBANDS):
         for l in range(LAYERS):
             for g in range(GROUPS):
@@ -401,11 +462,14 @@ def egress(weights, gains):
                     for k in range(4):
                         a = 8 * g + 4 * half + k
                         w = weights[s][a][l]
-                        q = (narrow(gains[l] * w[0], 15, 16), narrow(gains[l] * w[1], 15, 16))
+                        q = (narrow(gains[l] * w[0], 15 - scales[l], 16),
+                             narrow(gains[l] * w[1], 15 - scales[l], 16))
+                        clipped |= q != (narrow(gains[l] * w[0], 15 - scales[l], 24),
+                                         narrow(gains[l] * w[1], 15 - scales[l], 24))
                         power[a] += q[0] * q[0] + q[1] * q[1]
                         beat |= ((q[0] & 0xFFFF) | (q[1] & 0xFFFF) << 16) << (32 * k)
                     beats.append(beat)
-    return beats, power
+    return beats, power, clipped
 
 
 # STREAMS
@@ -501,11 +565,46 @@ def pack_word(values, width):
                for k, (re, im) in enumerate(values))
 
 
+def dump_resolve(resolve, folder):
+    os.makedirs(folder, exist_ok=True)
+    write_hex(os.path.join(folder, "scale.hex"), [pack_scales(resolve.scales)], 8)
+    write_hex(os.path.join(folder, "needs.hex"), [pack_scales(resolve.needs)], 8)
+
+    steps = []
+    for f in resolve.factors:
+        steps += [(im & 0xFFFFFF) << 24 | (re & 0xFFFFFF) for (re, im) in f.steps()]
+    write_hex(os.path.join(folder, "factor.hex"), steps, 12)
+    write_hex(os.path.join(folder, "clamp.hex"), [f.clamp_bits() for f in resolve.factors], 2)
+    write_hex(os.path.join(folder, "diagonal.hex"), [d for f in resolve.factors for d in f.d], 8)
+
+    words = []
+    for s in range(SUBBANDS):
+        for l in range(LAYERS):
+            for g in range(GROUPS):
+                words.append(pack_word([resolve.weights[s][8 * g + k][l] for k in range(8)], 16))
+    write_hex(os.path.join(folder, "weights.hex"), words, 64)
+
+    banks = []
+    for bank in range(4):
+        for address in range(64):
+            banks.append(resolve.sums[8 * bank + address // 8][address % 8])
+    write_hex(os.path.join(folder, "power.hex"), banks, 16)
+
+    with open(os.path.join(folder, "lane.txt"), "w") as handle:
+        for s in range(SUBBANDS):
+            for a in range(ANTENNAS):
+                y, z, x = resolve.lane[s][a]
+                for i in range(LAYERS):
+                    handle.write("%d %d %d %d %d %d %d %d %d\n" % (
+                        s, a, i, y[i][0], y[i][1], z[i][0], z[i][1], x[i][0], x[i][1]))
+
+
 def dump(slot, out):
     os.makedirs(out, exist_ok=True)
     write_hex(os.path.join(out, "alpha.hex"), [r.alpha for r in slot.resolves], 8)
     write_hex(os.path.join(out, "leff.hex"), slot.leffs, 8)
     write_hex(os.path.join(out, "result.hex"), slot.result_words(), 8)
+    write_hex(os.path.join(out, "scale.hex"), [slot.layer_scale], 8)
     write_hex(os.path.join(out, "egress.hex"), slot.egress, 32)
 
     gains = []
@@ -518,35 +617,9 @@ def dump(slot, out):
     write_hex(os.path.join(out, "backoff.hex"), [pack_gains(g) for g in slot.backoff], 32)
 
     for resolve in slot.resolves:
-        folder = os.path.join(out, "resolve%d" % resolve.index)
-        os.makedirs(folder, exist_ok=True)
-        steps = []
-        for f in resolve.factors:
-            steps += [(im & 0xFFFFFF) << 24 | (re & 0xFFFFFF) for (re, im) in f.steps()]
-        write_hex(os.path.join(folder, "factor.hex"), steps, 12)
-        write_hex(os.path.join(folder, "clamp.hex"), [f.clamp_bits() for f in resolve.factors], 2)
-        write_hex(os.path.join(folder, "diagonal.hex"), [d for f in resolve.factors for d in f.d], 8)
-
-        words = []
-        for s in range(SUBBANDS):
-            for l in range(LAYERS):
-                for g in range(GROUPS):
-                    words.append(pack_word([resolve.weights[s][8 * g + k][l] for k in range(8)], 16))
-        write_hex(os.path.join(folder, "weights.hex"), words, 64)
-
-        banks = []
-        for bank in range(4):
-            for address in range(64):
-                banks.append(resolve.sums[8 * bank + address // 8][address % 8])
-        write_hex(os.path.join(folder, "power.hex"), banks, 16)
-
-        with open(os.path.join(folder, "lane.txt"), "w") as handle:
-            for s in range(SUBBANDS):
-                for a in range(ANTENNAS):
-                    y, z, x = resolve.lane[s][a]
-                    for i in range(LAYERS):
-                        handle.write("%d %d %d %d %d %d %d %d %d\n" % (
-                            s, a, i, y[i][0], y[i][1], z[i][0], z[i][1], x[i][0], x[i][1]))
+        dump_resolve(resolve, os.path.join(out, "resolve%d" % resolve.index))
+    if slot.unscaled is not None:
+        dump_resolve(slot.unscaled, os.path.join(out, "resolve%d_unscaled" % slot.unscaled.index))
 
 
 def main():
@@ -566,9 +639,9 @@ def main():
     if expected != slot.egress:
         print("egress differs from %s" % folder, file=sys.stderr)
         return 1
-    print("resolves %d, updates %d, back-off steps %d, alpha %08x, gains %s" % (
+    print("resolves %d, updates %d, back-off steps %d, alpha %08x, gains %s, scales %s" % (
         slot.resolve_count, slot.update_count, slot.backoff_steps, slot.alpha_final,
-        " ".join("%04x" % g for g in slot.gains)))
+        " ".join("%04x" % g for g in slot.gains), " ".join("%d" % e for e in slot.scales)))
     return 0
 
 

@@ -10,6 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import olkhon_model as model  # noqa: E402
+import gen_cases  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 LSB = 1 << 15
@@ -80,6 +81,10 @@ def check_diagonal(rng, count=16, alpha=0x10000):
         deviation = np.abs(product - np.eye(model.LAYERS)).max()
         assert deviation <= regularization + rounding, \
             "H^H W deviates %.4f from I, bound %.4f" % (deviation, regularization + rounding)
+
+
+def unconjugated_weights(x, scales=None):
+    return [(model.sat(re, 16), model.sat(im, 16)) for re, im in x]
 
 
 def embedded_example():
@@ -290,12 +295,129 @@ def check_random_slots(count=3):
         check_stream(model.run_slot(grams, channel, config), config)
 
 
+# LAYER SCALE
+
+def generated_slot(build, seed):
+    channel, config = build(random.Random(seed))
+    grams = model.gram_from_channel(channel)
+    return channel, config, model.run_slot(grams, channel, config)
+
+
+def streamed_weights(slot, s):
+    # W of subband s as fractions, from q / g_l
+    w = np.zeros((model.ANTENNAS, model.LAYERS), dtype=complex)
+    for n in range(model.LAYERS * model.GROUPS * 2):
+        beat = slot.egress[64 * s + n]
+        l, g, half = n // 8, (n // 2) % 4, n % 2
+        for k in range(4):
+            a = 8 * g + 4 * half + k
+            q = complex(model.signed(beat >> (32 * k), 16), model.signed(beat >> (32 * k + 16), 16))
+            if slot.gains[l] > 0:
+                w[a, l] = q / slot.gains[l]
+    return w
+
+
+def check_nulls(channel, slot, limit=0.002):
+    worst = 0.0
+    for s in range(model.SUBBANDS):
+        product = as_array(channel[s]).conj().T @ streamed_weights(slot, s)
+        for i in range(model.LAYERS):
+            for j in range(model.LAYERS):
+                if slot.gains[j] > 0 and i != j:
+                    worst = max(worst, abs(product[i, j]))
+    assert worst <= limit, "H^H W leaks %.4f towards another layer" % worst
+    return worst
+
+
+def review_layer_slot():
+    # |h| = 0.02 on every antenna of layer 2, orthogonal to the others (Walsh
+    # rows), alpha 2^-16: G_22 = 0.0128, under the clamp at 1/32
+    half = LSB // 4
+    channel = []
+    for a in range(model.ANTENNAS):
+        walsh = [half if bin(a & (l + 1)).count("1") % 2 == 0 else -half for l in range(model.LAYERS)]
+        walsh[2] = 655 if bin(a & 31).count("1") % 2 == 0 else -655
+        channel.append([(v, 0) for v in walsh])
+    return [channel] * model.SUBBANDS
+
+
+# Balancing and egress as they were before the layer scale.
+def unscaled_pa_powers(gains, sums, scales=None):
+    return [sum(gains[l] * gains[l] * sums[a][l] for l in range(model.LAYERS)) for a in range(model.ANTENNAS)]
+
+
+def unscaled_gain_update(gains, sums, powers, worst, gain_step, scales=None):
+    new = list(gains)
+    for l in range(model.LAYERS):
+        g = gains[l]
+        if g > 0 and 8 * g * g * sums[worst][l] >= powers[worst]:
+            new[l] = g - max(1, model.narrow(g * gain_step, 16, 17))
+    return new
+
+
+def unscaled_egress(weights, gains, scales=None):
+    # the stream was not checked for saturation then
+    beats = []
+    power = [0] * model.ANTENNAS
+    for s in range(model.SUBBANDS):
+        for l in range(model.LAYERS):
+            for g in range(model.GROUPS):
+                for half in range(2):
+                    beat = 0
+                    for k in range(4):
+                        a = 8 * g + 4 * half + k
+                        w = weights[s][a][l]
+                        q = (model.narrow(gains[l] * w[0], 15, 16), model.narrow(gains[l] * w[1], 15, 16))
+                        power[a] += q[0] * q[0] + q[1] * q[1]
+                        beat |= ((q[0] & 0xFFFF) | (q[1] & 0xFFFF) << 16) << (32 * k)
+                    beats.append(beat)
+    return beats, power, False
+
+
+def unscaled_weights(x, scales=None):
+    return [(model.sat(re, 16), model.sat(-im, 16)) for (re, im) in x]
+
+
+def check_unscaled_slot(grams, channel, config):
+    slot = model.run_slot(grams, channel, config)
+    with mock.patch.object(model, "pa_powers", unscaled_pa_powers), \
+            mock.patch.object(model, "gain_update", unscaled_gain_update), \
+            mock.patch.object(model, "egress", unscaled_egress), \
+            mock.patch.object(model, "weight_from_x", unscaled_weights):
+        before = gen_cases.clipped_slot(grams, channel, config)
+    assert slot.egress == before.egress, "egress differs from the unscaled formulas"
+    assert slot.result_words() == before.result_words(), "result registers differ from the unscaled formulas"
+    assert slot.pa_stream_power == before.pa_stream_power, "PA power differs from the unscaled formulas"
+    assert slot.layer_scale == 0 and slot.unscaled is None
+
+
+class FakeResolver:
+    # Re-solves with set needs, saturation and clamp, for the flag rules
+    def __init__(self, runs):
+        self.runs = runs           # (index, scaled) -> (needs, saturated, clamp)
+        self.calls = []
+
+    def __call__(self, index, alpha, scales=None):
+        scaled = scales is not None and any(scales)
+        self.calls.append((index, list(scales) if scales else [0] * model.LAYERS))
+        needs, saturated, clamp = self.runs.get((index, scaled), ([0] * model.LAYERS, False, False))
+        resolve = model.Resolve(index, alpha, scales)
+        resolve.needs = list(needs)
+        resolve.saturated = saturated
+        f = model.Factor(alpha)
+        f.clamp[0] = clamp
+        resolve.factors = [f]
+        resolve.weights = uniform_weights((1000, 0))
+        resolve.sums = model.power_sums(resolve.weights)
+        return resolve
+
+
 # COMMITTED CASES
 
 def read_case(name):
     folder = os.path.join(CASES, name)
     return {item: model.read_hex(os.path.join(folder, item + ".hex"))
-            for item in ("ingest", "config", "egress", "result", "power")}
+            for item in ("ingest", "config", "egress", "result", "power", "scale")}
 
 
 def check_case(files):
@@ -304,6 +426,7 @@ def check_case(files):
     assert slot.egress == files["egress"], "egress differs"
     assert slot.result_words() == files["result"], "result registers differ"
     assert slot.pa_stream_power == files["power"], "PA power differs"
+    assert [slot.layer_scale] == files["scale"], "LAYER_SCALE differs"
 
 
 def slot_names():
@@ -352,7 +475,7 @@ class WeightTest(unittest.TestCase):
 
     def test_missing_conjugation_is_caught(self):
         with mock.patch.object(model, "right_hand_side", lambda h: list(h)), \
-                mock.patch.object(model, "weight_from_x", lambda x: [(model.sat(re, 16), model.sat(im, 16)) for re, im in x]):
+                mock.patch.object(model, "weight_from_x", unconjugated_weights):
             self.assertRaises(AssertionError, check_weights, np.random.default_rng(1), 2)
 
 
@@ -368,7 +491,7 @@ class ConjugationTest(unittest.TestCase):
         check_diagonal(np.random.default_rng(2))
 
     def test_gram_product_without_conjugation_is_caught(self):
-        with mock.patch.object(model, "weight_from_x", lambda x: [(model.sat(re, 16), model.sat(im, 16)) for re, im in x]):
+        with mock.patch.object(model, "weight_from_x", unconjugated_weights):
             self.assertRaises(AssertionError, check_diagonal, np.random.default_rng(2), 2)
 
 
@@ -400,6 +523,201 @@ class BalancingTest(unittest.TestCase):
     def test_first_pa_over_is_caught(self):
         with mock.patch.object(model, "worst_pa", first_over_pa):
             self.assertRaises(AssertionError, check_worst_pa)
+
+
+class LayerScaleTest(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.null = generated_slot(gen_cases.weak_null, 503)
+        cls.phases = generated_slot(gen_cases.weak_phases, 504)
+
+    def test_weak_null_needs_and_scales(self):
+        _, _, slot = self.null
+        self.assertEqual(slot.unscaled.index, 0)
+        self.assertEqual(slot.unscaled.needs, [0] * 7 + [1])
+        self.assertTrue(slot.unscaled.saturated)
+        self.assertEqual(slot.unscaled.weights[0][0][7], (32767, 0))
+        self.assertEqual(slot.scales, [0] * 7 + [1])
+        self.assertEqual(slot.layer_scale, 1 << 21)
+        self.assertTrue(all(r.scales == slot.scales for r in slot.resolves))
+        self.assertEqual(slot.resolves[0].weights[0][0][7], (22749, 0))
+        self.assertEqual(slot.resolves[0].sums[0][7], 8280272016)
+        self.assertEqual(slot.status(), 0x01)
+
+    def test_weak_null_updates_after_the_scale_pass(self):
+        _, _, slot = self.null
+        self.assertEqual(slot.unscaled.updates, [])
+        self.assertEqual(len(slot.resolves[0].updates), 8)
+        self.assertEqual(slot.gains, [0x8000] * 7 + [19553])
+
+    def test_weak_phases_keeps_nulls(self):
+        channel, _, slot = self.phases
+        self.assertEqual(slot.scales, [0, 0, 1, 0, 0, 0, 0, 0])
+        check_nulls(channel, slot)
+
+    def test_clipped_store_is_caught(self):
+        channel, config, _ = self.phases
+        clipped = gen_cases.clipped_slot(model.gram_from_channel(channel), channel, config)
+        self.assertEqual(clipped.status() & 0x10, 0x10)
+        self.assertRaises(AssertionError, check_nulls, channel, clipped)
+
+    def test_weak_phases_streams_within_limits(self):
+        _, config, slot = self.phases
+        check_stream(slot, config)
+
+    def test_power_without_scale_is_caught(self):
+        _, config, _ = self.phases
+        with mock.patch.object(model, "layer_power", lambda g, s, e: g * g * s):
+            _, _, slot = generated_slot(gen_cases.weak_phases, 504)
+        self.assertRaises(AssertionError, check_stream, slot, config)
+
+    def test_scale_pass_not_counted(self):
+        _, _, slot = self.null
+        self.assertEqual(slot.resolve_count, 2)
+        self.assertEqual(slot.resolve_windows, 3)
+        self.assertEqual(slot.result_words()[1], 2)
+        self.assertEqual([r.index for r in slot.resolves], [0, 1])
+
+    def test_review_layer_is_clamped(self):
+        # The D clamp holds the first example of the review: 0.02 * 32 = 0.64
+        channel = review_layer_slot()
+        grams = model.gram_from_channel(channel)
+        resolve = model.run_resolve(0, 0x100, grams, channel)
+        self.assertTrue(resolve.factors[0].clamp[2])
+        self.assertEqual(resolve.needs, [0] * model.LAYERS)
+        self.assertEqual(abs(resolve.weights[0][0][2][0]), 20960)
+
+    def test_slots_without_need_are_unchanged(self):
+        for name in ("easy", "workload_0", "parallel", "clamp"):
+            with self.subTest(slot=name):
+                files = read_case(name)
+                grams, channel = model.unpack_ingest(files["ingest"])
+                check_unscaled_slot(grams, channel, model.Config.from_words(files["config"]))
+
+    def test_scaled_slot_differs_from_unscaled(self):
+        channel, config, _ = self.null
+        grams = model.gram_from_channel(channel)
+        self.assertRaises(AssertionError, check_unscaled_slot, grams, channel, config)
+
+    def test_saturated_stream_sets_the_flag(self):
+        # ties needs no scale; gains 65,530 and 65,535 saturate q, which only
+        # the flag shows
+        files = read_case("ties")
+        grams, channel = model.unpack_ingest(files["ingest"])
+        config = model.Config.from_words(files["config"])
+        self.assertRaises(AssertionError, check_unscaled_slot, grams, channel, config)
+        self.assertEqual(model.run_slot(grams, channel, config).status(), 0x11)
+
+
+class ScaleRuleTest(unittest.TestCase):
+    def test_result_need(self):
+        cases = [(0, 0), (32767, 0), (-32768, 0), (32768, 1), (-32769, 1), (65534, 1), (65535, 2),
+                 (-65536, 1), (-65537, 1), (65536, 2), ((1 << 19) - 9, 4), ((1 << 19) - 8, 5),
+                 (1 << 19, 5), (-(1 << 19), 4)]
+        for v, e in cases:
+            self.assertEqual(model.result_need(v), e, "need of %d" % v)
+
+    def test_rail_needs_five(self):
+        x = [(-(1 << 19), 0), ((1 << 19) - 1, 0), (0, -(1 << 19)), (0, (1 << 19) - 1),
+             (-(1 << 19) + 1, 0), (0, (1 << 19) - 2), (40000, 0), (0, 0)]
+        self.assertEqual(model.x_needs(x), [5, 5, 5, 5, 4, 4, 1, 0])
+
+    def test_rounding_up_saturates(self):
+        self.assertTrue(model.result_saturates(65535, 1))
+        self.assertFalse(model.result_saturates(65534, 1))
+        self.assertFalse(model.result_saturates(65533, 1))
+        self.assertTrue(model.result_saturates((1 << 19) - 1, 4))
+        self.assertFalse(model.result_saturates((1 << 19) - 9, 4))
+        self.assertFalse(model.result_saturates(-(1 << 19), 4))
+        self.assertTrue(model.result_saturates(32768, 0))
+
+    def test_rail_is_flagged_at_any_scale(self):
+        # L = 0 and R at its top: z and x saturate at -2^19 in Q, so -Im x = 2^19
+        f = model.Factor(0)
+        for i in range(model.LAYERS):
+            for k in range(i):
+                f.l[(i, k)] = (0, 0)
+            f.r[i] = (1 << 23) - 1
+        h = [(0, 32767)] * model.LAYERS
+        w, y, z, x, saturated = model.solve(f, h, [4] * model.LAYERS)
+        self.assertEqual(model.x_needs(x), [5] * model.LAYERS)
+        self.assertTrue(saturated)
+        self.assertEqual(w[0], (0, 32767))
+        h = [(0, -32768)] * model.LAYERS
+        w, y, z, x, saturated = model.solve(f, h, [4] * model.LAYERS)
+        self.assertEqual(x[0], (0, (1 << 19) - 1))
+        self.assertEqual(w[0], (0, -32768))
+        self.assertTrue(saturated)
+
+    def test_scaled_weight(self):
+        x = [(40001, -40001), (-40001, 40001), (3, -3)] + [(0, 0)] * 5
+        w = model.weight_from_x(x, [1, 1, 1] + [0] * 5)
+        self.assertEqual(w[:3], [(20000, 20000), (-20000, -20000), (2, 2)])
+
+    def test_scaled_power_and_update(self):
+        sums = [[0] * model.LAYERS for _ in range(model.ANTENNAS)]
+        sums[0][0] = 100
+        sums[0][1] = 1000
+        gains = [0x8000, 0x8000] + [0] * 6
+        powers = model.pa_powers(gains, sums, [2, 0] + [0] * 6)
+        self.assertEqual(powers[0], 0x8000 ** 2 * (100 * 16 + 1000))
+        after = model.gain_update(gains, sums, powers, 0, 0x1000, [2, 0] + [0] * 6)
+        self.assertEqual(after[:2], [0x8000 - 0x800, 0x8000 - 0x800])
+        after = model.gain_update(gains, sums, model.pa_powers(gains, sums), 0, 0x1000)
+        self.assertEqual(after[:2], [0x8000, 0x8000 - 0x800])
+
+    def test_scaled_egress(self):
+        weights = uniform_weights((20000, -5))
+        beats, _, clipped = model.egress(weights, [0x8000, 0x4000] + [0] * 6, [1, 1] + [0] * 6)
+        self.assertEqual(model.signed(beats[0], 16), 32767)
+        self.assertEqual(model.signed(beats[0] >> 16, 16), -10)
+        self.assertEqual(model.signed(beats[8], 16), 20000)
+        self.assertEqual(model.signed(beats[8] >> 16, 16), -5)
+        self.assertTrue(clipped)
+        self.assertFalse(model.egress(weights, [0x4000] * 8, [1] * 8)[2])
+
+    def test_first_run_flags_dropped(self):
+        need = [1] + [0] * 7
+        resolver = FakeResolver({(0, False): (need, True, True), (0, True): (need, False, False)})
+        slot = model.balance_slot(model.Config(), resolver)
+        self.assertEqual(resolver.calls, [(0, [0] * 8), (0, need)])
+        self.assertFalse(slot.weight_saturation)
+        self.assertFalse(slot.clamp)
+        self.assertEqual(slot.scales, need)
+
+    def test_scale_pass_once_and_kept(self):
+        # the scale pass still needs more, and re-solve 1 needs more than it keeps
+        config = model.Config(gain_init=[0x8000] * 8, limits=[0] * 32)
+        resolver = FakeResolver({(0, False): ([1] + [0] * 7, True, False),
+                                 (0, True): ([2] + [0] * 7, True, False),
+                                 (1, True): ([3] + [0] * 7, True, False)})
+        slot = model.balance_slot(config, resolver)
+        self.assertEqual([c[0] for c in resolver.calls], [0, 0, 1, 2, 3])
+        self.assertTrue(all(c[1] == [1] + [0] * 7 for c in resolver.calls[1:]))
+        self.assertTrue(slot.weight_saturation)
+        self.assertEqual(slot.resolve_count, 4)
+
+    def test_scale_pass_after_a_later_resolve(self):
+        # re-solve 0 needs nothing, re-solve 1 needs 6 on layer 3 and gets 4
+        config = model.Config(limits=[0] * 32)
+        need = [0, 0, 0, 6] + [0] * 4
+        resolver = FakeResolver({(1, False): (need, True, False), (1, True): (need, True, False)})
+        slot = model.balance_slot(config, resolver)
+        self.assertEqual(resolver.calls, [(0, [0] * 8), (1, [0] * 8), (1, [0, 0, 0, 4, 0, 0, 0, 0]),
+                                          (2, [0, 0, 0, 4, 0, 0, 0, 0]), (3, [0, 0, 0, 4, 0, 0, 0, 0])])
+        self.assertEqual(slot.unscaled.index, 1)
+        self.assertEqual(slot.unscaled.updates, [])
+        self.assertEqual([len(r.updates) for r in slot.resolves], [8, 8, 8, 8])
+        self.assertEqual(slot.resolve_count, 4)
+        self.assertEqual(slot.resolve_windows, 5)
+        self.assertTrue(slot.weight_saturation)
+
+    def test_saturation_of_kept_resolve_counts(self):
+        need = [1] + [0] * 7
+        config = model.Config(limits=[0] * 32)
+        resolver = FakeResolver({(0, False): (need, True, False), (2, True): (need, True, False)})
+        slot = model.balance_slot(config, resolver)
+        self.assertTrue(slot.weight_saturation)
 
 
 class CommittedCaseTest(unittest.TestCase):

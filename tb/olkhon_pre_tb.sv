@@ -21,6 +21,7 @@ module olkhon_pre_tb;
   localparam logic [11:0] OVERRUNS       = 12'h120;
   localparam logic [11:0] STRAY_BEATS    = 12'h124;
   localparam logic [11:0] DROPPED_FRAMES = 12'h128;
+  localparam logic [11:0] LAYER_SCALE    = 12'h12C;
 
   localparam logic [31:0] ID_VALUE = 32'h4F50_5245;
   localparam real PCLK_NS = 10.0;
@@ -275,7 +276,7 @@ module olkhon_pre_tb;
     if (word >= GAIN_INIT && word <= GAIN_INIT + 12'h1C) return 2;
     if (word >= GAIN_FINAL && word <= GAIN_FINAL + 12'h1C) return 1;
     if (word >= LIMIT && word <= LIMIT + 12'h7C) return 2;
-    if (word >= RESOLVE_CYCLES && word <= DROPPED_FRAMES) return 1;
+    if (word >= RESOLVE_CYCLES && word <= LAYER_SCALE) return 1;
     return 0;
   endfunction
 
@@ -397,6 +398,7 @@ module olkhon_pre_tb;
     expect_register(ALPHA_FINAL, cases.result(c, 4), {name, ": ALPHA_FINAL"});
     for (int l = 0; l < layers; l++)
       expect_register(GAIN_FINAL + 12'(4*l), cases.result(c, 5 + l), $sformatf("%s: GAIN_FINAL_%0d", name, l));
+    expect_register(LAYER_SCALE, cases.layer_scale(c), {name, ": LAYER_SCALE"});
     read(LANES, lanes);
     if (lanes !== 32'd4) fail($sformatf("LANES reads %0d", lanes));
     expect_register(RESOLVE_CYCLES, 32'd32768 / (lanes == 0 ? 32'd1 : lanes), {name, ": RESOLVE_CYCLES"});
@@ -436,6 +438,7 @@ module olkhon_pre_tb;
     for (int l = 0; l < layers; l++)
       expect_register(GAIN_FINAL + 12'(4*l), previous < 0 ? 32'd0 : cases.result(previous, 5 + l),
                       $sformatf("%s: GAIN_FINAL_%0d during the update", name, l));
+    expect_register(LAYER_SCALE, previous < 0 ? 32'd0 : cases.layer_scale(previous), {name, ": LAYER_SCALE during the update"});
   endtask
 
   task automatic run_slot(int c, int previous = -2);
@@ -497,21 +500,50 @@ module olkhon_pre_tb;
     core_reset_done();
   endtask
 
-  // DR-2: H^H W from the stream and the ingested channel.
+  // DR-2: H^H W from the stream and the ingested channel, with the gains,
+  // scales and alpha that the registers read.
   task automatic check_weights(int c);
     logic [127:0] ingest_beats [1280];
     logic [31:0] gains [8];
+    logic [31:0] scales;
     logic [31:0] alpha;
     for (int beat = 0; beat < 1280; beat++) ingest_beats[beat] = cases.ingest_beat(c, beat);
     for (int l = 0; l < layers; l++) read(GAIN_FINAL + 12'(4*l), gains[l]);
+    read(LAYER_SCALE, scales);
     read(ALPHA_FINAL, alpha);
     zf.worst_weight = 0.0;
+    zf.worst_weight_lsb = 0.0;
     zf.worst_offdiag = 0.0;
     zf.worst_identity = 0.0;
     zf.largest_offdiag = 0.0;
-    zf.check(ingest_beats, egress.captured, gains, alpha, cases.names[c]);
-    $display("%s: H^H W largest off-diagonal %.3g; use of the bounds: weights %.2f, off-diagonal %.2f, H^H W %.2f",
-             cases.names[c], zf.largest_offdiag, zf.worst_weight, zf.worst_offdiag, zf.worst_identity);
+    zf.check(ingest_beats, egress.captured, gains, scales, alpha, cases.names[c]);
+    $display("%s: H^H W largest off-diagonal %.3g, weight error up to %.1f LSB; use of the bounds: weights %.2f, off-diagonal %.2f, H^H W %.2f",
+             cases.names[c], zf.largest_offdiag, zf.worst_weight_lsb, zf.worst_weight, zf.worst_offdiag, zf.worst_identity);
+  endtask
+
+  // The check must fail on its bad inputs: a stream whose weak layer was
+  // clipped in the store, and a D at the edge of the clamp.
+  task automatic expect_zf_failure(string name);
+    logic [127:0] ingest_beats [1280];
+    logic [127:0] egress_beats [1024];
+    logic [31:0] gains [8];
+    int c;
+    int counted;
+    c = cases.find(name);
+    if (c < 0) begin
+      fail($sformatf("no stream named %s", name));
+      return;
+    end
+    for (int beat = 0; beat < 1280; beat++) ingest_beats[beat] = cases.ingest_beat(c, beat);
+    for (int beat = 0; beat < 1024; beat++) egress_beats[beat] = cases.egress_beat(c, beat);
+    for (int l = 0; l < layers; l++) gains[l] = cases.result(c, 5 + l);
+    counted = zf.errors;
+    zf.quiet = 1;
+    zf.check(ingest_beats, egress_beats, gains, cases.layer_scale(c), cases.result(c, 4), name);
+    zf.quiet = 0;
+    if (zf.errors == counted) fail($sformatf("the zero-forcing check passes %s", name));
+    else $display("%s: the zero-forcing check fails it with %0d errors, as it must", name, zf.errors - counted);
+    zf.errors = counted;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -568,12 +600,12 @@ module olkhon_pre_tb;
     int refused;
 
     // reset values
-    for (int address = 0; address < 12'h12C; address += 4)
+    for (int address = 0; address <= LAYER_SCALE; address += 4)
       if (register_kind(12'(address)) != 0)
         expect_register(12'(address), reset_value(12'(address)), "reset value");
 
     // unmapped words, some of them aliases of mapped ones under a partial decode
-    unmapped = '{12'h018, 12'h01C, 12'h060, 12'h064, 12'h078, 12'h07C, 12'h12C, 12'h130,
+    unmapped = '{12'h018, 12'h01C, 12'h060, 12'h064, 12'h078, 12'h07C, 12'h130, 12'h134,
                  12'h17C, 12'h1FC, 12'h200, 12'h204, 12'h208, 12'h20C, 12'h280, 12'h30C,
                  12'h400, 12'h40C, 12'h480, 12'h800, 12'h80C, 12'h880, 12'hC08, 12'hFFC};
     foreach (unmapped[n]) begin
@@ -582,25 +614,25 @@ module olkhon_pre_tb;
     end
 
     // read-only words refuse writes
-    for (int address = 0; address < 12'h12C; address += 4)
+    for (int address = 0; address <= LAYER_SCALE; address += 4)
       if (register_kind(12'(address)) == 1) begin
         expect_error(1, 12'(address), ~reset_value(12'(address)));
         expect_register(12'(address), reset_value(12'(address)), "read-only after a write");
       end
 
     // nothing written above may have landed
-    for (int address = 0; address < 12'h12C; address += 4)
+    for (int address = 0; address <= LAYER_SCALE; address += 4)
       if (register_kind(12'(address)) != 0)
         expect_register(12'(address), reset_value(12'(address)), "after refused writes");
 
     // read-write words, two complementary patterns, read back after all are written
     for (int round = 0; round < 2; round++) begin
-      for (int address = 0; address < 12'h12C; address += 4)
+      for (int address = 0; address <= LAYER_SCALE; address += 4)
         if (register_kind(12'(address)) == 2) begin
           pattern = 32'hA5C3_5A3C ^ (32'(address) * 32'h0101_0101);
           write(12'(address), round == 0 ? pattern : ~pattern);
         end
-      for (int address = 0; address < 12'h12C; address += 4)
+      for (int address = 0; address <= LAYER_SCALE; address += 4)
         if (register_kind(12'(address)) == 2) begin
           pattern = 32'hA5C3_5A3C ^ (32'(address) * 32'h0101_0101);
           if (round == 1) pattern = ~pattern;
@@ -707,12 +739,31 @@ module olkhon_pre_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // ONE SLOT
+  // The slot named by +case (easy by default), for short runs such as the
+  // random start state.
+  task automatic test_slot();
+    string name;
+    int c;
+    name = "easy";
+    void'($value$plusargs("case=%s", name));
+    c = cases.find(name);
+    if (c < 0) begin
+      fail($sformatf("no slot named %s", name));
+      return;
+    end
+    configure(c);
+    run_slot(c);
+    check_counters("after the slot");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // DR-4, THE LIMITS, EXACT TIES AND THE SATURATED FACTOR
   task automatic test_limits();
-    string names [5];
+    string names [6];
     int c;
     int previous;
-    names = '{"tight", "dr4", "zero", "parallel", "ties"};
+    names = '{"tight", "dr4", "zero", "weak_zero", "parallel", "ties"};
     previous = -1;
     foreach (names[n]) begin
       c = cases.find(names[n]);
@@ -733,7 +784,8 @@ module olkhon_pre_tb;
     int target;
     e = cases.find("easy");
     foreach (cases.names[n]) begin
-      if (cases.names[n] != "clamp" && cases.names[n] != "weak") continue;
+      if (cases.names[n] != "clamp" && cases.names[n] != "weak" && cases.names[n] != "weak_null"
+          && cases.names[n] != "weak_phases") continue;
       c = n;
       configure(c);
       run_slot(c);
@@ -746,6 +798,8 @@ module olkhon_pre_tb;
       end
       write(IRQ_ENABLE, 32'h0);
     end
+    expect_zf_failure("weak_phases_clipped");
+    expect_zf_failure("clamp_edge");
 
     // framing error: a frame cut short
     configure(e);
@@ -1327,11 +1381,11 @@ module olkhon_pre_tb;
   int chosen;
 
   initial begin
-    string names [8];
+    string names [9];
     started = 0;
     ended = 0;
     chosen = -1;
-    names = '{"workload", "registers", "conj", "limits", "flags", "stalls", "frames", "resets"};
+    names = '{"workload", "registers", "conj", "limits", "flags", "stalls", "frames", "resets", "slot"};
     test = "workload";
     void'($value$plusargs("test=%s", test));
     foreach (names[n]) if (names[n] == test) chosen = n;
@@ -1350,6 +1404,7 @@ module olkhon_pre_tb;
   initial begin wait (started && chosen == 5); test_stalls(); ended = 1; end
   initial begin wait (started && chosen == 6); test_frames(); ended = 1; end
   initial begin wait (started && chosen == 7); test_resets(); ended = 1; end
+  initial begin wait (started && chosen == 8); test_slot(); ended = 1; end
 
   // ---------------------------------------------------------------------------
   // MAIN

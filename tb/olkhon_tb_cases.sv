@@ -1,6 +1,6 @@
 module olkhon_tb_cases;
 
-  localparam int CASES = 13;
+  localparam int CASES = 18;
   localparam int INGEST_BEATS = 1280;
   localparam int EGRESS_BEATS = 1024;
   localparam int CONFIG_WORDS = 43;
@@ -13,6 +13,7 @@ module olkhon_tb_cases;
   logic [31:0] settings [CASES*CONFIG_WORDS];
   logic [31:0] results [CASES*RESULT_WORDS];
   logic [39:0] power [CASES*PAS];
+  logic [31:0] scales [CASES];
   int missing;
 
   function automatic int find(string name);
@@ -40,6 +41,7 @@ module olkhon_tb_cases;
       "egress": $readmemh(path, egress, c*EGRESS_BEATS, c*EGRESS_BEATS + EGRESS_BEATS - 1);
       "config": $readmemh(path, settings, c*CONFIG_WORDS, c*CONFIG_WORDS + CONFIG_WORDS - 1);
       "result": $readmemh(path, results, c*RESULT_WORDS, c*RESULT_WORDS + RESULT_WORDS - 1);
+      "scale": $readmemh(path, scales, c, c);
       default: $readmemh(path, power, c*PAS, c*PAS + PAS - 1);
     endcase
   endfunction
@@ -59,12 +61,18 @@ module olkhon_tb_cases;
     names[10] = "zero";
     names[11] = "parallel";
     names[12] = "ties";
+    names[13] = "weak_null";
+    names[14] = "weak_phases";
+    names[15] = "weak_phases_clipped";
+    names[16] = "weak_zero";
+    names[17] = "clamp_edge";
     for (int c = 0; c < CASES; c++) begin
       load(c, "ingest.hex", "ingest");
       load(c, "egress.hex", "egress");
       load(c, "config.hex", "config");
       load(c, "result.hex", "result");
       load(c, "power.hex", "power");
+      load(c, "scale.hex", "scale");
     end
   end
 
@@ -83,6 +91,11 @@ module olkhon_tb_cases;
 
   function automatic logic [31:0] result(int c, int index);
     return results[c*RESULT_WORDS + index];
+  endfunction
+
+  // LAYER_SCALE, e_l in bits 3l+2 to 3l
+  function automatic logic [31:0] layer_scale(int c);
+    return scales[c];
   endfunction
 
   function automatic logic [39:0] pa_power(int c, int pa);

@@ -31,6 +31,7 @@ module olkhon_tb_egress (
   int  stray_beats;          // beats with no slot expected
   int  mismatches;
   logic [127:0] expected;
+  bit  zf_checked [64];      // cases whose model stream has had the zero-forcing check
 
   // AXI4-STREAM STABILITY
   bit           holding;
@@ -59,6 +60,7 @@ module olkhon_tb_egress (
     held_data = '0;
     held_last = 0;
     checking = 1;
+    foreach (zf_checked[c]) zf_checked[c] = 0;
     random_state = 32'h9E37_79B9;
     for (int a = 0; a < 32; a++) pa_sum[a] = 0;
   end
@@ -96,11 +98,33 @@ module olkhon_tb_egress (
     errors++;
   endfunction
 
+  // ZERO FORCING
+  // Every slot of a case is checked against H in floating point, with the
+  // model's final gains and scales. A stream equal to the model's gives the
+  // same figures every time, so such a case is checked once a run.
+  function automatic void check_zero_forcing(int c, bit exact);
+    logic [127:0] ingest_beats [1280];
+    logic [31:0] gains [8];
+    if (exact && zf_checked[c]) return;
+    for (int n = 0; n < 1280; n++) ingest_beats[n] = cases.ingest_beat(c, n);
+    for (int l = 0; l < 8; l++) gains[l] = cases.result(c, 5 + l);
+    zf.worst_weight = 0.0;
+    zf.worst_weight_lsb = 0.0;
+    zf.worst_offdiag = 0.0;
+    zf.worst_identity = 0.0;
+    zf.largest_offdiag = 0.0;
+    zf.check(ingest_beats, captured, gains, cases.layer_scale(c), cases.result(c, 4), cases.names[c]);
+    $display("slot %0d %s: H^H W largest off-diagonal %.3g, weight error up to %.1f LSB; use of the bounds: weights %.2f, off-diagonal %.2f, H^H W %.2f",
+             slots_done, cases.names[c], zf.largest_offdiag, zf.worst_weight_lsb, zf.worst_weight, zf.worst_offdiag, zf.worst_identity);
+    if (exact) zf_checked[c] = 1;
+  endfunction
+
   // SLOT END
   function automatic void end_slot();
     longint unsigned limit;
     int cycles;
     int power_mismatches;
+    if (expected_case[0] >= 0) check_zero_forcing(expected_case[0], mismatches == 0);
     if (mismatches > 0) fail($sformatf("slot %0d: %0d of 1,024 beats differ from the model", slots_done, mismatches));
     mismatches = 0;
     power_mismatches = 0;

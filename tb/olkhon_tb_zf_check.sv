@@ -1,9 +1,11 @@
 module olkhon_tb_zf_check;
 
   int  errors;
+  bit  quiet;            // no messages, while the check is tried on a bad stream
   real worst_weight;     // largest weight error over its bound
+  real worst_weight_lsb; // largest weight error, LSB of x
   real worst_offdiag;    // largest off-diagonal |(H^H W)_ij| over its bound
-  real worst_identity;   // largest |H^H W - (I - alpha A^-1)| over its bound
+  real worst_identity;   // largest |H^H W - exact| over its bound
   real largest_offdiag;  // largest off-diagonal |(H^H W)_ij| seen
 
   // Loop bounds are variables so that the simulator keeps the loops rolled.
@@ -13,20 +15,24 @@ module olkhon_tb_zf_check;
 
   localparam real LSB = 1.0 / 32768.0;
   localparam real FACTOR_LSB = 1.0 / 262144.0;
+  localparam real CLAMP = 1.0 / 32.0;            // floor of D_j in the factor unit
+  localparam real CLAMP_MARGIN = 1.0 / 16384.0;  // D_j this close to the floor may clamp either way
 
   initial begin
     subbands = 16;
     layers = 8;
     antennas = 32;
     errors = 0;
+    quiet = 0;
     worst_weight = 0.0;
+    worst_weight_lsb = 0.0;
     worst_offdiag = 0.0;
     worst_identity = 0.0;
     largest_offdiag = 0.0;
   end
 
   function automatic void fail(string text);
-    if (errors < 20) $display("ERROR: %0t weights: %s", $realtime, text);
+    if (errors < 20 && !quiet) $display("ERROR: %0t weights: %s", $realtime, text);
     errors++;
   endfunction
 
@@ -43,21 +49,43 @@ module olkhon_tb_zf_check;
     return q;
   endfunction
 
+  // A weight part x as egress can carry it with gain g: g x within -2^15 to 2^15 - 1.
+  function automatic real stream_range(real x, logic [31:0] gain);
+    real q;
+    q = x * real'(gain);
+    if (q > 32767.0) q = 32767.0;
+    if (q < -32768.0) q = -32768.0;
+    return q / real'(gain);
+  endfunction
+
   // ERROR BOUND OF THE FIXED-POINT SOLVE
   // The lane solves L y = b, z = R y, L^H x = z. Every narrowing of y, z and x
   // is within half an LSB per part (u / sqrt 2 in magnitude). L is within
   // 2^-19 sqrt 2 of its exact value plus |C| 2^-18 from the reciprocal, and R
   // within 2^-18. To first order the errors propagate through |L^-1|, |R| and
-  // |L^-H|, which we compute in double from the exact A. Egress then rounds
-  // g w to half an LSB, which is 2^15 / g LSB of w. A margin of 0.05 LSB covers
-  // the second-order terms and the 6-bit narrowing of G.
-  task automatic check(input logic [127:0] ingest_beats [1280], input logic [127:0] egress_beats [1024],
-                       input logic [31:0] gains [8], input logic [31:0] alpha_word, input string label);
+  // |L^-H|, which we compute in double from the exact A. A layer with scale e
+  // is stored to 2^(e-1) LSB of x in each part. Egress then rounds g w 2^e to
+  // half an LSB, which is 2^15 / g LSB of x, so x = q / g whatever the scale.
+  // A margin of 0.05 LSB covers the second-order terms and the 6-bit
+  // narrowing of G.
+  //
+  // The double LDL clamps D_j at 1/32 as the factor unit does, and each part
+  // of g x is held to the range of q as egress holds it, so the exact weights
+  // are the ones that the specification asks for. H^H W is compared with its
+  // exact value, which is I - alpha A^-1 when nothing clamps or saturates.
+  // Holding a part to a range moves it no further from the exact value, so
+  // the bound stands.
+  function automatic void check(input logic [127:0] ingest_beats [1280], input logic [127:0] egress_beats [1024],
+                                input logic [31:0] gains [8], input logic [31:0] scale_word,
+                                input logic [31:0] alpha_word, input string label);
     real hr [32][8];
     real hi [32][8];
     real wr [32][8];
     real wi [32][8];
+    real xr [32][8];
+    real xi [32][8];
     real bound [32][8];
+    real store [8];
     real ar [8][8];
     real ai [8][8];
     real lr [8][8];
@@ -78,6 +106,8 @@ module olkhon_tb_zf_check;
     int word;
 
     alpha = real'(alpha_word) / 16777216.0;
+    for (int l = 0; l < layers; l++)
+      store[l] = scale_word[3*l +: 3] == 0 ? 0.0 : real'(1 << scale_word[3*l +: 3]) * LSB / $sqrt(2.0);
     for (int s = 0; s < subbands; s++) begin
 
       // CHANNEL AND WEIGHTS OF THE SUBBAND
@@ -138,6 +168,9 @@ module olkhon_tb_zf_check;
       for (int j = 0; j < layers; j++) begin
         d[j] = ar[j][j];
         for (int k = 0; k < j; k++) d[j] -= (lr[j][k] * lr[j][k] + li[j][k] * li[j][k]) * d[k];
+        if (d[j] > CLAMP - CLAMP_MARGIN && d[j] < CLAMP + CLAMP_MARGIN)
+          fail($sformatf("%s subband %0d: D_%0d = %f, too close to the clamp for this check", label, s, j, d[j]));
+        if (d[j] < CLAMP) d[j] = CLAMP;
         lr[j][j] = 1.0;
         li[j][j] = 0.0;
         for (int i = j + 1; i < layers; i++) begin
@@ -156,8 +189,6 @@ module olkhon_tb_zf_check;
           li[i][j] = 0.0;
         end
       end
-      for (int j = 0; j < layers; j++)
-        if (d[j] <= 1.0 / 32.0) fail($sformatf("%s subband %0d: D_%0d = %f, too small for this check", label, s, j, d[j]));
 
       // V = L^-1, unit lower triangular
       for (int i = 0; i < layers; i++)
@@ -233,58 +264,47 @@ module olkhon_tb_zf_check;
           for (int k = i; k < layers; k++) ex[i] += magnitude(vr[k][i], vi[k][i]) * e_in[k];
         end
         for (int l = 0; l < layers; l++) begin
+          // w = conj(x), in the range of q / g
+          xr[a][l] = sr[l];
+          xi[a][l] = -si[l];
           if (gains[l] == 0) continue;
-          bound[a][l] = ex[l] + 32768.0 / real'(gains[l]) * LSB / $sqrt(2.0) + 0.05 * LSB;
-          // w = conj(x)
-          deviation = magnitude(wr[a][l] - sr[l], wi[a][l] + si[l]);
+          xr[a][l] = stream_range(xr[a][l], gains[l]);
+          xi[a][l] = stream_range(xi[a][l], gains[l]);
+          bound[a][l] = ex[l] + store[l] + 32768.0 / real'(gains[l]) * LSB / $sqrt(2.0) + 0.05 * LSB;
+          deviation = magnitude(wr[a][l] - xr[a][l], wi[a][l] - xi[a][l]);
           if (deviation / bound[a][l] > worst_weight) worst_weight = deviation / bound[a][l];
+          if (deviation / LSB > worst_weight_lsb) worst_weight_lsb = deviation / LSB;
           if (deviation > bound[a][l])
             fail($sformatf("%s subband %0d antenna %0d layer %0d: weight off the exact solution by %.2f LSB, bound %.2f",
                            label, s, a, l, deviation / LSB, bound[a][l] / LSB));
         end
       end
 
-      // (A^-1) COLUMN BY COLUMN, THEN H^H W
+      // H^H W AGAINST ITS EXACT VALUE
       for (int j = 0; j < layers; j++) begin
-        real cr [8];
-        real ci [8];
-        real tr [8];
-        real ti [8];
         if (gains[j] == 0) continue;
-        // A^-1 e_j = L^-H D^-1 L^-1 e_j
-        for (int i = 0; i < layers; i++) begin
-          tr[i] = vr[i][j] / d[i];
-          ti[i] = vi[i][j] / d[i];
-        end
-        for (int i = layers - 1; i >= 0; i--) begin
-          cr[i] = tr[i];
-          ci[i] = ti[i];
-          for (int k = i + 1; k < layers; k++) begin
-            cr[i] -= lr[k][i] * cr[k] + li[k][i] * ci[k];
-            ci[i] -= lr[k][i] * ci[k] - li[k][i] * cr[k];
-          end
-        end
         for (int i = 0; i < layers; i++) begin
           real error_sum;
           sum_re = 0.0;
           sum_im = 0.0;
+          pr = 0.0;
+          pi = 0.0;
           error_sum = 0.0;
           for (int a = 0; a < antennas; a++) begin
             // conj(H_ai) W_aj
             sum_re += hr[a][i] * wr[a][j] + hi[a][i] * wi[a][j];
             sum_im += hr[a][i] * wi[a][j] - hi[a][i] * wr[a][j];
+            pr += hr[a][i] * xr[a][j] + hi[a][i] * xi[a][j];
+            pi += hr[a][i] * xi[a][j] - hi[a][i] * xr[a][j];
             error_sum += magnitude(hr[a][i], hi[a][i]) * bound[a][j];
           end
-          // exact H^H W = I - alpha A^-1
-          pr = (i == j ? 1.0 : 0.0) - alpha * cr[i];
-          pi = -alpha * ci[i];
           deviation = magnitude(sum_re - pr, sum_im - pi);
           if (deviation / error_sum > worst_identity) worst_identity = deviation / error_sum;
           if (deviation > error_sum)
             fail($sformatf("%s subband %0d: (H^H W)_%0d%0d = (%f, %f), exact (%f, %f), bound %g",
                            label, s, i, j, sum_re, sum_im, pr, pi, error_sum));
           if (i != j) begin
-            limit = alpha * magnitude(cr[i], ci[i]) + error_sum;
+            limit = magnitude(pr, pi) + error_sum;
             if (magnitude(sum_re, sum_im) > largest_offdiag) largest_offdiag = magnitude(sum_re, sum_im);
             if (magnitude(sum_re, sum_im) / limit > worst_offdiag) worst_offdiag = magnitude(sum_re, sum_im) / limit;
             if (magnitude(sum_re, sum_im) > limit)
@@ -294,6 +314,6 @@ module olkhon_tb_zf_check;
         end
       end
     end
-  endtask
+  endfunction
 
 endmodule
