@@ -110,8 +110,10 @@ def weak_null(rng):
     # other layers sum to exactly 0 over those antennas, so it is orthogonal to
     # them. With alpha 0, G_77 = 0.0324 stays above the clamp and every weight
     # of the layer is 1.39, which needs e_7 = 1: the first run stores 32,767
-    # and the scale pass 22,749. Registers other than ALPHA are at their reset
-    # values.
+    # and the scale pass 22,749. ALPHA_STEP is 0, so every re-solve keeps alpha
+    # 0 and streams such weights. With the reset step the slot ends on alpha
+    # 1/16, where the layer fits the store without a scale. The other registers
+    # are at their reset values.
     weak = 7
     channel = gaussian_channel(rng)
     for rows in channel:
@@ -126,7 +128,7 @@ def weak_null(rng):
                     rows[a][l] = (values[a], rows[a][l][1]) if part == 0 else (rows[a][l][0], values[a])
         for a in range(model.ANTENNAS):
             rows[a][weak] = (1475, 0) if a < 16 else (0, 0)
-    return channel, model.Config(alpha=0)
+    return channel, model.Config(alpha=0, alpha_step=0)
 
 
 def weak_phases(rng):

@@ -540,6 +540,7 @@ class LayerScaleTest(unittest.TestCase):
         self.assertEqual(slot.scales, [0] * 7 + [1])
         self.assertEqual(slot.layer_scale, 1 << 21)
         self.assertTrue(all(r.scales == slot.scales for r in slot.resolves))
+        self.assertTrue(all(r.alpha == 0 for r in slot.resolves))
         self.assertEqual(slot.resolves[0].weights[0][0][7], (22749, 0))
         self.assertEqual(slot.resolves[0].sums[0][7], 8280272016)
         self.assertEqual(slot.status(), 0x01)
@@ -548,7 +549,7 @@ class LayerScaleTest(unittest.TestCase):
         _, _, slot = self.null
         self.assertEqual(slot.unscaled.updates, [])
         self.assertEqual(len(slot.resolves[0].updates), 8)
-        self.assertEqual(slot.gains, [0x8000] * 7 + [19553])
+        self.assertEqual(slot.gains, [0x8000] * 7 + [9012])
 
     def test_weak_phases_keeps_nulls(self):
         channel, _, slot = self.phases
@@ -573,10 +574,10 @@ class LayerScaleTest(unittest.TestCase):
 
     def test_scale_pass_not_counted(self):
         _, _, slot = self.null
-        self.assertEqual(slot.resolve_count, 2)
-        self.assertEqual(slot.resolve_windows, 3)
-        self.assertEqual(slot.result_words()[1], 2)
-        self.assertEqual([r.index for r in slot.resolves], [0, 1])
+        self.assertEqual(slot.resolve_count, 3)
+        self.assertEqual(slot.resolve_windows, 4)
+        self.assertEqual(slot.result_words()[1], 3)
+        self.assertEqual([r.index for r in slot.resolves], [0, 1, 2])
 
     def test_review_layer_is_clamped(self):
         # The D clamp holds the first example of the review: 0.02 * 32 = 0.64
