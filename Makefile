@@ -30,7 +30,7 @@ coverage:
 units: unit-factor unit-solve unit-balance unit-egress unit-integ unit-gating unit-gating-mutants
 
 # LANDING CHECK
-CI_STEPS := model-test bench mutants unit-gating unit-gating-mutants coverage flow-ci
+CI_STEPS := model-test bench random-start mutants unit-gating unit-gating-mutants coverage flow-ci
 
 ci:
 	scripts/ci.sh $(CI_STEPS)

@@ -10,6 +10,7 @@ module olkhon_balance
   output logic limits_busy,
   input  logic [LAYERS-1:0][GAIN_W-1:0] gain_init,
   input  logic [GAIN_STEP_W-1:0] gain_step,
+  input  logic [LAYERS-1:0][SCALE_W-1:0] scale,
   input  logic start,
   input  logic last,
   output logic done,
@@ -21,15 +22,17 @@ module olkhon_balance
   output logic bal_re,
   output logic [BANK_ADDR_W-1:0] bal_raddr,
   input  logic [BANKS-1:0][BANK_W-1:0] bank_rdata,
-  output logic busy
+  output logic busy,
+  input  logic rst_pin_n                        // reset pin ahead of its synchronizer, for the checks alone
 );
 
   localparam int POWER_W = 36;                  // S is at most 2^35, bits 39 to 36 stay zero
-  localparam int SUM_W = 71;                    // E - Leff 2^30, signed
+  localparam int SUM_W = 79;                    // E - Leff 2^30, signed, E below 8 x 2^32 x 2^35 x 2^8
   localparam int LOW_W = 30;                    // bits of the sums below 2^30
   localparam int HIGH_W = SUM_W - LOW_W;
   localparam int SQUARE_W = 2 * GAIN_W;
-  localparam int SQUARE_DIGITS = SQUARE_W / 2 + 1;
+  localparam int TERM_W = SQUARE_W + 2 * SCALE_MAX;     // g^2 2^(2e)
+  localparam int TERM_DIGITS = TERM_W / 2 + 1;
   localparam int GAIN_DIGITS = GAIN_W / 2 + 1;
   localparam int ROOT_W = 16;
   localparam int MULTIPLIERS = 2;
@@ -297,21 +300,27 @@ module olkhon_balance
   end
 
   // POWER TERMS
-  // Multiplier m takes bank m of the half, so PA {half, m, slot} of every read.
+  // Multiplier m takes bank m of the half, so PA {half, m, slot} of every read. The layer's scale
+  // shifts its gain square before the Booth digits are taken, so the term is g^2 S 2^(2e).
   logic [LAYERS-1:0][SQUARE_W-1:0] gain_square;
-  logic [SQUARE_DIGITS-1:0] recoded_plus_one;
-  logic [SQUARE_DIGITS-1:0] recoded_minus_one;
-  logic [SQUARE_DIGITS-1:0] recoded_plus_two;
-  logic [SQUARE_DIGITS-1:0] recoded_minus_two;
+  logic [LAYERS-1:0][TERM_W-1:0] scaled_square;
+  logic [TERM_DIGITS-1:0] recoded_plus_one;
+  logic [TERM_DIGITS-1:0] recoded_minus_one;
+  logic [TERM_DIGITS-1:0] recoded_plus_two;
+  logic [TERM_DIGITS-1:0] recoded_minus_two;
   logic [SUM_W-1:0] acc_sum [MULTIPLIERS];
   logic [SUM_W-1:0] acc_carry [MULTIPLIERS];
   logic [SUM_W-1:0] hold_sum;                   // second multiplier's sum, for its judgement
   logic [SUM_W-1:0] hold_carry;
 
+  for (genvar l = 0; l < LAYERS; l++) begin : g_scaled_square
+    assign scaled_square[l] = TERM_W'(gain_square[l]) << {scale[l], 1'b0};
+  end
+
   olkhon_booth_recode #(
-    .MULTIPLIER_W(SQUARE_W)
+    .MULTIPLIER_W(TERM_W)
   ) u_square_recode (
-    .multiplier(gain_square[tag[2].layer]),
+    .multiplier(scaled_square[tag[2].layer]),
     .plus_one(recoded_plus_one),
     .minus_one(recoded_minus_one),
     .plus_two(recoded_plus_two),
@@ -322,10 +331,10 @@ module olkhon_balance
 
   // Each multiplier keeps its own copy of the digits, which fan out to a whole row each.
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
-    logic [SQUARE_DIGITS-1:0] digit_plus_one;
-    logic [SQUARE_DIGITS-1:0] digit_minus_one;
-    logic [SQUARE_DIGITS-1:0] digit_plus_two;
-    logic [SQUARE_DIGITS-1:0] digit_minus_two;
+    logic [TERM_DIGITS-1:0] digit_plus_one;
+    logic [TERM_DIGITS-1:0] digit_minus_one;
+    logic [TERM_DIGITS-1:0] digit_plus_two;
+    logic [TERM_DIGITS-1:0] digit_minus_two;
     logic [POWER_W-1:0] power;
     logic [SUM_W-1:0] product_sum;
     logic [SUM_W-1:0] product_carry;
@@ -339,7 +348,7 @@ module olkhon_balance
     logic [SUM_W-1:0] carry_q;
 
     olkhon_multiply_add #(
-      .DIGITS(SQUARE_DIGITS),
+      .DIGITS(TERM_DIGITS),
       .MULTIPLICAND_W(POWER_W),
       .MULTIPLICAND_SIGNED(1'b0),
       .WIDTH(SUM_W),
@@ -561,7 +570,7 @@ module olkhon_balance
   end
 
   // E* = excess + Leff 2^30 of the worst PA, whose Leff is squared again at the decision. The term
-  // rows may wrap at 2^71, which the factor 8 pushes out of the 72 bits kept. Only the sign is
+  // rows may wrap at 2^79, which the factor 8 pushes out of the 80 bits kept. Only the sign is
   // needed, and it waits a cycle for the gain step.
   assign test_difference = {acc_sum[worst_multiplier][SUM_W-3:0], 3'b000} + {acc_carry[worst_multiplier][SUM_W-3:0], 3'b000}
     - {best_excess[SUM_W-1], best_excess} - {(SUM_W + 1 - LOW_W)'(leff), LOW_W'(0)};
@@ -759,7 +768,7 @@ module olkhon_balance
   logic [LAYERS-1:0] square_stale;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_n || !rst_n) begin
       square_stale <= '0;
     end else begin
       for (int layer = 0; layer < LAYERS; layer++) begin

@@ -31,7 +31,11 @@ module olkhon_ctrl
   input  logic [WINDOW_W-1:0] solve_window,
   input  logic solve_clamp,
   input  logic solve_weight_sat,
+  input  logic [LAYERS-1:0][SCALE_W-1:0] solve_need,
   input  logic power_busy,
+
+  // LAYER SCALES OF THE SLOT
+  output logic [LAYERS-1:0][SCALE_W-1:0] scale,
 
   // BALANCING
   output logic balance_init,
@@ -47,6 +51,7 @@ module olkhon_ctrl
   // EGRESS
   output logic egress_start,
   input  logic egress_done,
+  input  logic egress_weight_sat,
 
   // STATUS
   output logic busy,
@@ -59,6 +64,7 @@ module olkhon_ctrl
   output logic [15:0] backoff_steps,
   output logic [ALPHA_W-1:0] alpha_final,
   output logic [LAYERS-1:0][GAIN_W-1:0] gain_final,
+  output logic [LAYERS-1:0][SCALE_W-1:0] layer_scale,
 
   // COUNTERS
   output logic [31:0] slot_count,
@@ -92,6 +98,14 @@ module olkhon_ctrl
   logic next_solve;
   logic [5:0] update_total;             // balancing counts at most 32 updates and 29 back-off steps
   logic [5:0] backoff_total;
+  logic run_end;                        // the weights of a re-solve have reached the banks
+  logic need_above;
+  logic scale_pass;
+  logic scale_restart;
+  logic scale_pass_done;
+  logic [LAYERS-1:0][SCALE_W-1:0] scale_raised;
+  logic run_clamp;
+  logic run_weight_sat;
 
   // FACTOR RUNS
   // Busy rises the cycle after start, so the start cycle itself is not taken for a fall. The next
@@ -116,6 +130,13 @@ module olkhon_ctrl
         factor_start <= 1'b1;
         factor_active <= 1'b1;
         factor_round <= 2'd0;
+      end else if (scale_pass) begin
+        factor_abort <= 1'b1;
+        factor_active <= 1'b0;
+      end else if (scale_restart) begin
+        factor_start <= 1'b1;
+        factor_active <= 1'b1;
+        factor_round <= round;
       end else if (next_factor) begin
         factor_start <= 1'b1;
         factor_round <= factor_round + 2'd1;
@@ -137,6 +158,65 @@ module olkhon_ctrl
       factor_alpha <= alpha0;
     end else if (next_factor) begin
       factor_alpha <= alpha_advanced;
+    end else if (scale_restart) begin
+      factor_alpha <= solve_alpha;
+    end
+  end
+
+  // SCALE PASS
+  // After each re-solve, once its weights are in the banks: if no scale pass has run in the slot
+  // and a layer needs more than its scale, the scales are raised and the re-solve runs again at
+  // the same alpha. The factor unit drops its look-ahead on the next alpha with an abort and
+  // starts subband 0 again a cycle later.
+  assign run_end = (phase == PHASE_UPDATE) && (step == STEP_SETTLE) && (settle == 2'd3) && !power_busy;
+
+  always_comb begin
+    need_above = 1'b0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (solve_need[layer] > scale[layer]) begin
+        need_above = 1'b1;
+      end
+      if (solve_need[layer] > SCALE_W'(SCALE_MAX)) begin
+        scale_raised[layer] = SCALE_W'(SCALE_MAX);
+      end else if (solve_need[layer] > scale[layer]) begin
+        scale_raised[layer] = solve_need[layer];
+      end else begin
+        scale_raised[layer] = scale[layer];
+      end
+    end
+  end
+
+  assign scale_pass = run_end && !scale_pass_done && need_above;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale <= '0;
+      scale_pass_done <= 1'b0;
+      scale_restart <= 1'b0;
+    end else begin
+      scale_restart <= scale_pass;
+      if (phase == PHASE_INGEST && frame_done) begin
+        scale <= '0;
+        scale_pass_done <= 1'b0;
+      end else if (scale_pass) begin
+        scale <= scale_raised;
+        scale_pass_done <= 1'b1;
+      end
+    end
+  end
+
+  // Flags of a re-solve are held until it is kept, so those of a run that a scale pass replaces
+  // are dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_clamp <= 1'b0;
+      run_weight_sat <= 1'b0;
+    end else if (solve_start) begin
+      run_clamp <= 1'b0;
+      run_weight_sat <= 1'b0;
+    end else begin
+      run_clamp <= run_clamp || solve_clamp;
+      run_weight_sat <= run_weight_sat || solve_weight_sat;
     end
   end
 
@@ -191,7 +271,10 @@ module olkhon_ctrl
             STEP_SETTLE: begin
               if (settle != 2'd3) begin
                 settle <= settle + 2'd1;
-              end else if (!power_busy) begin
+              end else if (scale_pass) begin
+                step <= STEP_SOLVE;
+                solve_start <= 1'b1;
+              end else if (run_end) begin
                 step <= STEP_BALANCE;
                 balance_start <= 1'b1;
                 balance_last <= (round == 2'd3);
@@ -261,6 +344,7 @@ module olkhon_ctrl
       backoff_total <= '0;
       alpha_final <= '0;
       gain_final <= '0;
+      layer_scale <= '0;
     end else if (balance_end && (balance_pass || balance_last)) begin
       resolve_cycles <= window_max;
       resolve_count <= {1'b0, round} + 3'd1;
@@ -268,6 +352,7 @@ module olkhon_ctrl
       backoff_total <= balance_backoff_steps[5:0];
       alpha_final <= solve_alpha;
       gain_final <= balance_gain;
+      layer_scale <= scale;
     end
   end
 
@@ -282,8 +367,8 @@ module olkhon_ctrl
       flag_set[FLAG_SLOT_DONE] <= (phase == PHASE_EGRESS) && egress_done;
       flag_set[FLAG_FRAME_ERROR] <= frame_error;
       flag_set[FLAG_OVERRUN] <= overrun;
-      flag_set[FLAG_CLAMP] <= solve_clamp;
-      flag_set[FLAG_WEIGHT_SAT] <= solve_weight_sat;
+      flag_set[FLAG_CLAMP] <= run_end && !scale_pass && run_clamp;
+      flag_set[FLAG_WEIGHT_SAT] <= (run_end && !scale_pass && run_weight_sat) || egress_weight_sat;
       flag_set[FLAG_BACKOFF] <= balance_end && (balance_pass || balance_last) && balance_backoff_used;
     end
   end

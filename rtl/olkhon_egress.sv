@@ -9,6 +9,8 @@ module olkhon_egress
   output logic done,
   output logic busy,
   input  logic [LAYERS-1:0][GAIN_W-1:0] gain,
+  input  logic [LAYERS-1:0][SCALE_W-1:0] scale,
+  output logic weight_sat,              // a streamed component saturated
   output logic egr_ce,
   output logic [RAM_ADDR_W-1:0] egr_addr,
   input  logic [1:0][WORD_W-1:0] wgt_rdata,
@@ -16,7 +18,8 @@ module olkhon_egress
   output logic m_axis_tvalid,
   output logic m_axis_tlast,
   input  logic m_axis_tready,
-  input  logic port_hold
+  input  logic port_hold,
+  input  logic rst_pin_n                // reset pin ahead of its synchronizer, for the checks alone
 );
 
   localparam int WORDS = EGRESS_BEATS / 2;
@@ -143,6 +146,7 @@ module olkhon_egress
   logic [GAIN_DIGITS-1:0] gain_minus_one;
   logic [GAIN_DIGITS-1:0] gain_plus_two;
   logic [GAIN_DIGITS-1:0] gain_minus_two;
+  logic [SCALE_W-1:0] word_scale;
 
   olkhon_booth_recode #(
     .MULTIPLIER_W(GAIN_W)
@@ -181,12 +185,21 @@ module olkhon_egress
       gain_minus_one <= recoded_minus_one;
       gain_plus_two <= recoded_plus_two;
       gain_minus_two <= recoded_minus_two;
+      word_scale <= scale[read_index[4:2]];
     end
   end
 
   // GAIN PRODUCTS
   // Beat 2n carries antennas 8g to 8g+3 (the low half of word n), beat 2n+1 the high half.
   logic [PARTS-1:0][15:0] scaled;
+  logic [PARTS-1:0] part_saturated;
+  logic [SCALE_W-1:0] product_scale;
+
+  always_ff @(posedge data_clk) begin
+    if (word_move) begin
+      product_scale <= word_scale;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,10 +217,12 @@ module olkhon_egress
     logic [PRODUCT_W-1:0] product_sum;
     logic [PRODUCT_W-1:0] product_carry;
     logic [PRODUCT_W-1:0] product;
-    logic [16:0] quotient;
+    logic [PRODUCT_W+SCALE_MAX-1:0] shifted;
+    logic signed [SCALE_MAX+16:0] quotient;
     logic [14:0] remainder;
     logic round_up;
-    logic [17:0] rounded;
+    logic high;
+    logic low;
 
     olkhon_multiply_add #(
       .DIGITS(GAIN_DIGITS),
@@ -233,12 +248,23 @@ module olkhon_egress
       end
     end
 
-    // q = narrow(g w, 15, 16)
-    assign quotient = product[PRODUCT_W-1:15];
-    assign remainder = product[14:0];
+    // q = narrow(g w 2^e, 15, 16), saturation found before the rounding increment
+    assign shifted = {{SCALE_MAX{product[PRODUCT_W-1]}}, product} << product_scale;
+    assign quotient = shifted[PRODUCT_W+SCALE_MAX-1:15];
+    assign remainder = shifted[14:0];
     assign round_up = remainder > 15'h4000 || (remainder == 15'h4000 && quotient[0]);
-    assign rounded = {quotient[16], quotient} + 18'(round_up);
-    assign scaled[part] = $signed(rounded) > 18'sd32767 ? 16'h7FFF : ($signed(rounded) < -18'sd32768 ? 16'h8000 : rounded[15:0]);
+    assign high = quotient > 21'sd32767 || (quotient == 21'sd32767 && round_up);
+    assign low = quotient < -21'sd32768;
+    assign scaled[part] = high ? 16'h7FFF : (low ? 16'h8000 : quotient[15:0] + 16'(round_up));
+    assign part_saturated[part] = high || low;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight_sat <= 1'b0;
+    end else begin
+      weight_sat <= product_move && (|part_saturated);
+    end
   end
 
   // QUEUE
@@ -288,7 +314,7 @@ module olkhon_egress
 `ifndef SYNTHESIS
   // A read must never land on a word the word register has not taken yet.
   always_ff @(posedge clk) begin
-    if (rst_n && fetch_valid) begin
+    if (rst_pin_n && rst_n && fetch_valid) begin
       assert (!read_valid || read_move);
     end
   end

@@ -4,6 +4,7 @@ module olkhon_ingest
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_pin_n,               // reset pin ahead of its synchronizer, for the checks alone
   input  logic port_hold,
 
   // STREAM AND STROBE
@@ -278,7 +279,7 @@ module olkhon_ingest
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && beat) begin
+    if (rst_pin_n && rst_n && beat) begin
       assert (state != FRAME_HOLD);
     end
   end

@@ -1,5 +1,7 @@
 // Solve lane: eight antennas interleaved through one pipelined complex multiply-accumulate.
-module olkhon_lane #(
+module olkhon_lane
+  import olkhon_pkg::SCALE_W, olkhon_pkg::narrow_weight, olkhon_pkg::result_need;
+#(
   parameter bit PAIR_SECOND = 1'b0      // second lane on its weight macro
 ) (
   input  logic clk,
@@ -21,6 +23,7 @@ module olkhon_lane #(
   input  logic write,
   input  logic write_rhs,
   input  logic [2:0] write_layer,
+  input  logic [SCALE_W-1:0] write_scale,  // scale of the result's layer, x_0 included
 
   // channel word of this antenna group
   input  logic chan_load,
@@ -29,7 +32,7 @@ module olkhon_lane #(
   output logic issued,
   output logic [255:0] weight_word,
   output logic [31:0] weight,           // {Q, I} of the newest weight
-  output logic weight_clipped
+  output logic [SCALE_W-1:0] weight_need  // need of the newest weight
 );
 
   localparam int SLOTS = 8;
@@ -80,13 +83,6 @@ module olkhon_lane #(
       return {value[40], {39{!value[40]}}};
     end
     return value[39:0];
-  endfunction
-
-  function automatic logic [15:0] clip16(input logic [20:0] value);
-    if (value[20:15] == {6{value[20]}}) begin
-      return value[15:0];
-    end
-    return value[20] ? 16'h8000 : 16'h7fff;
   endfunction
 
   // PRODUCTS
@@ -188,6 +184,7 @@ module olkhon_lane #(
   logic write_q;
   logic write_rhs_q;
   logic [2:0] write_layer_q;
+  logic [SCALE_W-1:0] write_scale_q;
   logic chan_load_q;
 
   always_ff @(posedge clk) begin
@@ -200,6 +197,7 @@ module olkhon_lane #(
       write_q <= 1'b0;
       write_rhs_q <= 1'b0;
       write_layer_q <= 3'd0;
+      write_scale_q <= '0;
       chan_load_q <= 1'b0;
     end else begin
       issue_q <= issue;
@@ -210,6 +208,7 @@ module olkhon_lane #(
       write_q <= write;
       write_rhs_q <= write_rhs;
       write_layer_q <= write_layer;
+      write_scale_q <= write_scale;
       chan_load_q <= chan_load;
     end
   end
@@ -408,24 +407,27 @@ module olkhon_lane #(
   end
 
   // WEIGHTS
-  // w = (sat(Re x, 16), sat(-Im x, 16)), collected into a store word over eight
-  // cycles, every other entry complemented. The second lane of a pair writes one
-  // cycle later, so it keeps one more weight in its collector.
+  // w = (narrow(Re x, e, 16), narrow(-Im x, e, 16)) with e the scale of the
+  // layer, collected into a store word over eight cycles, every other entry
+  // complemented. The second lane of a pair writes one cycle later, so it keeps
+  // one more weight in its collector.
   logic [15:0] weight_i;
   logic [15:0] weight_q;
-  logic [20:0] negated_im;
+  logic [SCALE_W-1:0] need_i;
+  logic [SCALE_W-1:0] need_q;
   logic [COLLECT-1:0][31:0] collector;
 
-  assign negated_im = -{result_q[39], result_q[39:20]};
-  assign weight_i = clip16({result_q[19], result_q[19:0]});
-  assign weight_q = clip16(negated_im);
+  assign weight_i = narrow_weight(result_q[19:0], 1'b0, write_scale_q);
+  assign weight_q = narrow_weight(result_q[39:20], 1'b1, write_scale_q);
+  assign need_i = result_need(result_q[19:0], 1'b0);
+  assign need_q = result_need(result_q[39:20], 1'b1);
 
   always_ff @(posedge gclk) begin
     collector[COLLECT-1] <= {weight_q, weight_i};
     for (int entry = 0; entry < COLLECT - 1; entry++) begin
       collector[entry] <= ~collector[entry + 1];
     end
-    weight_clipped <= (result_q[19:15] != {5{result_q[19]}}) || (negated_im[20:15] != {6{negated_im[20]}});
+    weight_need <= need_i > need_q ? need_i : need_q;
   end
 
   assign weight = collector[COLLECT-1];

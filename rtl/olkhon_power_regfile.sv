@@ -2,6 +2,7 @@
 module olkhon_power_regfile (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_pin_n,                       // reset pin ahead of its synchronizer, for the check alone
   input  logic scan_en,
   input  logic re,
   input  logic [5:0] raddr,
@@ -53,9 +54,10 @@ module olkhon_power_regfile (
 
   assign rdata = {{(64 - SUM_W){1'b0}}, sum};
 
-  // The macro's read of a word being written in the same cycle is undefined.
+  // The macro's read of a word being written in the same cycle is undefined. Before the power-on
+  // reset the enables come from flops in their start state, whose reads nothing uses.
   always_ff @(posedge clk) begin
-    if (re && we) begin
+    if (rst_pin_n && rst_n && re && we) begin
       assert (raddr != waddr);
     end
   end

@@ -121,6 +121,7 @@ module olkhon_pre
   logic [15:0] backoff_steps;
   logic [ALPHA_W-1:0] alpha_final;
   logic [LAYERS-1:0][GAIN_W-1:0] gain_final;
+  logic [LAYERS-1:0][SCALE_W-1:0] layer_scale;
   logic [31:0] slot_count;
   logic [31:0] frame_errors;
   logic [31:0] overruns;
@@ -156,6 +157,7 @@ module olkhon_pre
     .backoff_steps(backoff_steps),
     .alpha_final(alpha_final),
     .gain_final(gain_final),
+    .layer_scale(layer_scale),
     .slot_count(slot_count),
     .frame_errors(frame_errors),
     .overruns(overruns),
@@ -181,6 +183,7 @@ module olkhon_pre
   olkhon_ingest u_ingest (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .rst_pin_n(rst_core_n),
     .port_hold(core_hold),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
@@ -214,6 +217,8 @@ module olkhon_pre
   logic [WINDOW_W-1:0] solve_window;
   logic solve_clamp;
   logic solve_weight_sat;
+  logic [LAYERS-1:0][SCALE_W-1:0] solve_need;
+  logic [LAYERS-1:0][SCALE_W-1:0] scale;
   logic power_busy;
   logic balance_init;
   logic balance_start;
@@ -226,6 +231,7 @@ module olkhon_pre
   logic balance_backoff_used;
   logic egress_start;
   logic egress_done;
+  logic egress_weight_sat;
 
   olkhon_ctrl u_ctrl (
     .clk(clk_core),
@@ -249,7 +255,9 @@ module olkhon_pre
     .solve_window(solve_window),
     .solve_clamp(solve_clamp),
     .solve_weight_sat(solve_weight_sat),
+    .solve_need(solve_need),
     .power_busy(power_busy),
+    .scale(scale),
     .balance_init(balance_init),
     .balance_start(balance_start),
     .balance_last(balance_last),
@@ -261,6 +269,7 @@ module olkhon_pre
     .balance_backoff_used(balance_backoff_used),
     .egress_start(egress_start),
     .egress_done(egress_done),
+    .egress_weight_sat(egress_weight_sat),
     .busy(busy),
     .flag_set(flag_set),
     .resolve_cycles(resolve_cycles),
@@ -269,6 +278,7 @@ module olkhon_pre
     .backoff_steps(backoff_steps),
     .alpha_final(alpha_final),
     .gain_final(gain_final),
+    .layer_scale(layer_scale),
     .slot_count(slot_count),
     .frame_errors(frame_errors),
     .overruns(overruns),
@@ -323,6 +333,7 @@ module olkhon_pre
   olkhon_solve u_solve (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .rst_pin_n(rst_core_n),
     .scan_en(scan_en),
     .start(solve_start),
     .done(solve_done),
@@ -330,6 +341,8 @@ module olkhon_pre
     .window_cycles(solve_window),
     .clamp_seen(solve_clamp),
     .weight_sat(solve_weight_sat),
+    .scale(scale),
+    .need(solve_need),
     .fs_full(fs_full),
     .fs_clamp(fs_clamp),
     .fs_release(fs_release),
@@ -387,6 +400,7 @@ module olkhon_pre
     .limits_busy(limits_busy),
     .gain_init(gain_init),
     .gain_step(gain_step),
+    .scale(scale),
     .start(balance_start),
     .last(balance_last),
     .done(balance_done),
@@ -398,7 +412,8 @@ module olkhon_pre
     .bal_re(bal_re),
     .bal_raddr(bal_raddr),
     .bank_rdata(bank_rdata),
-    .busy()
+    .busy(),
+    .rst_pin_n(rst_core_n)
   );
 
   // EGRESS
@@ -414,6 +429,8 @@ module olkhon_pre
     .done(egress_done),
     .busy(),
     .gain(gain),
+    .scale(scale),
+    .weight_sat(egress_weight_sat),
     .egr_ce(egress_ce),
     .egr_addr(egress_addr),
     .wgt_rdata(wgt_rdata),
@@ -421,7 +438,8 @@ module olkhon_pre
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tready(m_axis_tready),
-    .port_hold(core_hold)
+    .port_hold(core_hold),
+    .rst_pin_n(rst_core_n)
   );
 
   // GRAM STORE
@@ -492,6 +510,7 @@ module olkhon_pre
     olkhon_power_regfile u_power (
       .clk(clk_core),
       .rst_n(core_rst_n),
+      .rst_pin_n(rst_core_n),
       .scan_en(scan_en),
       .re(power_re[b] || bal_re),
       .raddr(power_re[b] ? power_raddr[b] : bal_raddr),
@@ -503,8 +522,9 @@ module olkhon_pre
   end
 
   // CHECKS
+  // Held off until the power-on reset has passed the synchronizer, like the units' own.
   always_ff @(posedge clk_core) begin
-    if (core_rst_n) begin
+    if (rst_core_n && core_rst_n) begin
       assert (!(ingest_gram_we && factor_gram_ce));
       assert (!((ingest_chan_we[0] || ingest_chan_we[1]) && (solve_chan_ce[0] || solve_chan_ce[1])));
       assert (!((solve_wgt_we[0] || solve_wgt_we[1]) && egress_ce));

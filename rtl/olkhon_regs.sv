@@ -38,6 +38,7 @@ module olkhon_regs
   input  logic [15:0] backoff_steps,
   input  logic [ALPHA_W-1:0] alpha_final,
   input  logic [LAYERS-1:0][GAIN_W-1:0] gain_final,
+  input  logic [LAYERS-1:0][SCALE_W-1:0] layer_scale,
   input  logic [31:0] slot_count,
   input  logic [31:0] frame_errors,
   input  logic [31:0] overruns,
@@ -63,6 +64,7 @@ module olkhon_regs
   localparam logic [REG_ADDR_W-1:0] ADDR_OVERRUNS = 10'h048;
   localparam logic [REG_ADDR_W-1:0] ADDR_STRAY_BEATS = 10'h049;
   localparam logic [REG_ADDR_W-1:0] ADDR_DROPPED_FRAMES = 10'h04A;
+  localparam logic [REG_ADDR_W-1:0] ADDR_LAYER_SCALE = 10'h04B;
 
   // Reset values
   localparam logic [ALPHA_W-1:0] ALPHA_RESET = 32'h0001_0000;
@@ -205,6 +207,7 @@ module olkhon_regs
         ADDR_OVERRUNS: misc_decoded = overruns;
         ADDR_STRAY_BEATS: misc_decoded = stray_beats;
         ADDR_DROPPED_FRAMES: misc_decoded = dropped_frames;
+        ADDR_LAYER_SCALE: misc_decoded = REG_W'(layer_scale);
         default: group_decoded = GROUP_NONE;
       endcase
     end

@@ -4,6 +4,7 @@ module olkhon_solve
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_pin_n,               // reset pin ahead of its synchronizer, for the checks alone
   input  logic scan_en,
 
   input  logic start,
@@ -12,6 +13,10 @@ module olkhon_solve
   output logic [15:0] window_cycles,
   output logic clamp_seen,
   output logic weight_sat,
+
+  // layer scales, held through the re-solve, and the largest need of each layer
+  input  logic [LAYERS-1:0][SCALE_W-1:0] scale,
+  output logic [LAYERS-1:0][SCALE_W-1:0] need,
 
   // factor store
   input  logic [1:0] fs_full,
@@ -326,6 +331,7 @@ module olkhon_solve
   logic ctl_write;
   logic ctl_write_rhs;
   logic [2:0] ctl_write_layer;
+  logic [SCALE_W-1:0] ctl_write_scale;
   logic ctl_load_first;
   logic ctl_load_second;
   logic rhs_writing;
@@ -343,6 +349,7 @@ module olkhon_solve
       ctl_write <= 1'b0;
       ctl_write_rhs <= 1'b0;
       ctl_write_layer <= 3'd0;
+      ctl_write_scale <= '0;
       ctl_load_first <= 1'b0;
       ctl_load_second <= 1'b0;
     end else begin
@@ -355,6 +362,7 @@ module olkhon_solve
       ctl_write <= write_pipe[7] || rhs_writing;
       ctl_write_rhs <= rhs_writing;
       ctl_write_layer <= rhs_start ? rhs.layer : (rhs_left != 3'd0 ? rhs_layer : record[7].row);
+      ctl_write_scale <= scale[record[7].row];
       ctl_load_first <= rhs_active && slot == 3'd6;
       ctl_load_second <= rhs_active && slot == 3'd5;
     end
@@ -364,7 +372,7 @@ module olkhon_solve
   logic [LANES-1:0] issued;
   logic [LANES-1:0][255:0] weight_word;
   logic [LANES-1:0][31:0] weight;
-  logic [LANES-1:0] weight_clipped;
+  logic [LANES-1:0][SCALE_W-1:0] weight_need;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     olkhon_lane #(
@@ -385,12 +393,13 @@ module olkhon_solve
       .write(ctl_write),
       .write_rhs(ctl_write_rhs),
       .write_layer(ctl_write_layer),
+      .write_scale(ctl_write_scale),
       .chan_load(lane % 2 == 1 ? ctl_load_second : ctl_load_first),
       .chan_rdata(chan_rdata[lane / 2]),
       .issued(issued[lane]),
       .weight_word(weight_word[lane]),
       .weight(weight[lane]),
-      .weight_clipped(weight_clipped[lane])
+      .weight_need(weight_need[lane])
     );
   end
 
@@ -432,12 +441,10 @@ module olkhon_solve
       stream_valid <= 1'b0;
       stream_first <= 1'b0;
       stream_addr <= 6'd0;
-      weight_sat <= 1'b0;
     end else begin
       stream_valid <= record[9].final_word;
       stream_first <= record[9].subband == 4'd0;
       stream_addr <= {record[9].slot, record[9].row};
-      weight_sat <= stream_valid && (|weight_clipped);
     end
   end
 
@@ -445,6 +452,50 @@ module olkhon_solve
   assign pw_first = {LANES{stream_first}};
   assign pw_addr = {LANES{stream_addr}};
   assign pw_data = weight;
+
+  // LAYER NEEDS
+  // The largest need of the four lanes' weights is taken a cycle after the
+  // stream, then kept per layer over the re-solve. A weight saturates where its
+  // need is above the scale it was narrowed with.
+  logic need_valid;
+  logic [2:0] need_layer;
+  logic [SCALE_W-1:0] largest_need;
+  logic [SCALE_W-1:0] lane_need;
+
+  always_comb begin
+    largest_need = weight_need[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (weight_need[lane] > largest_need) begin
+        largest_need = weight_need[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need_valid <= 1'b0;
+      need_layer <= 3'd0;
+      lane_need <= '0;
+    end else begin
+      need_valid <= stream_valid;
+      need_layer <= stream_addr[2:0];
+      lane_need <= largest_need;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need <= '0;
+      weight_sat <= 1'b0;
+    end else begin
+      if (state == STATE_IDLE && start) begin
+        need <= '0;
+      end else if (need_valid && lane_need > need[need_layer]) begin
+        need[need_layer] <= lane_need;
+      end
+      weight_sat <= need_valid && lane_need > scale[need_layer];
+    end
+  end
 
   // DONE AND BUSY
   always_ff @(posedge clk) begin
@@ -485,11 +536,18 @@ module olkhon_solve
 
   // CHECKS
   // Every lane issues in every cycle of the window, and the window is exactly
-  // 16 x 64 x 8 cycles.
-  lanes_issue_together: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issued == '0 || issued == '1);
-  no_issue_after_gap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(window_gap && issued[0]));
-  window_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) done |-> window_cycles == 16'(WINDOW));
-  factor_buffer_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fs_rd_en |-> fs_full[fs_rd_buf]);
-  one_ring_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_pipe[7] && rhs_writing));
+  // 16 x 64 x 8 cycles. The checks wait for the power-on reset: until the pin's
+  // low level has passed the synchronizer, the flops hold their start state.
+`ifndef SYNTHESIS
+  logic checks_off;
+
+  assign checks_off = rst_pin_n !== 1'b1 || rst_n !== 1'b1;
+
+  lanes_issue_together: assert property (@(posedge clk) disable iff (checks_off) issued == '0 || issued == '1);
+  no_issue_after_gap: assert property (@(posedge clk) disable iff (checks_off) !(window_gap && issued[0]));
+  window_length: assert property (@(posedge clk) disable iff (checks_off) done |-> window_cycles == 16'(WINDOW));
+  factor_buffer_full: assert property (@(posedge clk) disable iff (checks_off) fs_rd_en |-> fs_full[fs_rd_buf]);
+  one_ring_write: assert property (@(posedge clk) disable iff (checks_off) !(write_pipe[7] && rhs_writing));
+`endif
 
 endmodule

@@ -14,7 +14,8 @@ KINDS = ["ties", "extreme", "low_limits", "high_limits", "equal_layers"]
 # SLOT
 # Power sums are drawn directly, not solved from a channel, so that ties, full-scale sums, zero
 # gains and every gain step meet the balancing controller. Weights are drawn with full-scale
-# parts in every antenna, so that egress saturates q.
+# parts in every antenna, so that egress saturates q. Odd seeds draw layer needs as well, so a
+# scale pass raises the scales and the sums carry factors up to 2^8.
 
 def draw_limits(rng, kind):
     if kind == "high_limits":
@@ -72,8 +73,10 @@ def make_slot(seed, out):
             limits[a] = limits[a - 1]
     zero_lane = ([(0, 0)] * model.LAYERS,) * 3
 
-    def resolver(index, alpha):
-        resolve = model.Resolve(index, alpha)
+    def resolver(index, alpha, scales=None):
+        resolve = model.Resolve(index, alpha, scales)
+        if seed % 2 == 1:
+            resolve.needs = [rng.choice([0, 0, 1, 4, rng.randrange(model.SCALE_MAX + 1)]) for _ in range(model.LAYERS)]
         resolve.sums = draw_sums(rng, kind)
         resolve.weights = draw_weights(rng)
         resolve.lane = [[zero_lane] * model.ANTENNAS for _ in range(model.SUBBANDS)]
@@ -92,8 +95,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     kind, slot = make_slot(args.seed, args.out)
-    print("%s, %d re-solves, %d updates, %d back-off steps" % (
-        kind, slot.resolve_count, slot.update_count, slot.backoff_steps))
+    print("%s, %d re-solves, %d updates, %d back-off steps, scales %s" % (
+        kind, slot.resolve_count, slot.update_count, slot.backoff_steps, " ".join("%d" % e for e in slot.scales)))
     return 0
 
 

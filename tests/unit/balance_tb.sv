@@ -17,6 +17,7 @@ module balance_tb;
   logic limits_busy;
   logic [LAYERS-1:0][GAIN_W-1:0] gain_init;
   logic [GAIN_STEP_W-1:0] gain_step;
+  logic [LAYERS-1:0][SCALE_W-1:0] scale = '0;
   logic start = 1'b0;
   logic last = 1'b0;
   logic done;
@@ -44,6 +45,7 @@ module balance_tb;
     .limits_busy(limits_busy),
     .gain_init(gain_init),
     .gain_step(gain_step),
+    .scale(scale),
     .start(start),
     .last(last),
     .done(done),
@@ -55,13 +57,15 @@ module balance_tb;
     .bal_re(bal_re),
     .bal_raddr(bal_raddr),
     .bank_rdata(bank_rdata),
-    .busy(busy)
+    .busy(busy),
+    .rst_pin_n(rst_n)
   );
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     olkhon_power_regfile u_bank (
       .clk(clk),
       .rst_n(rst_n),
+      .rst_pin_n(rst_n),
       .scan_en(1'b0),
       .re(bal_re),
       .raddr(bal_raddr),
@@ -79,6 +83,7 @@ module balance_tb;
   logic [127:0] update_gains [UPDATE_MAX];
   logic [127:0] backoff_gains [BACKOFF_MAX];
   logic [63:0] sums [RESOLVE_MAX*BANKS*64];
+  logic [31:0] resolve_scale [RESOLVE_MAX];
   int update_resolve [UPDATE_MAX];
   int update_worst [UPDATE_MAX];
   int resolves;
@@ -124,8 +129,15 @@ module balance_tb;
     resolves = result[1];
     backoffs = result[3];
     if (backoffs > 0) $readmemh({dump_dir, "/backoff.hex"}, backoff_gains, 0, backoffs - 1);
+    // The scales each re-solve was balanced with; a dump without them ran at scale 0.
     for (int r = 0; r < resolves; r++) begin
       $readmemh($sformatf("%s/resolve%0d/power.hex", dump_dir, r), sums, r*BANKS*64, r*BANKS*64 + BANKS*64 - 1);
+      resolve_scale[r] = '0;
+      fd = $fopen($sformatf("%s/resolve%0d/scale.hex", dump_dir, r), "r");
+      if (fd != 0) begin
+        $fclose(fd);
+        $readmemh($sformatf("%s/resolve%0d/scale.hex", dump_dir, r), resolve_scale, r, r);
+      end
     end
     gain_step = config_words[2][15:0];
     for (int l = 0; l < LAYERS; l++) gain_init[l] = config_words[3 + l][15:0];
@@ -288,6 +300,7 @@ module balance_tb;
       if (update_resolve[k] == r) expected_updates++;
     end
     if (!early) write_banks(r);
+    scale = resolve_scale[r][23:0];
     last_step_cycle = -1;
     @(negedge clk);
     start = 1'b1;
@@ -335,6 +348,7 @@ module balance_tb;
   task automatic run_slot(bit early_start);
     reset_figures();
     if (early_start) write_banks(0);
+    scale = resolve_scale[0][23:0];
     init_slot(early_start);
     if (!early_start) begin
       $display("FIGURE init_cycles %0d", init_cycles);
@@ -401,7 +415,7 @@ module balance_tb;
     run_slot(1'b0);
 
     if (errors == 0) begin
-      $display("PASS balance %s: %0d re-solves, %0d updates, %0d back-off steps", dump_dir, resolves, updates, backoffs);
+      $display("PASS balance %s: %0d re-solves, %0d updates, %0d back-off steps, scales %h", dump_dir, resolves, updates, backoffs, resolve_scale[resolves - 1][23:0]);
       $finish;
     end else begin
       $fatal(1, "FAIL balance %s: %0d errors", dump_dir, errors);

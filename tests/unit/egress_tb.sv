@@ -13,6 +13,8 @@ module egress_tb;
   logic done;
   logic busy;
   logic [LAYERS-1:0][GAIN_W-1:0] gain;
+  logic [LAYERS-1:0][SCALE_W-1:0] scale;
+  logic weight_sat;
   logic egr_ce;
   logic [RAM_ADDR_W-1:0] egr_addr;
   logic [1:0][WORD_W-1:0] wgt_rdata;
@@ -34,6 +36,8 @@ module egress_tb;
     .done(done),
     .busy(busy),
     .gain(gain),
+    .scale(scale),
+    .weight_sat(weight_sat),
     .egr_ce(egr_ce),
     .egr_addr(egr_addr),
     .wgt_rdata(wgt_rdata),
@@ -41,7 +45,8 @@ module egress_tb;
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tready(m_axis_tready),
-    .port_hold(port_hold)
+    .port_hold(port_hold),
+    .rst_pin_n(rst_n)
   );
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_macro
@@ -59,6 +64,8 @@ module egress_tb;
   logic [31:0] result [13];
   logic [WORD_W-1:0] weights [WORDS];
   logic [BEAT_W-1:0] expected [EGRESS_BEATS];
+  logic [31:0] scale_word [1];
+  int saturated_beats;
   int errors = 0;
   string dump_dir;
 
@@ -77,6 +84,41 @@ module egress_tb;
     $readmemh($sformatf("%s/resolve%0d/weights.hex", dump_dir, result[1] - 1), weights);
     $readmemh({dump_dir, "/egress.hex"}, expected);
     for (int l = 0; l < LAYERS; l++) gain[l] = result[5 + l][15:0];
+    scale_word[0] = '0;
+    fd = $fopen({dump_dir, "/scale.hex"}, "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      $readmemh({dump_dir, "/scale.hex"}, scale_word);
+    end
+    scale = scale_word[0][23:0];
+    count_saturated_beats();
+  endtask
+
+  // A beat saturates where round(g w 2^e / 2^15), half to even, leaves the 16-bit range in any of
+  // its eight components. Beat 2n + h holds word n (layer (n / 4) mod 8), half h.
+  task automatic count_saturated_beats();
+    longint product;
+    longint quotient;
+    longint remainder;
+    longint half;
+    logic [15:0] part;
+    int layer;
+    bit saturated;
+    saturated_beats = 0;
+    for (int beat = 0; beat < EGRESS_BEATS; beat++) begin
+      layer = (beat / 8) % LAYERS;
+      saturated = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        part = weights[beat / 2][128 * (beat % 2) + 16 * k +: 16];
+        product = longint'(gain[layer]) * longint'($signed(part));
+        quotient = product >>> (15 - int'(scale[layer]));
+        remainder = product - (quotient <<< (15 - int'(scale[layer])));
+        half = 64'sd1 <<< (14 - int'(scale[layer]));
+        if (remainder > half || (remainder == half && quotient[0])) quotient++;
+        if (quotient > 32767 || quotient < -32768) saturated = 1'b1;
+      end
+      if (saturated) saturated_beats++;
+    end
   endtask
 
   // Word n = (s * 8 + l) * 4 + g is address (s * 8 + l) * 2 + g mod 2 of macro g / 2.
@@ -96,6 +138,7 @@ module egress_tb;
   // MONITOR
   int beats;
   int done_count;
+  int weight_sat_count;
   bit stream_on;
   bit stream_checks;
   logic [BEAT_W-1:0] held_data;
@@ -123,6 +166,7 @@ module egress_tb;
       held_data = m_axis_tdata;
       held_last = m_axis_tlast;
       if (done) done_count++;
+      if (weight_sat) weight_sat_count++;
     end
   end
 
@@ -155,6 +199,7 @@ module egress_tb;
     pattern = kind;
     beats = 0;
     done_count = 0;
+    weight_sat_count = 0;
     stream_on = 1'b0;
     stream_checks = 1'b1;
     held_pending = 1'b0;
@@ -171,6 +216,9 @@ module egress_tb;
     repeat (8) @(negedge clk);
     if (beats != EGRESS_BEATS) fail($sformatf("pattern %0d: %0d beats", kind, beats));
     if (done_count != 1) fail($sformatf("pattern %0d: done seen %0d times", kind, done_count));
+    if (weight_sat_count != saturated_beats) begin
+      fail($sformatf("pattern %0d: %0d weight_sat pulses, %0d beats saturate", kind, weight_sat_count, saturated_beats));
+    end
     if (busy) fail($sformatf("pattern %0d: busy after done", kind));
     if (m_axis_tvalid) fail($sformatf("pattern %0d: tvalid after the last beat", kind));
   endtask
@@ -217,7 +265,7 @@ module egress_tb;
     run_stream(3, cycles);
 
     if (errors == 0) begin
-      $display("PASS egress %s", dump_dir);
+      $display("PASS egress %s: scales %h, %0d saturated beats", dump_dir, scale, saturated_beats);
       $finish;
     end else begin
       $fatal(1, "FAIL egress %s: %0d errors", dump_dir, errors);

@@ -25,8 +25,10 @@ GATING_BENCH := tests/unit/gating_ram_bench.sv tests/unit/gating_tb.sv
 # Numbered as in the sign-off mutation run, each one sed edit of one RTL file. Mutant 94 drops
 # the idle-phase term of the factor unit's issue condition. Active and a phase other than idle
 # are set and cleared at the same edges, so the term is redundant in every state after reset,
-# and that mutant is run without being required to fail.
-GATING_MUTANTS := 14 20 94 103 107 110
+# and that mutant is run without being required to fail. Mutants 201 to 205 are this bench's own,
+# on the sequencer's scale pass: a second pass, the alpha of the repeated run, its dropped flags,
+# the scale cap and the re-solve that the factor unit serves after the restart.
+GATING_MUTANTS := 14 20 94 103 107 110 201 202 203 204 205
 GATING_EQUIVALENT := 94
 
 gating_file_14 := rtl/olkhon_gram_ram.sv
@@ -36,11 +38,21 @@ gating_sed_20 := 39s/read_issued || !rst_n/read_issued || rst_n/
 gating_file_94 := rtl/olkhon_factor.sv
 gating_sed_94 := 236s/ phase != PHASE_IDLE / 1\x27b1 /
 gating_file_103 := rtl/olkhon_solve.sv
-gating_sed_103 := 349s/lanes_active <= state == STATE_RUN /lanes_active <= 1\x27b1 /
+gating_sed_103 := 356s/lanes_active <= state == STATE_RUN /lanes_active <= 1\x27b1 /
 gating_file_107 := rtl/olkhon_solve.sv
-gating_sed_107 := 269s/if (!rst_n) begin/if (!1\x27b1) begin/
+gating_sed_107 := 274s/if (!rst_n) begin/if (!1\x27b1) begin/
 gating_file_110 := rtl/olkhon_ctrl.sv
-gating_sed_110 := 99s/assign factor_fell = factor_active /assign factor_fell = 1\x27b1 /
+gating_sed_110 := 113s/assign factor_fell = factor_active /assign factor_fell = 1\x27b1 /
+gating_file_201 := rtl/olkhon_ctrl.sv
+gating_sed_201 := 189s/run_end \&\& !scale_pass_done \&\& need_above/run_end \&\& need_above/
+gating_file_202 := rtl/olkhon_ctrl.sv
+gating_sed_202 := 162s/factor_alpha <= solve_alpha;/factor_alpha <= alpha_advanced;/
+gating_file_203 := rtl/olkhon_ctrl.sv
+gating_sed_203 := 370s/run_end \&\& !scale_pass \&\& run_clamp/run_end \&\& run_clamp/
+gating_file_204 := rtl/olkhon_ctrl.sv
+gating_sed_204 := 180s/= SCALE_W\x27(SCALE_MAX);/= solve_need[layer];/
+gating_file_205 := rtl/olkhon_ctrl.sv
+gating_sed_205 := 139s/factor_round <= round;/factor_round <= factor_round;/
 
 .PHONY: unit-gating unit-gating-mutants
 

@@ -67,6 +67,7 @@ module gating_tb;
   olkhon_solve u_solve (
     .clk(clk),
     .rst_n(solve_rst_n),
+    .rst_pin_n(solve_rst_n),
     .scan_en(1'b0),
     .start(solve_start),
     .done(solve_done),
@@ -74,6 +75,8 @@ module gating_tb;
     .window_cycles(solve_window),
     .clamp_seen(solve_clamp),
     .weight_sat(solve_weight_sat),
+    .scale('0),
+    .need(),
     .fs_full(fs_full),
     .fs_clamp(2'b00),
     .fs_release(fs_release),
@@ -354,6 +357,11 @@ module gating_tb;
   logic [31:0] overruns;
   logic [31:0] stray_beats;
   logic [31:0] dropped_frames;
+  logic [LAYERS-1:0][SCALE_W-1:0] ctrl_need = '0;
+  logic [LAYERS-1:0][SCALE_W-1:0] ctrl_scale;
+  logic [LAYERS-1:0][SCALE_W-1:0] layer_scale;
+  logic ctrl_clamp = 1'b0;
+  logic ctrl_weight_sat = 1'b0;
 
   olkhon_ctrl u_ctrl (
     .clk(clk),
@@ -375,9 +383,11 @@ module gating_tb;
     .solve_start(ctrl_solve_start),
     .solve_done(ctrl_solve_done),
     .solve_window(16'd8192),
-    .solve_clamp(1'b0),
-    .solve_weight_sat(1'b0),
+    .solve_clamp(ctrl_clamp),
+    .solve_weight_sat(ctrl_weight_sat),
+    .solve_need(ctrl_need),
     .power_busy(1'b0),
+    .scale(ctrl_scale),
     .balance_init(balance_init),
     .balance_start(balance_start),
     .balance_last(balance_last),
@@ -389,6 +399,7 @@ module gating_tb;
     .balance_backoff_used(1'b0),
     .egress_start(egress_start),
     .egress_done(egress_done),
+    .egress_weight_sat(1'b0),
     .busy(ctrl_busy),
     .flag_set(flag_set),
     .resolve_cycles(resolve_cycles),
@@ -397,6 +408,7 @@ module gating_tb;
     .backoff_steps(backoff_steps),
     .alpha_final(alpha_final),
     .gain_final(gain_final),
+    .layer_scale(layer_scale),
     .slot_count(slot_count),
     .frame_errors(frame_errors),
     .overruns(overruns),
@@ -415,6 +427,21 @@ module gating_tb;
   int solve_left = 0;
   int balance_left = 0;
   int egress_left = 0;
+
+  // Per solve run of a slot: the layer needs it reports and the flags it raises halfway.
+  localparam int PLAN_RUNS = 8;
+  logic [LAYERS-1:0][SCALE_W-1:0] need_plan [PLAN_RUNS];
+  logic clamp_plan [PLAN_RUNS];
+  logic weight_sat_plan [PLAN_RUNS];
+  int solve_runs = 0;
+
+  initial begin
+    for (int run = 0; run < PLAN_RUNS; run++) begin
+      need_plan[run] = '0;
+      clamp_plan[run] = 1'b0;
+      weight_sat_plan[run] = 1'b0;
+    end
+  end
 
   always @(posedge clk) begin
     ctrl_solve_done <= 1'b0;
@@ -440,11 +467,19 @@ module gating_tb;
         factor_busy <= 1'b0;
       end
 
+      ctrl_clamp <= 1'b0;
+      ctrl_weight_sat <= 1'b0;
       if (ctrl_solve_start) begin
         solve_left <= SOLVE_RUN_CYCLES;
+        ctrl_need <= need_plan[solve_runs % PLAN_RUNS];
+        solve_runs <= solve_runs + 1;
       end else if (solve_left > 0) begin
         solve_left <= solve_left - 1;
         ctrl_solve_done <= solve_left == 1;
+        if (solve_left == SOLVE_RUN_CYCLES / 2) begin
+          ctrl_clamp <= clamp_plan[(solve_runs - 1) % PLAN_RUNS];
+          ctrl_weight_sat <= weight_sat_plan[(solve_runs - 1) % PLAN_RUNS];
+        end
       end
 
       if (balance_start) begin
@@ -475,8 +510,26 @@ module gating_tb;
     ctrl_reset_edge <= !ctrl_rst_n;
   end
 
+  // Scale pass: the factor alpha of every start, aborts in update and the flags raised.
+  logic [ALPHA_W-1:0] factor_alphas [16];
+  int update_aborts = 0;
+  int clamp_flags = 0;
+  int weight_sat_flags = 0;
+
   always @(negedge clk) begin
     #0.1;
+    if (factor_start && factor_starts < 16) begin
+      factor_alphas[factor_starts] = factor_alpha;
+    end
+    if (factor_abort && u_ctrl.phase == PHASE_UPDATE) begin
+      update_aborts++;
+    end
+    if (flag_set[FLAG_CLAMP]) begin
+      clamp_flags++;
+    end
+    if (flag_set[FLAG_WEIGHT_SAT]) begin
+      weight_sat_flags++;
+    end
     if (factor_start) begin
       factor_starts++;
       if (!gram_in_store) begin
@@ -512,6 +565,87 @@ module gating_tb;
     end
   endtask
 
+  // A slot whose re-solve 1 needs more than the scales: the scale pass repeats it at alpha_1
+  // after the factor unit is aborted and started again, the replaced run's flags are dropped, a
+  // second need above the scales passes no second time, and the scales never fall.
+  task automatic scale_pass_slot();
+    localparam logic [ALPHA_W-1:0] ALPHA0 = 32'h0100_0000;
+    localparam logic [ALPHA_W-1:0] STEP = 32'h0040_0000;
+    logic [LAYERS-1:0][SCALE_W-1:0] expected_scale;
+    int restart;
+
+    need_plan[1][2] = 3'd3;
+    need_plan[1][5] = 3'd5;
+    need_plan[2][0] = 3'd2;
+    need_plan[2][2] = 3'd1;
+    need_plan[4][1] = 3'd1;
+    clamp_plan[0] = 1'b1;
+    clamp_plan[1] = 1'b1;
+    weight_sat_plan[1] = 1'b1;
+    weight_sat_plan[2] = 1'b1;
+    expected_scale = '0;
+    expected_scale[2] = 3'd3;
+    expected_scale[5] = 3'd4;
+
+    gram_in_store = 1'b0;
+    factor_starts = 0;
+    solve_runs = 0;
+    update_aborts = 0;
+    clamp_flags = 0;
+    weight_sat_flags = 0;
+    pulse(capture_start);
+    repeat (4) @(negedge clk);
+    gram_in_store = 1'b1;
+    pulse(gram_done);
+    repeat (10) @(negedge clk);
+    pulse(frame_done);
+    ctrl_wait_slot_end(3000);
+
+    if (solve_runs != 5 || resolve_count != 3'd4) begin
+      fail($sformatf("ctrl: %0d solve runs and RESOLVE_COUNT %0d in a slot with a scale pass", solve_runs, resolve_count));
+    end
+    if (update_aborts != 1) begin
+      fail($sformatf("ctrl: %0d factor aborts in update", update_aborts));
+    end
+    restart = -1;
+    for (int n = 1; n < factor_starts && n < 16; n++) begin
+      if (restart < 0 && factor_alphas[n] == ALPHA0 + STEP && factor_alphas[n - 1] != ALPHA0) begin
+        restart = n;
+      end
+    end
+    if (restart < 0 || restart + 1 >= factor_starts || factor_alphas[restart + 1] != ALPHA0 + 2 * STEP) begin
+      fail("ctrl: the scale pass does not factor alpha_1 again and then alpha_2");
+    end
+    if (layer_scale != expected_scale || ctrl_scale != expected_scale) begin
+      fail($sformatf("ctrl: scales %h, LAYER_SCALE %h, expected %h", ctrl_scale, layer_scale, expected_scale));
+    end
+    if (alpha_final != ALPHA0 + 3 * STEP) begin
+      fail($sformatf("ctrl: ALPHA_FINAL %h", alpha_final));
+    end
+    if (clamp_flags != 1 || weight_sat_flags != 1) begin
+      fail($sformatf("ctrl: %0d clamp and %0d weight saturation flags, expected one of each", clamp_flags, weight_sat_flags));
+    end
+
+    // The next slot starts from scale 0 and needs nothing.
+    for (int run = 0; run < PLAN_RUNS; run++) begin
+      need_plan[run] = '0;
+      clamp_plan[run] = 1'b0;
+      weight_sat_plan[run] = 1'b0;
+    end
+    factor_starts = 0;
+    solve_runs = 0;
+    pulse(capture_start);
+    repeat (4) @(negedge clk);
+    pulse(gram_done);
+    repeat (10) @(negedge clk);
+    pulse(frame_done);
+    ctrl_wait_slot_end(2000);
+    if (solve_runs != 4 || layer_scale != '0) begin
+      fail($sformatf("ctrl: %0d solve runs, LAYER_SCALE %h in a slot that needs no scale", solve_runs, layer_scale));
+    end
+    $display("ctrl: scale pass at re-solve 1, %0d factor starts, scales %h", factor_starts, layer_scale);
+  endtask
+
   task automatic ctrl_sequence();
     int cycles;
 
@@ -529,6 +663,7 @@ module gating_tb;
     if (factor_starts != 4) begin
       fail($sformatf("ctrl: %0d factor runs in a slot of four re-solves", factor_starts));
     end
+    scale_pass_slot();
 
     // Reset in the middle of the next slot's update
     gram_in_store = 1'b0;

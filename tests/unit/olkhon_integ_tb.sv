@@ -89,6 +89,7 @@ module olkhon_integ_tb;
   localparam logic [11:0] OVERRUNS = 12'h120;
   localparam logic [11:0] STRAY_BEATS = 12'h124;
   localparam logic [11:0] DROPPED_FRAMES = 12'h128;
+  localparam logic [11:0] LAYER_SCALE = 12'h12C;
 
   int errors = 0;
 
@@ -155,6 +156,17 @@ module olkhon_integ_tb;
     logic [31:0] rdata;
     apb_read(address, rdata);
     check(rdata == value, $sformatf("read %h: %h, expected %h", address, rdata, value));
+  endtask
+
+  // LAYER_SCALE reads the sequencer's scales of the last slot, is read-only, and ends the map.
+  task automatic check_layer_scale(input bit after_reset);
+    logic [31:0] value;
+    apb_read(LAYER_SCALE, value);
+    check(value == (after_reset ? 32'h0 : 32'(dut.u_ctrl.layer_scale)), $sformatf("layer scales %h", value));
+    if (after_reset) begin
+      apb_write(LAYER_SCALE, 32'h1, 1'b1);
+      apb_read(12'h130, value, 1'b1);
+    end
   endtask
 
   // STREAM MONITORS
@@ -304,7 +316,7 @@ module olkhon_integ_tb;
     apb_write(GAIN_FINAL, 32'h1, 1'b1);
     apb_read(12'h018, value, 1'b1);
     apb_read(12'h060, value, 1'b1);
-    apb_read(12'h12C, value, 1'b1);
+    check_layer_scale(1'b1);
     apb_read(12'hFFC, value, 1'b1);
     apb_expect(ID, 32'h4F50_5245);
     apb_write(IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -344,6 +356,7 @@ module olkhon_integ_tb;
     for (int l = 0; l < 8; l++) begin
       apb_expect(GAIN_FINAL + 12'(4 * l), {16'h0000, dut.u_ctrl.gain_final[l]});
     end
+    check_layer_scale(1'b0);
     apb_expect(UPDATE_COUNT, {16'h0000, dut.u_balance.update_count});
     apb_expect(BACKOFF_STEPS, {16'h0000, dut.u_balance.backoff_steps});
     apb_write(STATUS, 32'h0000_0001);

@@ -27,11 +27,12 @@ $(UNIT_SOLVE_DIR)/Vsolve_tb: $(UNIT_SOLVE_SOURCES) tests/unit/solve.mk
 		-j $(UNIT_SOLVE_JOBS) --Mdir $(UNIT_SOLVE_DIR)/obj --top-module solve_tb \
 		-o ../Vsolve_tb $(UNIT_SOLVE_SOURCES) > $(UNIT_SOLVE_DIR)/build.log
 
-# The first slot also resets the array twice in mid re-solve; the full-scale
-# slot saturates products, accumulators and work values.
+# The first slot also resets the array twice in mid re-solve and checks the
+# weight narrowing at every scale; the full-scale slot saturates products,
+# accumulators and work values, its first re-solve at random layer scales.
 unit-solve: $(UNIT_SOLVE_DIR)/Vsolve_tb
 	set -e; \
-	reset=+reset_test; \
+	reset="+reset_test +narrow_test"; \
 	for slot in $(UNIT_SOLVE_CASES); do \
 		dump=$(UNIT_SOLVE_DIR)/dump/$$slot; \
 		$(UNIT_SOLVE_PYTHON) model/olkhon_model.py --dump tests/cases/$$slot --out $$dump > /dev/null; \

@@ -72,9 +72,12 @@ def main():
                     beats.append(beat)
     model.write_hex(os.path.join(args.out, "ingest.hex"), beats, 32)
 
+    # Re-solve 0 narrows at random layer scales, the others at scale 0.
     for r in range(args.resolves):
         folder = os.path.join(args.out, "resolve%d" % r)
         os.makedirs(folder, exist_ok=True)
+        scales = [rng.randint(0, model.SCALE_MAX) for _ in range(model.LAYERS)] if r == 0 else [0] * model.LAYERS
+        model.write_hex(os.path.join(folder, "scale.hex"), [model.pack_scales(scales)], 8)
         steps = []
         clamps = []
         weights = []
@@ -86,7 +89,7 @@ def main():
             clamps.append(f.clamp_bits())
             rows = []
             for a in range(model.ANTENNAS):
-                w, y, z, x, clipped = model.solve(f, channel[s][a])
+                w, y, z, x, clipped = model.solve(f, channel[s][a], scales)
                 saturated += clipped
                 rows.append(w)
                 for i in range(model.LAYERS):
@@ -103,7 +106,8 @@ def main():
                         [sums[8 * bank + address // 8][address % 8] for bank in range(4) for address in range(64)], 16)
         with open(os.path.join(folder, "lane.txt"), "w") as handle:
             handle.writelines(lane)
-        print("resolve %d: %d antenna solves with a clipped weight" % (r, saturated))
+        print("resolve %d: scales %s, %d antenna solves with a clipped weight" % (
+            r, " ".join("%d" % e for e in scales), saturated))
     return 0
 
 

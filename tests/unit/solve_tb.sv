@@ -4,6 +4,10 @@ module solve_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import olkhon_pkg::SCALE_W;
+  import olkhon_pkg::narrow_weight;
+  import olkhon_pkg::result_need;
+
   localparam int SUBBANDS = 16;
   localparam int STEPS = 64;
   localparam int LANES = 4;
@@ -18,6 +22,7 @@ module solve_tb;
   int resolves;
   int seed;
   bit reset_test;
+  bit narrow_test;
 
   // DUT SIGNALS
   logic clk = 1'b0;
@@ -28,6 +33,8 @@ module solve_tb;
   logic [15:0] window_cycles;
   logic clamp_seen;
   logic weight_sat;
+  logic [7:0][SCALE_W-1:0] scale = '0;
+  logic [7:0][SCALE_W-1:0] need;
   logic [1:0] fs_full = 2'b00;
   logic [1:0] fs_clamp = 2'b00;
   logic [1:0] fs_release;
@@ -59,6 +66,7 @@ module solve_tb;
   olkhon_solve u_solve (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_pin_n(rst_n),
     .scan_en(1'b0),
     .start(start),
     .done(done),
@@ -66,6 +74,8 @@ module solve_tb;
     .window_cycles(window_cycles),
     .clamp_seen(clamp_seen),
     .weight_sat(weight_sat),
+    .scale(scale),
+    .need(need),
     .fs_full(fs_full),
     .fs_clamp(fs_clamp),
     .fs_release(fs_release),
@@ -126,6 +136,7 @@ module solve_tb;
   logic [63:0] sums [SUMS];
   int clipped_cycles;
   int clamped_subbands;
+  int expected_need [8];
   int errors = 0;
 
   function automatic void fail(string message);
@@ -135,6 +146,79 @@ module solve_tb;
       $fatal(1, "too many errors");
     end
   endfunction
+
+  // NARROWING REFERENCE
+  // narrow(v, e, 16) before its saturation, and the need of a result as the
+  // specification defines it, in plain integer arithmetic.
+  function automatic longint round_shift(longint value, int shift);
+    longint quotient;
+    longint remainder;
+    if (shift == 0) begin
+      return value;
+    end
+    quotient = value >>> shift;
+    remainder = value - (quotient <<< shift);
+    if (remainder > (64'sd1 <<< (shift - 1)) || (remainder == (64'sd1 <<< (shift - 1)) && quotient[0])) begin
+      quotient++;
+    end
+    return quotient;
+  endfunction
+
+  function automatic int narrow16(longint value, int shift);
+    longint quotient;
+    quotient = round_shift(value, shift);
+    return quotient > 32767 ? 32767 : (quotient < -32768 ? -32768 : int'(quotient));
+  endfunction
+
+  // v is Re x or -Im x; part is Re x or Im x, whose rails give need 5.
+  function automatic int need_of(longint value, longint part);
+    longint quotient;
+    if (part == -524288 || part == 524287) begin
+      return 5;
+    end
+    for (int e = 0; e <= 4; e++) begin
+      quotient = round_shift(value, e);
+      if (quotient >= -32768 && quotient <= 32767) begin
+        return e;
+      end
+    end
+    return 5;
+  endfunction
+
+  // Every s20.15 value at every scale, against the package functions the lanes use.
+  task automatic check_narrowing();
+    int mismatches;
+    longint part;
+    longint value;
+    logic [15:0] got;
+    logic [15:0] expected;
+    logic [SCALE_W-1:0] got_need;
+    mismatches = 0;
+    for (int raw = 0; raw < (1 << 20); raw++) begin
+      part = raw >= (1 << 19) ? raw - (1 << 20) : raw;
+      for (int negate = 0; negate < 2; negate++) begin
+        value = negate ? -part : part;
+        got_need = result_need(20'(raw), 1'(negate));
+        if (int'(got_need) != need_of(value, part)) begin
+          mismatches++;
+          if (mismatches <= 5) begin
+            fail($sformatf("need of %0d (negate %0d): got %0d expected %0d", part, negate, got_need, need_of(value, part)));
+          end
+        end
+        for (int e = 0; e <= 4; e++) begin
+          got = narrow_weight(20'(raw), 1'(negate), SCALE_W'(e));
+          expected = 16'(narrow16(value, e));
+          if (got !== expected) begin
+            mismatches++;
+            if (mismatches <= 5) begin
+              fail($sformatf("narrow(%0d, %0d, 16): got %h expected %h", value, e, got, expected));
+            end
+          end
+        end
+      end
+    end
+    $display("narrowing: 2^20 work values, I and Q, scales 0 to 4: %0d mismatches", mismatches);
+  endtask
 
   // Line n of a hex file into element n; a missing or short file fails the run.
   function automatic void require_file(string path);
@@ -159,6 +243,8 @@ module solve_tb;
     int z_im;
     int x_re;
     int x_im;
+    int weight_need;
+    logic [31:0] scale_word [1];
     bit clipped [SUBBANDS][8][8];
 
     folder = $sformatf("%s/resolve%0d", dump_dir, resolve);
@@ -177,6 +263,15 @@ module solve_tb;
       $fatal(1, "short dump files in %s", folder);
     end
 
+    // The scales of the run; a dump without them ran at scale 0.
+    scale_word[0] = '0;
+    fd = $fopen({folder, "/scale.hex"}, "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      $readmemh({folder, "/scale.hex"}, scale_word);
+    end
+    scale = scale_word[0][23:0];
+
     clamped_subbands = 0;
     for (int sub = 0; sub < SUBBANDS; sub++) begin
       if (clamps[sub] != 0) begin
@@ -184,13 +279,17 @@ module solve_tb;
       end
     end
 
-    // One weight_sat pulse per stream cycle in which some lane clips a weight.
+    // One weight_sat pulse per stream cycle in which some lane has a weight whose
+    // need is above its layer's scale.
     for (int sub = 0; sub < SUBBANDS; sub++) begin
       for (int slot = 0; slot < 8; slot++) begin
         for (int layer = 0; layer < 8; layer++) begin
           clipped[sub][slot][layer] = 1'b0;
         end
       end
+    end
+    for (int layer = 0; layer < 8; layer++) begin
+      expected_need[layer] = 0;
     end
     fd = $fopen({folder, "/lane.txt"}, "r");
     if (fd == 0) begin
@@ -199,8 +298,15 @@ module solve_tb;
     while (!$feof(fd)) begin
       code = $fscanf(fd, "%d %d %d %d %d %d %d %d %d\n", s, a, i, y_re, y_im, z_re, z_im, x_re, x_im);
       if (code == 9) begin
-        if (x_re > 32767 || x_re < -32768 || -x_im > 32767 || -x_im < -32768) begin
+        weight_need = need_of(x_re, x_re);
+        if (need_of(-x_im, x_im) > weight_need) begin
+          weight_need = need_of(-x_im, x_im);
+        end
+        if (weight_need > int'(scale[i])) begin
           clipped[s][a % 8][i] = 1'b1;
+        end
+        if (weight_need > expected_need[i]) begin
+          expected_need[i] = weight_need;
         end
       end
     end
@@ -469,14 +575,19 @@ module solve_tb;
     if (weight_sat_count != clipped_cycles) begin
       fail($sformatf("%0d weight_sat pulses, expected %0d", weight_sat_count, clipped_cycles));
     end
+    for (int layer = 0; layer < 8; layer++) begin
+      if (int'(need[layer]) != expected_need[layer]) begin
+        fail($sformatf("layer %0d need %0d, expected %0d", layer, need[layer], expected_need[layer]));
+      end
+    end
     if (clamp_seen_count != clamped_subbands) begin
       fail($sformatf("%0d clamp_seen pulses, expected %0d", clamp_seen_count, clamped_subbands));
     end
     if (expected_read != SUBBANDS * STEPS) begin
       fail($sformatf("%0d factor reads", expected_read));
     end
-    $display("%s resolve %0d: %0d weight words, %0d power sums, window %0d cycles, start to done %0d cycles, weight_sat %0d, clamp_seen %0d: %s",
-             case_dir, resolve, 2 * 256, SUMS, window_cycles, cycles, weight_sat_count, clamp_seen_count,
+    $display("%s resolve %0d: %0d weight words, %0d power sums, window %0d cycles, start to done %0d cycles, scales %h, needs %h, weight_sat %0d, clamp_seen %0d: %s",
+             case_dir, resolve, 2 * 256, SUMS, window_cycles, cycles, scale, need, weight_sat_count, clamp_seen_count,
              errors == errors_before ? "ok" : "FAILED");
   endtask
 
@@ -492,13 +603,18 @@ module solve_tb;
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir) || !$value$plusargs("dump=%s", dump_dir) || !$value$plusargs("resolves=%d", resolves)) begin
-      $fatal(1, "usage: +case=DIR +dump=DIR +resolves=N [+seed=N] [+reset_test]");
+      $fatal(1, "usage: +case=DIR +dump=DIR +resolves=N [+seed=N] [+reset_test] [+narrow_test]");
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     reset_test = $test$plusargs("reset_test");
+    narrow_test = $test$plusargs("narrow_test");
     void'($urandom(seed));
+
+    if (narrow_test) begin
+      check_narrowing();
+    end
 
     load_channel();
     reset_dut();
