@@ -184,11 +184,79 @@ Second review
      - Leff is used in every decision (same fix as DR-4).
      - model test of this case; streamed-power check in every bench run
    * - SR-6
-     - A weak layer (|h| = 0.02, alpha near 0) has |w| near 1.56, which
-       saturates in the s16.15 store before the gains apply and loses its
-       nulls.
+     - A weak layer has weights of magnitude 1 or more (|h| = 0.045 on 16
+       antennas, orthogonal to the other layers, alpha 0, gives 1.39), which
+       saturate in the s16.15 store before the gains apply and lose their
+       nulls. The model clipped the same way, so bit-exact runs passed.
+     - high
+     - Each layer has a power-of-two scale (0 to 4), chosen by one scale pass
+       a slot and carried as part of the layer's gain through the power
+       scan, the balancing and egress (specification, Layer scale). The scale
+       went through its own review below.
+     - slots weak_null (on the RTL without the scale its layer-7 weights are
+       462 times their bound off), weak_phases (null leakage 0.38 before,
+       0.00015 after) and weak; LAYER_SCALE checked after every slot;
+       update_cycles 50,020 at most; runs/layer_scale.rst
+
+Review of the layer scale
+-------------------------
+
+The specification change for SR-6 was reviewed against the requirements and
+the changed specification alone, before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - LS-1
+     - The first example (|h| = 0.02 on all 32 antennas) gives G_ll = 0.0128,
+       below the factor clamp, so D is clamped and the weights are 0.64. A
+       test built on it never reaches the scale.
      - medium
-     - Not fixed: the saturation is flagged in STATUS. A per-layer
-       power-of-two scale would need the largest weight before the first
-       store and is left open.
-     - bench flag run; open item in signoff/pending
+     - The example became |h| = 0.045 on 16 antennas (G_ll = 0.0324,
+       weights 1.39, need 1). The clamped case is a model test.
+     - slot weak_null; model test of the clamped case
+   * - LS-2
+     - A result clipped at the s20.15 rail of the lane (a true weight of
+       -27.8) has need 4 and stores without a flag, where the old rule
+       flagged it. Its null leaks 2.12 times its own gain.
+     - high
+     - A result at a rail has need 5, above any scale, so it is stored
+       saturated and flagged.
+     - model flag tests; unit solve bench at the rails
+   * - LS-3
+     - With a scale of 1 and a gain of 1.0 on a PA under its limit, a
+       streamed component clips at egress without a flag, and the nulls are
+       lost.
+     - medium
+     - Egress saturation sets the weight-saturation flag. A gain cap that
+       would keep g 2^e |w| under 1 is not built, so such a slot streams
+       clipped weights, flagged.
+     - slot weak (7 clipped components, flagged, null leakage 0.257);
+       listed in README.rst
+   * - LS-4
+     - A weight can grow in a later re-solve as alpha releases the clamp, and
+       a scale fixed in re-solve 0 clips it again.
+     - medium
+     - The scale pass follows the first re-solve whose needs exceed the
+       scales, at most once a slot; scales never fall.
+     - model test of a scale pass after re-solve 1; sequencer unit bench
+   * - LS-5
+     - The need ignored rounding, so 65,535 at scale 1 rounds to 32,768 and
+       sets the flag for half an LSB.
+     - low
+     - The need is the smallest scale at which the narrowing does not
+       saturate.
+     - unit bench of every 20-bit value at every scale
+   * - LS-6
+     - The text let gain updates follow the run that a scale pass replaces,
+       and "re-solves that the slot keeps" was unclear for the flags.
+     - low
+     - No evaluation follows a replaced run, and both flags collect over
+       every re-solve except a replaced one.
+     - bit-exact bench runs; model flag tests

@@ -149,11 +149,6 @@ module = "olkhon_factor"
 text = ["assign l_entry = (read_l_index < 5'd28)", "assign c_entry = (read_c_index < 5'd28)"]
 reason = "read_l_index and read_c_index load only at an issue, from triangle(row) + term with term below row, or from the lower-triangle index of (row, column) with row above column. Both stay within 0 to 27, so only the store arm, which every factorization reaches, is taken."
 
-[[coverage.exclude]]
-module = "olkhon_solve"
-text = ["if (fs_full[0]) begin"]
-reason = "STATE_WAIT is entered at a re-solve start, when subband 0's factors are already stored: for re-solve 0 they are factored from Gram beat 256 on, at least 1,024 cycles before the last beat, and for a later re-solve in buffer 0 while the array works on subband 15. The factor unit takes under 480 cycles a subband, so the array never waits and only the arm that leaves the state, reached at every re-solve, is taken."
-
 # LEAKAGE RECOVERY AS AN ECO
 # The recovery only swaps cells to a higher Vt flavor of the same footprint on the closed
 # database. The swap changes the master of a cell and its Vt implant, so netlist and base_layers
