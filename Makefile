@@ -27,10 +27,10 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_CHECKS)/coverage
 
-units: unit-factor unit-solve unit-balance unit-egress unit-integ unit-gating unit-gating-mutants
+units: unit-factor unit-solve unit-balance unit-egress unit-integ unit-gating unit-gating-mutants unit-solve-mutants unit-balance-mutants
 
 # LANDING CHECK
-CI_STEPS := model-test bench random-start mutants unit-gating unit-gating-mutants coverage flow-ci
+CI_STEPS := model-test bench random-start mutants unit-gating unit-gating-mutants unit-solve-mutants unit-balance-mutants coverage flow-ci
 
 ci:
 	scripts/ci.sh $(CI_STEPS)

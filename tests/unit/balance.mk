@@ -17,7 +17,7 @@ UNIT_BALANCE_SOURCES := \
 	rtl/olkhon_balance.sv \
 	tests/unit/balance_tb.sv
 
-.PHONY: unit-balance unit-balance-dumps
+.PHONY: unit-balance unit-balance-dumps unit-balance-mutants
 
 $(UNIT_BALANCE_DIR)/Vbalance_tb: $(UNIT_BALANCE_SOURCES) tests/unit/balance.mk
 	mkdir -p $(UNIT_BALANCE_DIR)
@@ -41,11 +41,56 @@ unit-balance-dumps:
 
 UNIT_BALANCE_SLOTS = $(UNIT_BALANCE_CASES) $(addprefix stress,$(UNIT_BALANCE_STRESS))
 
-unit-balance: unit-balance-dumps $(UNIT_BALANCE_DIR)/Vbalance_tb
+# Every slot on the bench command $(1), stopping at the first that fails. Each slot runs once with
+# the conversion first, once with its first start during the conversion, once after a slot_init in
+# mid evaluation and once after a reset.
+define unit_balance_slots
 	for slot in $(UNIT_BALANCE_SLOTS); do \
-		$(UNIT_BALANCE_DIR)/Vbalance_tb +config=$(UNIT_BALANCE_DIR)/model/$$slot/config.hex \
+		$(1) +config=$(UNIT_BALANCE_DIR)/model/$$slot/config.hex \
 			+dump=$(UNIT_BALANCE_DIR)/model/$$slot || exit 1; \
 	done
+endef
+
+unit-balance: unit-balance-dumps $(UNIT_BALANCE_DIR)/Vbalance_tb
+	$(call unit_balance_slots,$(UNIT_BALANCE_DIR)/Vbalance_tb)
+
+# MUTANTS
+# Numbered as in the sign-off mutation run, each one sed edit of one RTL file. Mutant 111 holds
+# start_pending at 0 where it is read, so a start that comes during the Leff conversion is lost.
+# At the top level a start never comes that early, but the bench gives one in every slot.
+UNIT_BALANCE_MUTANTS := 111
+
+unit_balance_file_111 := rtl/olkhon_balance.sv
+unit_balance_sed_111 := 129s/start_pending/1\x27b0/;179s/start_pending/1\x27b0/;196s/start_pending/1\x27b0/
+
+# A mutant counts as killed when its build succeeds and some slot fails or runs past the time-out.
+# A sed that leaves the file unchanged or a build that breaks is an error of the target.
+define unit_balance_mutant
+	dir=$(UNIT_BALANCE_DIR)/mutants/$(1); \
+	file=$(unit_balance_file_$(1)); \
+	rm -rf $$dir; \
+	mkdir -p $$dir; \
+	sed -e '$(unit_balance_sed_$(1))' $$file > $$dir/$$(basename $$file); \
+	if cmp -s $$file $$dir/$$(basename $$file); then \
+		echo "MUTANT $(1) error: sed left $$file unchanged"; \
+		status=1; \
+	elif ! verilator $(UNIT_BALANCE_FLAGS) --Mdir $$dir/obj --top-module balance_tb -o ../Vbalance_tb \
+		$(patsubst $(unit_balance_file_$(1)),$(UNIT_BALANCE_DIR)/mutants/$(1)/$(notdir $(unit_balance_file_$(1))),$(UNIT_BALANCE_SOURCES)) \
+		> $$dir/build.log 2>&1; then \
+		echo "MUTANT $(1) error: build failed, see $$dir/build.log"; \
+		status=1; \
+	elif ( $(call unit_balance_slots,timeout 120 $$dir/Vbalance_tb) ) > $$dir/run.log 2>&1; then \
+		echo "MUTANT $(1) survived"; \
+		status=1; \
+	else \
+		echo "MUTANT $(1) killed"; \
+	fi;
+endef
+
+unit-balance-mutants: unit-balance-dumps
+	@status=0; \
+	$(foreach mutant,$(UNIT_BALANCE_MUTANTS),$(call unit_balance_mutant,$(mutant))) \
+	exit $$status
 
 UNIT_EGRESS_SOURCES := \
 	rtl/olkhon_pkg.sv \

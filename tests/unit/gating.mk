@@ -22,27 +22,27 @@ GATING_RTL := \
 GATING_BENCH := tests/unit/gating_ram_bench.sv tests/unit/gating_tb.sv
 
 # MUTANTS
-# Numbered as in the sign-off mutation run, each one sed edit of one RTL file. Mutant 94 drops
-# the idle-phase term of the factor unit's issue condition. Active and a phase other than idle
-# are set and cleared at the same edges, so the term is redundant in every state after reset,
-# and that mutant is run without being required to fail. Mutants 201 to 205 are this bench's own,
-# on the sequencer's scale pass: a second pass, the alpha of the repeated run, its dropped flags,
-# the scale cap and the re-solve that the factor unit serves after the restart.
-GATING_MUTANTS := 14 20 94 103 107 110 201 202 203 204 205
+# Numbered as in the sign-off mutation run, each one sed edit of one RTL file. Mutant 107 takes the
+# reset away from read_valid alone, and the other factor read registers keep theirs. Mutant 94
+# drops the idle-phase term of the factor unit's issue condition. Active and a phase other than
+# idle are set and cleared at the same edges, so the term is redundant in every state after reset,
+# and that mutant is run without being required to fail. Mutants 201 to 206 are this bench's own,
+# on the sequencer: a second scale pass, the alpha of the repeated run, its dropped flags, the
+# scale cap, the re-solve that the factor unit serves after the restart, and the end of a factor
+# run seen while none is active.
+GATING_MUTANTS := 15 21 94 103 107 201 202 203 204 205 206
 GATING_EQUIVALENT := 94
 
-gating_file_14 := rtl/olkhon_gram_ram.sv
-gating_sed_14 := 31s/read_issued <= 1.b0;/read_issued <= 1\x27b1;/
-gating_file_20 := rtl/olkhon_channel_ram.sv
-gating_sed_20 := 39s/read_issued || !rst_n/read_issued || rst_n/
+gating_file_15 := rtl/olkhon_gram_ram.sv
+gating_sed_15 := 31s/read_issued <= 1.b0;/read_issued <= 1\x27b1;/
+gating_file_21 := rtl/olkhon_channel_ram.sv
+gating_sed_21 := 39s/read_issued || !rst_n/read_issued || rst_n/
 gating_file_94 := rtl/olkhon_factor.sv
 gating_sed_94 := 236s/ phase != PHASE_IDLE / 1\x27b1 /
 gating_file_103 := rtl/olkhon_solve.sv
 gating_sed_103 := 356s/lanes_active <= state == STATE_RUN /lanes_active <= 1\x27b1 /
 gating_file_107 := rtl/olkhon_solve.sv
-gating_sed_107 := 274s/if (!rst_n) begin/if (!1\x27b1) begin/
-gating_file_110 := rtl/olkhon_ctrl.sv
-gating_sed_110 := 113s/assign factor_fell = factor_active /assign factor_fell = 1\x27b1 /
+gating_sed_107 := 279s/read_valid <= 1.b0;/read_valid <= fs_rd_en;/
 gating_file_201 := rtl/olkhon_ctrl.sv
 gating_sed_201 := 189s/run_end \&\& !scale_pass_done \&\& need_above/run_end \&\& need_above/
 gating_file_202 := rtl/olkhon_ctrl.sv
@@ -53,6 +53,8 @@ gating_file_204 := rtl/olkhon_ctrl.sv
 gating_sed_204 := 180s/= SCALE_W\x27(SCALE_MAX);/= solve_need[layer];/
 gating_file_205 := rtl/olkhon_ctrl.sv
 gating_sed_205 := 139s/factor_round <= round;/factor_round <= factor_round;/
+gating_file_206 := rtl/olkhon_ctrl.sv
+gating_sed_206 := 113s/assign factor_fell = factor_active /assign factor_fell = 1\x27b1 /
 
 .PHONY: unit-gating unit-gating-mutants
 
