@@ -4,7 +4,7 @@ BACKEND_LOAD := flow/load_corners.tcl $(FLOW_SDC)
 PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_OUT ?= build/signoff/full
 
-.PHONY: cts route eco recover leakage gds picture views backend clock-report vt-mix scan-shift \
+.PHONY: cts route eco recover leakage gds picture views backend clock-report path-report vt-mix scan-shift \
     backend-cases signoff
 
 $(BACKEND_BUILD):
@@ -137,6 +137,20 @@ endef
 
 clock-report: $(BACKEND_BUILD)/5_4_recover.odb
 	$(call CLOCK_REPORT,,)
+
+# WORST PATHS FOR THE RUN RECORD
+# The five worst setup paths at SS in func, the worst hold path at FF in each mode, and the clock
+# arrival at the clock gates and SRAMs at SS, with the database's own SPEF.
+define PATH_RUN
+PATH_DB=$(BACKEND_BUILD)/5_4_recover.odb PATH_SPEF=$(BACKEND_BUILD)/5_4_recover.spef MODE=$(2) $(3) \
+    $(call BACKEND_STAGE,scripts/path_report.tcl,paths_$(1)$(2),$(1)) > /dev/null || exit 1; \
+    grep -E "^(PATH|LATENCY)" $(BACKEND_BUILD)/paths_$(1)$(2).log
+endef
+
+path-report: $(BACKEND_BUILD)/5_4_recover.odb
+	$(call PATH_RUN,ss,func,PATH_LATENCY=1 PATH_HOLD_COUNT=0)
+	$(call PATH_RUN,ff,func,PATH_SETUP_COUNT=0)
+	$(call PATH_RUN,ff,shift,PATH_SETUP_COUNT=0)
 
 VT_MIX_RUN = VT_MIX_DB=$(BACKEND_BUILD)/5_4_recover.odb VT_MIX_EDIT=$(1) \
     $(call RUN_STAGE,scripts/vt_mix.tcl,$(FLOW_TO_ROOT)/$(BACKEND_BUILD)/vt_mix$(2)) > /dev/null; \
