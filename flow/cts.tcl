@@ -167,12 +167,12 @@ foreach inst [$block getInsts] {
 
 # TIMING REPAIR
 # The port budgets count from the mean clock arrival, which exists only with the tree built.
+# Repair sees func and shift together. In shift the scan-enable tree, with the test-enable pins of
+# the gate copies above, is timed and gets slew and hold repair.
 set ::clock_tree_built 1
-read_constraints
+read_constraints {func shift}
 set_routing_layers -signal M2-M7 -clock M6-M7
 estimate_parasitics -placement
-# scan_en is under case analysis, so repair leaves its net alone unless told; the gate copies above
-# added their test-enable pins to its leaves.
 repair_design_held -case_ports
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
@@ -187,7 +187,5 @@ report_cts
 foreach corner $corners {
     report_clock_latency -clock clk_core -corner $corner
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_slacks
 report_design_area

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load_corners.tcl]
 
 read_db $backend/5_2_route.odb
 set ::clock_tree_built 1
-read_constraints
+read_constraints {func shift}
 read_spef $backend/5_2_route.spef
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -96,7 +96,5 @@ write_spef $backend/5_3_eco.spef
 read_spef $backend/5_3_eco.spef
 
 # REPORTS
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_slacks
 report_design_area

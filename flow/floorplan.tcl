@@ -8,7 +8,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 
-# CORE SIZE
+# OUTLINE
+# Frozen at RTL freeze: a core of 5,519 sites by 788 rows inside a margin of eight rows on every
+# side. A change of the netlist moves the utilization, never the outline.
+set site_width 0.054
+set row_height 0.270
+set margin [expr {8 * $row_height}]
+set core_width [expr {5519 * $site_width}]
+set core_height [expr {788 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+# UTILIZATION
 # Cells are counted with every DFFHQN as its SDFH scan twin, which replaces it in the next stage.
 set cell_area 0.0
 set macro_area 0.0
@@ -24,19 +35,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set utilization 0.53
-set aspect 1.4
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set margin [expr {8 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

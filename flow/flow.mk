@@ -8,7 +8,8 @@ FLOW_SDC := flow/constraints/olkhon_pre.sdc
 FLOW_LOAD := flow/load.tcl $(FLOW_SDC)
 SIGNOFF_CONFIG ?= signoff/olkhon_pre.toml
 
-.PHONY: synth floorplan power place flow-ci check-design check-floorplan check-floorplan-case check-design-case netlist equivalence early FORCE
+.PHONY: synth floorplan power place flow-ci check-design check-floorplan check-floorplan-case check-outline-case check-design-case \
+    check-scan-enable check-scan-enable-case netlist equivalence early FORCE
 FORCE:
 
 $(FLOW_BUILD):
@@ -86,12 +87,29 @@ equivalence: $(FLOW_BUILD)/$(CHECK_STAGE).noscan.v
 early: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/$(CHECK_STAGE).def --out $(FLOW_BUILD)/signoff_early
 
-flow-ci: check-design check-design-case check-floorplan check-floorplan-case equivalence early
+flow-ci: check-design check-design-case check-floorplan check-floorplan-case check-outline-case check-scan-enable \
+    check-scan-enable-case equivalence early
 
 # The floorplan check must fail on a known bad floorplan.
 check-floorplan-case: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 	! FLOORPLAN_EDIT=tests/cases/floorplan_bad_macro.tcl $(call RUN_STAGE,scripts/check_floorplan.tcl,check_floorplan_case)
 	grep -E "FAIL" $(FLOW_BUILD)/check_floorplan_case.log
+
+# The floorplan check must fail on an outline that differs from the frozen one.
+check-outline-case: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	! FLOORPLAN_EDIT=tests/cases/floorplan_changed_outline.tcl $(call RUN_STAGE,scripts/check_floorplan.tcl,check_outline_case)
+	grep -E "FAIL  (die|core) " $(FLOW_BUILD)/check_outline_case.log
+
+# SCAN ENABLE IN SHIFT
+# The shift constraints time scan_en into the SE pins of the scan flops and clock gates. The case
+# holds the enable as the constraints once did, and the check must then fail.
+check-scan-enable: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	$(call RUN_STAGE,tests/cases/scan_enable_timed.tcl,scan_enable)
+	grep "^SCAN_ENABLE" $(FLOW_BUILD)/scan_enable.log
+
+check-scan-enable-case: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	! SCAN_ENABLE_EDIT=tests/cases/scan_enable_held.tcl $(call RUN_STAGE,tests/cases/scan_enable_timed.tcl,scan_enable_case)
+	grep "^SCAN_ENABLE FAIL" $(FLOW_BUILD)/scan_enable_case.log
 
 # The design checks must fail on a known bad design.
 check-design-case: $(FLOW_BUILD)/$(CHECK_STAGE).odb

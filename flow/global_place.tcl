@@ -118,7 +118,8 @@ foreach chain $chains {
 }
 
 # SCAN ENABLE TREE
-# scan_en is held constant in both modes, so no timing repair would buffer it. Leaves of 24 flops
+# Placement repair times func alone, where scan_en is held, so it would not buffer the enable.
+# The tree is built here and repaired in shift from the clock tree stage on. Leaves of 24 flops
 # follow the chain order, which keeps them local; levels of up to 16 buffers above them join at
 # the port.
 proc centroid {insts} {

@@ -20,18 +20,22 @@ foreach macro $macros {
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss ff"}]
 define_corners {*}$corners
 set lib_dir $platform/lib/NLDM
+set corner_libs [dict create]
 foreach corner $corners {
     set tag [string toupper $corner]
     foreach vt {RVT LVT SLVT} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        dict lappend corner_libs $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        dict lappend corner_libs $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
         foreach group {AO OA SIMPLE} {
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+            dict lappend corner_libs $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
         }
     }
     # The SRAM views exist at the typical corner only; the constraints derate them.
     foreach macro $macros {
-        read_liberty -corner $corner $lib_dir/$macro.lib
+        dict lappend corner_libs $corner $lib_dir/$macro.lib
+    }
+    foreach file [dict get $corner_libs $corner] {
+        read_liberty -corner $corner $file
     }
 }
 
@@ -45,8 +49,30 @@ set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_gate_master ICGx4_ASAP7_75t_SL
 
-proc read_constraints {} {
-    read_sdc $::flow_dir/constraints/olkhon_pre.sdc
+# MODES
+# Without an argument the constraints of $MODE (func unless set) are read, as sign-off reads one
+# mode a session. The repair stages read {func shift}: each mode then has its own scenes at the
+# loaded corners (ss and ff for func, shift_ss and shift_ff), and repair sees them all. func stays
+# the mode of commands.
+proc read_constraints {{modes ""}} {
+    set sdc $::flow_dir/constraints/olkhon_pre.sdc
+    if {$modes eq ""} {
+        read_sdc $sdc
+    }
+    foreach mode $modes {
+        set_mode $mode
+        set ::MODE $mode
+        if {$mode ne [lindex $modes 0] && ![llength [get_scenes -modes $mode]]} {
+            foreach corner $::corners {
+                define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libs $corner]
+            }
+        }
+        read_sdc $sdc
+    }
+    if {[llength $modes]} {
+        set_mode [lindex $modes 0]
+        set ::MODE [lindex $modes 0]
+    }
     source $::platform/setRC.tcl
     # The platform prices clock wires at 51 ohm/um; the tree is routed on M5 and above.
     set_wire_rc -clock -layer M5
@@ -56,14 +82,29 @@ proc read_constraints {} {
 }
 
 # Sign-off reads slews on every net, those that case analysis holds constant included, but this
-# timer computes none on a held net, so repair would leave the scan-enable and test-mode trees as
-# they are (36 test-enable pins at 335 ps against 320 in the first whole sign-off). The holds are
-# lifted for the electrical repair and put back for timing. The flow repairs in func mode.
+# timer computes none on a held net. scan_en is free in shift, so its tree is repaired there.
+# test_mode is held in both modes and runs from the scan pins to both reset synchronizers, so its
+# hold in func is lifted for the electrical repair and put back for timing.
 proc repair_design_held {args} {
-    set held [get_ports {scan_en test_mode}]
+    set held [get_ports test_mode]
     unset_case_analysis $held
     repair_design {*}$args
-    set_case_analysis [expr {[info exists ::MODE] && $::MODE eq "shift" ? 1 : 0}] $held
+    set_case_analysis 0 $held
+}
+
+# Worst slack and hold over all scenes, then each scene's own.
+proc report_slacks {} {
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    foreach scene [get_scenes] {
+        set line "scene [get_name $scene]"
+        foreach delay {max min} label {setup hold} {
+            set end [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
+            append line [format " %s %.1f" $label [get_property $end slack]]
+        }
+        puts $line
+    }
 }
 
 proc save_stage {name} {

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load_corners.tcl]
 
 read_db $backend/5_1_cts.odb
 set ::clock_tree_built 1
-read_constraints
+read_constraints {func shift}
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
@@ -48,7 +48,5 @@ write_spef $backend/5_2_route.spef
 read_spef $backend/5_2_route.spef
 
 # REPORTS
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_slacks
 report_design_area

@@ -21,8 +21,13 @@ proc check {condition text} {
 proc um {value} { expr {double($value) / $::dbu} }
 
 # TARGETS
-set utilization_target 53.0
-set utilization_margin 2.0
+# The die and core are those frozen at RTL freeze, in um.
+set frozen_die {0 0 302.346 217.080}
+set frozen_core {2.160 2.160 300.186 214.920}
+# The outline gave 53% at RTL freeze. A later netlist moves the utilization, which is reported
+# and kept under a ceiling of 60% as routing margin.
+set utilization_freeze 53.0
+set utilization_ceiling 60.0
 set halo 2.0
 set pair_channel 20.0
 set tap_reach 30.0
@@ -37,8 +42,6 @@ proc setting {file pattern} {
     regexp -line -- $pattern $text -> value
     return [expr {[info exists value] ? $value : ""}]
 }
-check {[setting floorplan.tcl {^set utilization ([0-9.]+)}] == $utilization_target / 100} \
-    "floorplan aims at $utilization_target% utilization"
 check {[setting floorplan.tcl {^set halo ([0-9.]+)}] == $halo && [setting power.tcl {^set halo ([0-9.]+)}] == $halo} \
     "floorplan and taps keep $halo um around macros"
 check {[setting floorplan.tcl {^set pair_channel ([0-9.]+)}] == $pair_channel} \
@@ -48,8 +51,31 @@ foreach file {global_place.tcl repair.tcl detail_place.tcl} {
         "$file routes signals and clocks no higher than M7"
 }
 
-# UTILIZATION
+# OUTLINE
+# The outline must not follow the netlist, and every row keeps to the site and row grid that
+# starts at the frozen core's corner.
+set die [$block getDieArea]
 set core [$block getCoreArea]
+proc box_um {box} {
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [um $value] }
+}
+proc same_box {box frozen} {
+    expr {[box_um $box] eq [lmap value $frozen { format %.3f $value }]}
+}
+check {[same_box $die $frozen_die]} [format "die %.3f x %.3f um, %.1f um2 (frozen %s)" \
+    [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}] [lrange $frozen_die 2 3]]
+check {[same_box $core $frozen_core]} "core from [box_um $core] um (frozen $frozen_core)"
+set grid_x [expr {round([lindex $frozen_core 0] * $dbu)}]
+set grid_y [expr {round([lindex $frozen_core 1] * $dbu)}]
+set off_grid 0
+foreach row [$block getRows] {
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    if {($x - $grid_x) % [$site getWidth] || ($y - $grid_y) % [$site getHeight]} { incr off_grid }
+}
+check {$off_grid == 0} "every row on the site and row grid of the frozen core ($off_grid off)"
+
+# UTILIZATION
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 set macros {}
@@ -59,11 +85,11 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { lappend macros $inst }
 }
 set utilization [expr {100 * $used / $core_area}]
-check {abs($utilization - $utilization_target) <= $utilization_margin} \
-    [format "utilization %.1f%% (cells, taps and macros over the core)" $utilization]
+check {$utilization >= $utilization_freeze - 2.0 && $utilization <= $utilization_ceiling} \
+    [format "utilization %.1f%% (cells, taps and macros over the core; %.0f%% at RTL freeze, at most %.0f%%)" \
+        $utilization $utilization_freeze $utilization_ceiling]
 
 # MACROS
-set die [$block getDieArea]
 set box_of {}
 foreach inst $macros { dict set box_of $inst [$inst getBBox] }
 set by_x [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]

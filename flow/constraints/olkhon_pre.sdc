@@ -19,10 +19,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # CASE ANALYSIS
-# Scan enable and test mode are static in each mode. In shift the reset synchronizers are bypassed
-# and every flop shifts through its scan input.
+# test_mode is static in each mode, and in shift the reset synchronizers are bypassed. scan_en
+# stays free in shift, so that the shift and capture paths and the enable itself are timed at the
+# shift clock. In func it is held off.
 if {$MODE eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
     set_case_analysis 0 [get_ports scan_en]
@@ -87,6 +87,16 @@ set_output_delay {*}$apb_ports -min 0 [get_ports {scan_out[15]}]
 if {$MODE ne "shift"} {
     set_false_path -setup -from [get_ports scan_in*]
     set_false_path -setup -to [get_ports scan_out*]
+}
+
+# scan_en carries the scan budget against both clocks, and the SE pins and clock gates of each
+# domain are timed against their own clock. Launched against the other clock, the enable would
+# meet the 1 ns bound of the synchronized crossings below, which is meant for the logic, so those
+# pairs are bounded by one shift period instead: the tester's change must settle in both domains
+# within the cycle. Their hold is not checked, as for every crossing.
+if {$MODE eq "shift"} {
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # CROSSINGS
