@@ -171,40 +171,46 @@ Weights, with e_i the scale of layer i::
 
     w_ai = (narrow(Re x_i, e_i, 16), narrow(-Im x_i, e_i, 16))     (s16.15)
 
-The stored weight is x / 2^e_i. A weight that saturates sets the
-weight-saturation flag, which collects over the re-solves that the slot keeps.
-With every scale at 0 this is sat(Re x_i, 16) and sat(-Im x_i, 16).
+The stored weight is x / 2^e_i. With every scale at 0 this is sat(Re x_i, 16)
+and sat(-Im x_i, 16).
 
 Layer scale
 ~~~~~~~~~~~
 
 A layer whose channel is weak next to the others has weights of magnitude 1 or
-more, which the s16.15 store can't hold. For example, with |h| = 0.02 on every
-antenna of one layer, that layer orthogonal to the others and alpha near 0, the
-layer's weights reach 1.56. Each layer l therefore has a power-of-two scale
-e_l: the store holds the weights divided by 2^e_l, and the power scan, the
-balancing and egress carry 2^e_l as part of the layer's gain.
+more, which the s16.15 store can't hold. For example, with |h| = 0.045 on
+antennas 0 to 15 of one layer and 0 on the rest, that layer orthogonal to the
+others and alpha = 0, G_ll is 0.0324 (above the clamp) and the layer's weights
+reach 1.39. Each layer l therefore has a power-of-two scale e_l: the store
+holds the weights divided by 2^e_l, and the power scan, the balancing and
+egress carry 2^e_l as part of the layer's gain. Note that a weak layer whose
+G_ll falls below 1/32 is held by the factor clamp instead (|h| = 0.02 on all 32
+antennas gives G_ll = 0.0128, a clamped D and weights of 0.64).
 
 The need of a lane result v (Re x_i or -Im x_i, exact, as a 21-bit value) is the
-smallest e >= 0 with -2^(15+e) <= v < 2^(15+e). The need of layer l in a
+smallest e from 0 to 4 at which narrow(v, e, 16) does not saturate. A result at
+a rail of the s20.15 work value (Re x_i or Im x_i equal to -2^19 or 2^19 - 1)
+may have been clipped by the lane, so its need is 5. The need of layer l in a
 re-solve is the largest need of all its 1,024 results (16 subbands, 32
-antennas, I and Q), capped at 4.
+antennas, I and Q).
 
-The scales are chosen once a slot, in re-solve 0:
+Every scale is 0 at the start of a slot. After each re-solve, before any
+evaluation:
 
-1. Re-solve 0 runs with every e_l = 0.
-2. If every layer's need is 0, the scales stay 0 and the slot goes on as
-   before.
-3. Otherwise each e_l becomes the need of layer l, and re-solve 0 runs again
-   with the same alpha_0 (the scale pass). Its weights, power sums and flags
-   replace those of the first run, whose clamp and saturation flags are
-   dropped.
-4. Re-solves 1 to 3 keep the scales of re-solve 0.
+1. If a scale pass has already run in this slot, or no layer's need is above
+   its scale, the slot goes on with the evaluations.
+2. Otherwise each scale becomes the larger of itself and its layer's need,
+   capped at 4, and the same re-solve runs again with the same alpha (the scale
+   pass). Its weights, power sums and flags replace those of the run before it,
+   which is followed by no evaluation and no gain update.
 
-A weight can still saturate after this: a need above 4, a need above the kept
-scale in a later re-solve, or a result that rounds up to 2^15 at its scale.
-Such a weight sets the weight-saturation flag. The scales of the last slot are
-read in LAYER_SCALE. The scale pass runs at most once a slot.
+The scale pass runs at most once a slot, and scales never fall within a slot.
+A stored weight can still saturate: a need of 5, a need above the scale in a
+re-solve after the scale pass, or a need above 4. The weight-saturation flag is
+set by such a weight and by a streamed component that saturates (see Egress).
+It collects, like the clamp flag, over every re-solve of the slot except a run
+that a scale pass replaces. The scales of the last slot are read in
+LAYER_SCALE.
 
 Conjugation convention
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -258,11 +264,13 @@ One gain update:
        g_l = g_l - max(1, narrow(g_l * gain_step, 16, 17))
 
 These are the layers that carry at least an eighth of the worst PA's power, so
-the step follows the gradient of that PA's power, 2 g_l S_a*l 2^(2 e_l). Every layer is
-tested against the gains from before the update.
+the step follows the gradient of that PA's power, 2 g_l S_a*l 2^(2 e_l). Every
+layer is tested against the gains from before the update.
 
-The slot runs up to four re-solves. After re-solve r the controller makes up to
-eight updates, each after an evaluation, and a ninth evaluation decides. If a PA
+The slot runs up to four re-solves, and a scale pass repeats at most one of
+them. After re-solve r (after its scale pass, if one follows it) the controller
+makes up to eight updates, each after an evaluation, and a ninth evaluation
+decides. If a PA
 is still over then and r < 3, re-solve r+1 follows with alpha_(r+1); the gains
 are kept. After re-solve 3 the ninth evaluation is the first step of the
 back-off:
@@ -282,7 +290,9 @@ Egress
 
 Egress streams the stored weights of the last re-solve, in subband, layer,
 antenna-group order, each component scaled as q = narrow(g_l w 2^(e_l), 15, 16),
-which is narrow(g_l w, 15 - e_l, 16).
+which is narrow(g_l w, 15 - e_l, 16). A component whose narrowing saturates sets
+the weight-saturation flag. Such a component can occur when g_l 2^e_l |w| is 1
+or more on a PA that is under its limit, and its nulls are then lost.
 
 Stores
 ------
@@ -330,8 +340,8 @@ Slot sequence
    then 1,024 channel beats in subband, layer, antenna-group order, two beats a
    word (antennas 8g to 8g+3 first). ``s_axis_tlast`` marks beat 1,279. After the
    256th beat the factor unit starts on subband 0.
-3. Update. From the last beat, up to four re-solves with gain updates and, after
-   the fourth, the back-off, as above.
+3. Update. From the last beat, up to four re-solves with gain updates, at most
+   one scale pass, and after the fourth re-solve the back-off, as above.
 4. Egress. 1,024 beats, ``m_axis_tlast`` on the last. The block then returns to
    idle and raises the slot-done flag.
 
@@ -400,7 +410,7 @@ egress beat accepted, with ``m_axis_tready`` high (``update_cycles``).
      - 8,192, four times
    * - pipeline fill and drain of a re-solve
      - under 40, four times
-   * - scale pass (re-solve 0 again, after a factor lead-in of one subband)
+   * - scale pass (a re-solve again, after a factor lead-in of one subband)
      - under 8,800, at most once
    * - gain update (64 bank reads, two products a cycle, compare)
      - under 170, up to 32
@@ -430,7 +440,76 @@ LANES is 4. At 3 or 5 lanes a lane must take whole antennas, so the busiest of
 3 lanes takes at least 171 of the 512 antenna solves (10,944 cycles against
 ceil(32,768 / 3) = 10,923), and of 5 lanes at least 103 (6,592 against 6,554).
 Neither meets the re-solve bound, so the lane count is not chosen from the cell
-count; the cell budget is met by the lane's own area instead.
+count.
+
+Size
+~~~~
+
+The requirements' figure of about 52,000 cells is an estimate made before the
+number formats were fixed, and the first plan (62,000) counted storage at half
+its real width. The planned size is the trial synthesis at LANES = 4 (slow
+corner, flops kept by name and polarity, before scan), by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first plan
+     - planned (trial synthesis)
+     - flops
+     - why it is larger than the first plan
+   * - solve array, 4 lanes
+     - 40,000
+     - 46,601
+     - 17,859
+     - each lane keeps the 8 x 8 complex working vector (2,560 bits), eight
+       80-bit accumulators, the multiplier pipeline and the weight collector,
+       4,353 flops against 3,000
+   * - factor unit
+     - 9,000
+     - 18,850
+     - 5,918
+     - the double factor store and the C working set are 4,864 bits, and the
+       Newton steps share the complex MAC through wide multiplexers
+   * - balancing
+     - 3,000
+     - 15,027
+     - 2,446
+     - two 32 x 36 multipliers, the exact wide compare and the Leff
+       conversion, none of which the first plan counted
+   * - egress
+     - 3,000
+     - 10,327
+     - 1,145
+     - a 512-bit read register and eight 16 x 16 gain products with rounding
+   * - power scan and ingest
+     - 4,000
+     - 6,406
+     - 1,251
+     - eight squarers and a 40-bit read-modify-write a bank
+   * - registers, bridge, sequencer
+     - 3,000
+     - 7,324
+     - 2,200
+     - 43 configuration words, result registers and their read multiplexer
+   * - macro wrappers, synchronizers, top
+     - 0
+     - 2,900
+     - 1,327
+     - read-data registers of the macros
+   * - total
+     - 62,000
+     - 107,435
+     - 32,146
+     -
+
+Every ASAP7 scan flop has only an inverted output, and registers keep their
+polarity for the equivalence proofs, so most flops bring an inverter: about a
+quarter of the cells are flops and their inverters. Scan, the clock tree,
+repair buffers and taps add about a fifth after synthesis. The size bar of
+sign-off is 1.5 times the locked cell figure, and the outline is sized from
+the trial synthesis at 53% utilization (see RTL freeze). Later RTL changes are
+counted against this table in runs/.
 
 Units
 -----
@@ -499,8 +578,8 @@ store (buffer s mod 2), each holding 28 L entries and 8 reciprocals. It must
 finish a subband within 480 cycles of its buffer being released, so the array
 never waits. When it finishes subband 15 of re-solve r it starts subband 0 of
 re-solve r+1 with alpha_(r+1) at once; if no further re-solve follows, that
-work is dropped. When re-solve 0 ends with a scale pass, the work on alpha_1 is
-dropped too, and the unit starts subband 0 of re-solve 0 again with alpha_0;
+work is dropped. When re-solve r ends with a scale pass, the work on alpha_(r+1) is
+dropped too, and the unit starts subband 0 of re-solve r again with alpha_r;
 the array waits for that one subband. The first factorization starts after the 256th Gram beat, so it
 never meets an ingest write on the Gram macro.
 
@@ -563,11 +642,15 @@ with it. Synthesis gives 20,107 um2 of standard cells after the scan swap and
 13,513 um2 of macros, so 53% utilization at 1.4:1 gives::
 
     core area = (20,107 + 13,513) / 0.53 = 63,400 um2
-    core      = 298.0 x 212.8 um   (1.40 : 1)
-    die       = 302.3 x 217.1 um   (2.16 um margin on each side)
+    core      = 5,519 sites x 788 rows = 298.026 x 212.760 um   (1.40 : 1)
+    margin    = 8 rows = 2.160 um on each side
+    die       = 302.346 x 217.080 um = 65,633 um2
 
+The floorplan stage places exactly this outline, with the core's lower left
+corner at (2.160, 2.160) um, whatever netlist it is given. The floorplan check
+fails on any other die or core, or on a row off the core's site and row grid.
 After this, an RTL change needs a reason from a report, a review or a failing
-test, and the outline stays as it is.
+test, and it moves the utilization, not the outline.
 
 * Outline: a rectangle 1.4 times as wide as tall whose core gives 53%
   utilization (standard cells after the scan swap, taps and macros over the
