@@ -260,3 +260,71 @@ the changed specification alone, before the RTL was written.
      - No evaluation follows a replaced run, and both flags collect over
        every re-solve except a replaced one.
      - bit-exact bench runs; model flag tests
+
+Hand-off review
+---------------
+
+The signed-off database of the first release candidate was read as for a
+hand-off to chip integration. The findings below were then worked, and the
+block was closed and signed off again on the changed RTL and constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - HR-1
+     - SR-6 was still open: a weak layer's weights saturated in the store
+       ahead of the gains.
+     - high
+     - The layer scale (SR-6 above, LS-1 to LS-6).
+     - runs/layer_scale.rst
+   * - HR-2
+     - The constraints held scan_en at 0 in func and at 1 in shift, so its
+       path to about 32,000 scan-flop SE pins and the clock gates' SE pins
+       was timed in no mode, and nothing showed that a shift-to-capture
+       change settles in a 100 MHz cycle.
+     - medium
+     - In shift only test_mode is held. scan_en is timed against its 4.0 ns
+       budget at the shift clock into every SE pin, with hold, and the flow
+       repairs both modes together. The enable's paths launched against the
+       other clock are bounded by one shift period.
+     - sign-off timing in shift; constraint case check-scan-enable (fails
+       with the enable held, as before)
+   * - HR-3
+     - The floorplan stage sized the core from the netlist's cell area on
+       every run, so any resynthesis moved the frozen outline.
+     - medium
+     - The frozen die and core are fixed in the floorplan stage, and the
+       floorplan check compares them and reports the utilization that the
+       netlist gives.
+     - check-outline-case (fails on a changed outline); sign-off goal
+       die_area_um2
+   * - HR-4
+     - The cell count stood as a miss against the requirements' estimate of
+       about 52,000, although LANES = 4 is the only count that meets the
+       re-solve bound.
+     - low
+     - The specification gives the planned size by unit from the trial
+       synthesis, with the reason each unit is larger. Nothing was padded
+       or cut.
+     - specification, Size; sign-off size bar
+   * - HR-5
+     - From a random start the solve unit's assertions fired before its
+       synchronized reset arrived.
+     - low
+     - The assertions of every unit wait for the reset pin and its
+       synchronized reset.
+     - make random-start in CI (1, 5, 2 and 1 failed assertions on seeds 1 to
+       4 before the change, none after)
+   * - HR-6
+     - The records named no path of the signed-off database.
+     - low
+     - make path-report lists the five worst setup paths, the worst hold
+       path in each mode and the clock arrival at the clock gates and SRAMs.
+     - runs/signoff_final.rst
+
