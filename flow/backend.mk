@@ -209,11 +209,12 @@ backend-cases: $(BACKEND_BUILD)/5_4_recover.odb $(SCAN)/cells.v
 # The scan shift simulation, an hour of simulator build and run, goes beside the sign-off command,
 # which takes about 90 minutes on six cores and peaks near 20 GB.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 
 signoff: backend $(SCAN)/cells.v
 	status=0; \
 	( $(call SCAN_SHIFT,,) ) > $(SCAN)/shift.out 2>&1 & scan=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -D backend=$(BACKEND_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D backend=$(BACKEND_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	( $(call CLOCK_REPORT,,) ) || status=1; \
 	( $(call VT_MIX_RUN,,) ) || status=1; \
 	$(MAKE) --no-print-directory views-ports views-timing || status=1; \
