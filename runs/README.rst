@@ -89,7 +89,7 @@ figures of the last recorded sign-off run; ``signoff run --record`` writes it.
      - 0
      - 0 beyond stock rules
      - 36,036
-     - signoff_final.rst
+     - signoff_candidate.rst
    * - scan-enable tree repaired
      - 40ec847
      - recovered database, GDS, whole sign-off (PASS)
@@ -99,4 +99,35 @@ figures of the last recorded sign-off run; ``signoff run --record`` writes it.
      - 0
      - 0 beyond stock rules
      - 36,052
+     - signoff_candidate.rst
+   * - layer scale, placement at the frozen outline
+     - 7e33c4c
+     - detailed placement
+     - +36.4
+     - 0
+     - +18.9
+     - not routed
+     - not routed
+     - 34,952
+     - layer_scale.rst
+   * - scan_en timed in shift (RTL of 7e33c4c)
+     - 25084a6
+     - recovered database, sign-off timing only
+     - +9.2 (sign-off)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 36,782
      - signoff_final.rst
+   * - re-closed block
+     - cd701bf
+     - recovered database, GDS, views, whole sign-off
+     - +9.2 (sign-off)
+     - 0
+     - +8.1
+     - 0
+     - 0 beyond stock rules
+     - 36,782
+     - signoff_final.rst, leakage.rst
+

@@ -1,61 +1,44 @@
-Whole sign-off of the rebuilt database
-======================================
+Whole sign-off of the re-closed block
+=====================================
 
-We rebuilt the block from synthesis with the constraints of 950d0d2 and ran
-the whole sign-off twice, each run alone with six cores. The first run found
-the test-enable slews still over their limit, the second ran on the database
-repaired for them and passed. Both runs finished. The second is recorded in
-runs/signoff.csv, which ``signoff run --record`` writes.
+We rebuilt the block from synthesis on the RTL with the layer scale (7e33c4c)
+and the constraints that time scan_en in shift (25084a6), at the frozen
+outline, and ran the whole sign-off alone with six cores and ``--record``. The
+database is build/backend from commit cd701bf. A rebuild of the same stages
+with four threads in another folder gave a byte-identical DEF.
 
-First run: build/backend, flow of afb1a1c
------------------------------------------
+The first start of this run was killed by the kernel's out-of-memory handler
+after 17 minutes, at 23.5 GB, while a CI run and a timing run went beside it
+and the scan simulation compiled. The second start ran with only the scan
+simulation beside it.
 
-The database came from the flow of 950d0d2 (the bench change of afb1a1c does
-not touch the layout). The run took 86 minutes and ended::
+Verdict
+-------
 
-    OPEN  electrical   11 of 13 items passed, 2056 s
-    FAIL  slack        36 of 37 items passed, 2065 s
-            fail pending/hold/shift/*: nothing fails under the pending row olkhon_pre:slack:hold/shift/*: remove the row
-    FAIL  gatesim      20 of 21 items passed, 3954 s
-            fail pending/*: nothing fails under the pending row olkhon_pre:gatesim: remove the row
-    SIGNOFF FAIL olkhon_pre (not signed off): 25 passed; failed: gatesim, slack; open: electrical
+The run took 119 minutes and ended as below (a selection of its lines)::
 
-Shift-mode hold and the gate-level runs were clean, so only their pending rows
-failed. The slew misses were the same 36 clock-gate test-enable pins as in the
-run of signoff_whole.rst::
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  frozen       25 of 25 items passed, 806 s
+    PASS  lvs          7 of 7 items passed, 962 s
+    PASS  electrical   13 of 13 items passed, 2101 s
+    PASS  slack        36 of 36 items passed, 2116 s
+    PASS  constrained  19 of 19 items passed, 3664 s
+    PASS  ir           2 of 2 items passed, 4695 s
+    PASS  gatesim      20 of 20 items passed, 5084 s
+    PASS  drc          3 of 3 items passed, 6188 s
+    PASS  mutants      2 of 2 items passed, 6231 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 863 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS olkhon_pre: 31 passed; not applicable: antenna, levels, record
 
-    fail slew/func/SS: 36 pins over; worst u_egress.u_data_gate.u_icg/SE 0.3346 ns (at most 0.32)
+The constraints now have 14 exceptions (13 before). Besides the 1 ns bound of
+the crossings, scan_en launched against the other clock in shift is bounded by
+one shift period of 10 ns. The faults check
+planted the recovery that moves a cell, and [frozen] failed on it as it must.
 
-Cause and fix of the slew misses
---------------------------------
-
-The flow's timer computes no slew on a net that case analysis holds constant,
-and scan_en is held at 0 in func mode. repair_design therefore saw nothing to
-repair on the scan-enable tree, even with port nets included. Sign-off reads
-slews on held nets too. A BUFx2 leaf (rebuffer4) drove 23 loads and 40 fF over
-about 130 um.
-
-With the case analysis on scan_en and test_mode lifted, the flow's session
-read 335.2 ps on u_egress.u_data_gate.u_icg/SE from sign-off's own SS
-extraction, against sign-off's 334.6 ps. Commit 40ec847 lifts the holds around
-repair_design in the clock-tree and ECO stages and puts them back before timing
-repair. The rebuilt database has no slew or capacitance violator with both
-ports free.
-
-Second run: build/backend2, flow of 40ec847
--------------------------------------------
-
-The run took 86 minutes and passed every check::
-
-    PASS  lvs          7 of 7 items passed, 1144 s
-    PASS  electrical   13 of 13 items passed, 1857 s
-    PASS  slack        36 of 36 items passed, 1864 s
-    PASS  gatesim      20 of 20 items passed, 4256 s
-    PASS  drc          3 of 3 items passed, 4998 s
-    PASS  mutants      2 of 2 items passed, 5115 s
-    SIGNOFF PASS olkhon_pre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-Figures of this run:
+Figures
+-------
 
 .. list-table::
    :header-rows: 1
@@ -65,133 +48,132 @@ Figures of this run:
      - TT
      - FF
    * - setup WNS, func (ps)
-     - +11.7
-     - +151.2
-     - +218.0
+     - +9.2
+     - +146.5
+     - +205.8
    * - hold WNS, func (ps)
-     - +24.6
-     - +13.9
-     - +8.5
+     - +22.5
+     - +13.1
+     - +8.1
    * - setup WNS, shift (ps)
-     - +674.7
-     - +786.6
-     - +847.1
+     - +697.9
+     - +800.6
+     - +857.1
    * - hold WNS, shift (ps)
-     - +24.6
-     - +13.9
-     - +8.5
-   * - clk_core latency at the registers (ps)
-     - 300.1
-     - 238.6
-     - 206.2
+     - +22.5
+     - +13.1
+     - +8.1
+   * - clk_core insertion, skew (clock script, ps)
+     - 340.9, 34.4
+     - 269.1, 26.1
+     - 233.7, 25.0
+
+The previous candidate had +11.7 ps of setup and +8.5 ps of hold at the same
+corners (runs/signoff_candidate.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - placed cells, cell area
-     - 128,162, 22,539 um2 (57.2% of the core with the macros)
+   * - cells at synthesis, placed cells, cell area
+     - 112,347, 134,745, 23,270 um2 (58.3% of the core with the macros)
+   * - die, core
+     - 302.346 x 217.080 um (65,633 um2, goal 65,620 to 65,640), 298.026 x 212.760 um
    * - wire length, vias
-     - 816,858 um, 1,267,390
+     - 850,158 um, 1,319,791
    * - detailed-route violations
      - 0
    * - DRC
-     - 0 violations, 91,726 markers in 14 rules that stock blocks break too (137 of 682 windows)
+     - 0 violations, 90,542 markers in 13 rules that stock blocks break too (137 of 682 windows)
    * - LVS
      - 7 of 7 items passed (metal and vias traced to the cells' pins, SRAMs as black boxes)
    * - static IR drop
-     - 1.85% (12.9 mV) at the workload's power
+     - 1.87% (13.1 mV) at the workload's power
    * - power at TT, workload
-     - 118.9 mW, of which SRAMs 52.4 mW (estimate), clock 23.1 mW, leakage 1.45 mW
+     - 119.7 mW, of which SRAMs 52.4 mW (estimate), clock 23.1 mW, leakage 1.46 mW
+   * - leakage recovery ([frozen] figures)
+     - 11,783 cells resized, none moved, added or removed, no net rerouted
    * - coverage
-     - 99.9% of lines, 98.0% of branches
+     - 99.8% of lines, 97.9% of branches
    * - mutants caught
-     - 93.3% of all, 80.0% of control
+     - 90% of all, 85% of control
+   * - bench update cycles
+     - 40,176 in the workload run, 50,020 at most
+   * - scan shift (project script)
+     - PASS, 16 chains, 32,381 flops, 9,119 cycles
 
-What these figures rest on, as the run's notes say:
+Worst paths
+-----------
 
-* SRAM timing and power come from typical-only views, so paths through the
-  macros, power and IR drop are estimates.
-* Equivalence is not a full proof: 734 of 98,505 compare points rest on
-  20,000 random cycles, and the scan outputs were compared with scan_en at 0
-  only.
-* DRC ran on 137 of the die's 682 windows.
-* Power comes from a zero-delay run, so glitch power is left out.
-* Six mutants survived the top testbench (gram and channel read registers,
-  the factor issue term, the solve lane enable and read reset, and the factor
-  run flag). The clock-gate unit testbench (``make unit-gating-mutants``)
-  kills five. Mutant 94 drops the idle-phase term of the factor unit's issue
-  condition, which is redundant in every state after reset, since the run
-  flag and a phase other than idle are set and cleared at the same edges.
+``make path-report`` lists the paths below from the flow's timer with the
+database's own parasitics, one corner a session. Its slack reads up to 5 ps
+under sign-off's, whose extraction differs slightly.
 
-Gate-level runs from random starts
-----------------------------------
+Setup at SS in func, the five worst endpoints::
 
-The ten failing gate-level runs of the earlier whole run were not a design
-fault. Their times were in picoseconds: the beats came at 1.5 and 2.5 ns, at
-the first edges of the power-on reset, when an all-ones or random egress
-register still held tvalid and the synchronizer's second stage had not yet
-held the port. The specification allows beats in the first edges after the
-reset pin falls. The egress monitor counted them as stray, while the reset
-watch counted them as allowed late beats. The RTL reproduces them from an
-all-ones start.
-
-Commit afb1a1c leaves handshakes under a low reset pin to the reset watch and
-adds a sentence on power-on beats to the specification. All ten runs then
-passed from zero, all-ones and two random starts at RTL, and all gate-level
-runs passed in both whole runs above. The stray-beat check still fails when a
-beat arrives outside reset with no slot announced. A bench that leaves the
-first slot unannounced reports "egress beat with no slot expected" at
-12,923.5 ns in the conj run.
-
-From a random start the RTL's assertions in olkhon_solve fire at the first
-edge, before the reset has reached the unit, because their disable is the
-synchronized reset itself. The RTL runs start from zeros, and the gate-level
-runs carry no assertions, so no check sees this. It is listed, not fixed.
-
-Project checks on the signed-off database
------------------------------------------
+    slack 4.5 stages 18 u_egress.word_low[127] -> u_egress.g_part[7].product[31]
+    slack 4.9 stages 24 u_egress.word_low[52] -> u_egress.g_part[3].product[27]
+    slack 5.0 stages 19 u_balance.g_multiplier[0].digit_plus_one[11] -> u_balance.g_multiplier[0].term_sum[32]
+    slack 5.1 stages 21 u_solve.g_lane[0].u_lane.m1_carry[17] -> u_solve.g_lane[0].u_lane.product_re[44]
+    slack 5.6 stages 20 u_solve.g_lane[0].u_lane.collector[238] -> u_power_scan.g_lane[0].square_i[30]
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - result
-   * - scan shift simulation
-     - PASS: 16 chains, 32,140 flops, 9,059 cycles; chains 0 to 14 hold 2,133 or 2,134 flops, chain 15 (pclk) 138
-   * - clock insertion and skew, func and shift
-     - PASS: 333.2 / 264.1 / 228.6 ps insertion, 46.1 / 36.0 / 31.7 ps skew at SS / TT / FF
-   * - Vt mix
-     - PASS: SLVT 5.7%, LVT 7.9%, RVT 86.4%
-   * - TT cell leakage, closed and recovered
-     - 262.7 and 238.3 uW (SRAMs 1,160 uW, estimate)
-   * - four-state reset run
-     - PASS
+   * - path
+     - what limits it
+     - what we would try next
+   * - egress, two paths
+     - the gain product of a weight from the macro read register, 16 x 16
+       bits with the narrowing at 15 - e
+     - a second product stage; egress latency is free within the deadline
+   * - balancing
+     - one Booth digit row into the term sum of a 32 x 36 multiplier
+     - recode the gain square once an evaluation, outside the loop
+   * - lane
+     - the carry-save stage of the lane's complex multiply (lane accumulate
+       pipeline)
+     - move the product's last adder into the rounding stage
+   * - lane to power scan
+     - the weight collector of lane 0 straight into the squarer of the power
+       scan, across the array
+     - a register at the power scan's input; the scan has cycles to spare
 
-The scan shift simulation took 69 minutes, most of it the simulator build of
-the netlist. Its bad case (a broken chain) was seen to fail on an earlier
-database and was not run again.
+None of the five is a macro read bus, the factor broadcast or a lane
+accumulate. In the same session the worst path from a macro's read data has
++641.5 ps (the read registers sit at the channel mouths), the factor broadcast
+into the array +43.6 ps and the lanes' 40-bit accumulate +99.9 ps. The leakage
+recovery takes every path down towards the 5 ps that it keeps; the closed
+database had +30.0 ps.
 
-A rebuild of the clock tree, routing, ECO and recovery stages with eight
-threads gave DEF files identical to those of the four-thread build that was
-signed off.
+Hold at FF, the worst endpoint in each mode::
 
-Clean checkout
---------------
+    func  slack 8.2 stages 1 u_egress.gain_minus_one[8] -> u_egress.word_low[21]/SI
+    shift slack 8.2 stages 1 u_egress.gain_minus_one[8] -> u_egress.word_low[21]/SI
 
-``make signoff`` ran on a fresh clone of commit 53f26e1 with an empty home
-folder, from synthesis to GDS and views, then the sign-off command with the
-scan shift simulation beside it, then the clock, Vt-mix and four-state checks.
-It took about 90 minutes and exited 0::
+Both are scan-chain hops between neighbouring egress flops. The next step
+would be a hold margin of 10 ps in the ECO stage, at the cost of a few hundred
+delay cells. The worst hold of scan_en into an SE pin is +31.6 ps at FF.
 
-    SIGNOFF PASS olkhon_pre: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    CLOCK ss func PASS
-    VT_MIX PASS
-    SCAN PASS: 16 chains, 32140 flops, 9059 cycles
-    FOURSTATE PASS
+Clock arrival at SS (func and shift are equal)::
 
-Its setup and hold slacks (+11.7 and +8.5 ps), cell count, power and IR drop
-equal those above. The lock check had nothing to compare in the clone, since
-the locked limits are kept outside the project; in the project's own checkout
-it passed (2 of 2 items).
+    clock gates  810 pins  218.8 to 284.2 ps
+    SRAMs         13 pins  316.9 to 337.2 ps
+    registers    insertion 340.9 ps, earliest 306.5 ps, skew 34.4 ps
+
+The SRAM clock pins hang at the end of the register tree, under the macro
+band, which is why they come last. The insertion is 9 ps under the 350 ps
+limit. The next step would be a shorter trunk to the macro band, or the SRAM
+pins on a branch of their own that starts higher up the trunk.
+
+What was not run or rests on estimates
+--------------------------------------
+
+* SRAM timing and power come from typical-only views, so paths through the
+  macros, power and IR drop are estimates.
+* Equivalence is not a full proof: 724 of 99,232 compare points rest on
+  20,000 random cycles, and scan was compared with scan_en at 0 only.
+* DRC ran on 137 of the die's 682 windows.
+* Power comes from a zero-delay run, so glitch power is left out.
+* The release run (``--release`` on a fresh clone) was not run.

@@ -93,7 +93,7 @@ Causes and fixes
   that hold in shift, with the structural reason beside the exception.
 * Gatesim: not diagnosed here. The times in the messages are in picoseconds,
   not microseconds, so the beats fall in the power-on reset itself; the cause
-  and the bench fix are in signoff_final.rst.
+  and the bench fix are in signoff_candidate.rst.
 
 Both fixes are in the flow of commit 950d0d2 and have not been through a whole
 sign-off run yet.
