@@ -650,7 +650,9 @@ The floorplan stage places exactly this outline, with the core's lower left
 corner at (2.160, 2.160) um, whatever netlist it is given. The floorplan check
 fails on any other die or core, or on a row off the core's site and row grid.
 After this, an RTL change needs a reason from a report, a review or a failing
-test, and it moves the utilization, not the outline.
+test, and it moves the utilization, not the outline. The one such change so
+far is the layer scale for review case SR-6 (commit 7e33c4c), which took the
+placed utilization from 54.1% to 55.1%.
 
 * Outline: a rectangle 1.4 times as wide as tall whose core gives 53%
   utilization (standard cells after the scan swap, taps and macros over the
