@@ -184,7 +184,7 @@ Second review
      - Leff is used in every decision (same fix as DR-4).
      - model test of this case; streamed-power check in every bench run
    * - SR-6
-     - A weak layer has weights of magnitude 1 or more (|h| = 0.045 on 16
+     - A weak layer has weights of magnitude 1 or more (``|h|`` = 0.045 on 16
        antennas, orthogonal to the other layers, alpha 0, gives 1.39), which
        saturate in the s16.15 store before the gains apply and lose their
        nulls. The model clipped the same way, so bit-exact runs passed.
@@ -214,11 +214,11 @@ the changed specification alone, before the RTL was written.
      - fix
      - cover
    * - LS-1
-     - The first example (|h| = 0.02 on all 32 antennas) gives G_ll = 0.0128,
+     - The first example (``|h|`` = 0.02 on all 32 antennas) gives G_ll = 0.0128,
        below the factor clamp, so D is clamped and the weights are 0.64. A
        test built on it never reaches the scale.
      - medium
-     - The example became |h| = 0.045 on 16 antennas (G_ll = 0.0324,
+     - The example became ``|h|`` = 0.045 on 16 antennas (G_ll = 0.0324,
        weights 1.39, need 1). The clamped case is a model test.
      - slot weak_null; model test of the clamped case
    * - LS-2
@@ -235,7 +235,7 @@ the changed specification alone, before the RTL was written.
        lost.
      - medium
      - Egress saturation sets the weight-saturation flag. A gain cap that
-       would keep g 2^e |w| under 1 is not built, so such a slot streams
+       would keep g 2^e ``|w|`` under 1 is not built, so such a slot streams
        clipped weights, flagged.
      - slot weak (7 clipped components, flagged, null leakage 0.257);
        listed in README.rst

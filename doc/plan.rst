@@ -178,13 +178,13 @@ Layer scale
 ~~~~~~~~~~~
 
 A layer whose channel is weak next to the others has weights of magnitude 1 or
-more, which the s16.15 store can't hold. For example, with |h| = 0.045 on
+more, which the s16.15 store can't hold. For example, with ``|h|`` = 0.045 on
 antennas 0 to 15 of one layer and 0 on the rest, that layer orthogonal to the
 others and alpha = 0, G_ll is 0.0324 (above the clamp) and the layer's weights
 reach 1.39. Each layer l therefore has a power-of-two scale e_l: the store
 holds the weights divided by 2^e_l, and the power scan, the balancing and
 egress carry 2^e_l as part of the layer's gain. Note that a weak layer whose
-G_ll falls below 1/32 is held by the factor clamp instead (|h| = 0.02 on all 32
+G_ll falls below 1/32 is held by the factor clamp instead (``|h|`` = 0.02 on all 32
 antennas gives G_ll = 0.0128, a clamped D and weights of 0.64).
 
 The need of a lane result v (Re x_i or -Im x_i, exact, as a 21-bit value) is the
@@ -291,7 +291,7 @@ Egress
 Egress streams the stored weights of the last re-solve, in subband, layer,
 antenna-group order, each component scaled as q = narrow(g_l w 2^(e_l), 15, 16),
 which is narrow(g_l w, 15 - e_l, 16). A component whose narrowing saturates sets
-the weight-saturation flag. Such a component can occur when g_l 2^e_l |w| is 1
+the weight-saturation flag. Such a component can occur when g_l 2^e_l ``|w|`` is 1
 or more on a PA that is under its limit, and its nulls are then lost.
 
 Stores

@@ -50,7 +50,7 @@ layer is orthogonal to the others and every one of its weights is 1.39, so the
 clipping shrinks the whole column evenly. weak_phases is the slot that shows
 lost nulls.
 
-The ``weak`` slot keeps gains near 2, so g 2^e |w| passes 1 for a few
+The ``weak`` slot keeps gains near 2, so g 2^e ``|w|`` passes 1 for a few
 components and egress saturates them. The specification flags this (STATUS bit
 4) and the zero-forcing comparison takes the egress range as specified. A gain
 cap that would prevent it is not built (review finding LS-3); it stays an open
