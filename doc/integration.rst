@@ -21,9 +21,10 @@ they change only with the database.
 Views
 -----
 
-The text views are committed in views/. The GDS, the two netlists and the SPEF
-are too large to commit, so views/ holds only their sha256 sums, and we hand
-over the files that match them. ``make views`` writes every
+The views in views/ are those of release 1.0 (commit 682b3b9), which a fresh
+clone rebuilt byte for byte in its release run. The text views are committed.
+The GDS, the two netlists and the SPEF are too large to commit, so views/ holds
+only their sha256 sums, and we hand over the files that match them. ``make views`` writes every
 view from the recovered database into the build folder, and ``make
 views-commit`` copies the text views and the sums into views/.
 

@@ -130,4 +130,13 @@ figures of the last recorded sign-off run; ``signoff run --record`` writes it.
      - 0 beyond stock rules
      - 36,782
      - signoff_final.rst, leakage.rst
-
+   * - release 1.0, fresh clone, two runs
+     - 682b3b9
+     - recovered database, GDS, views, whole sign-off with --release
+     - +9.2 (sign-off)
+     - 0
+     - +8.1
+     - 0
+     - 0 beyond stock rules
+     - 36,782
+     - release_1_0.rst

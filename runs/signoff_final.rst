@@ -176,4 +176,5 @@ What was not run or rests on estimates
   20,000 random cycles, and scan was compared with scan_en at 0 only.
 * DRC ran on 137 of the die's 682 windows.
 * Power comes from a zero-delay run, so glitch power is left out.
-* The release run (``--release`` on a fresh clone) was not run.
+* The release run (``--release`` on a fresh clone) was not part of this
+  record. It followed on commit 682b3b9 (release_1_0.rst).
