@@ -234,11 +234,14 @@ the changed specification alone, before the RTL was written.
        streamed component clips at egress without a flag, and the nulls are
        lost.
      - medium
-     - Egress saturation sets the weight-saturation flag. A gain cap that
-       would keep g 2^e ``|w|`` under 1 is not built, so such a slot streams
-       clipped weights, flagged.
-     - slot weak (7 clipped components, flagged, null leakage 0.257);
-       listed in README.rst
+     - Release 1.0: egress saturation sets the weight-saturation flag, and
+       such a slot streams clipped weights, flagged. Release 1.1 adds the
+       rail test as an ECO (specification, Balancing): a layer with
+       g_l M_l 2^e_l at or above (2^16 - 1) 2^14 holds the evaluation over,
+       so no streamed component saturates.
+     - slots weak (7 clipped components and null leakage 0.257 on release
+       1.0, none and 0.0011 on 1.1) and rail (4 clipped, 0.2399 on release
+       1.0 as rail_clipped); runs/eco_rail.rst
    * - LS-4
      - A weight can grow in a later re-solve as alpha releases the clamp, and
        a scale fixed in re-solve 0 clips it again.
@@ -327,4 +330,74 @@ block was closed and signed off again on the changed RTL and constraints.
      - make path-report lists the five worst setup paths, the worst hold
        path in each mode and the clock arrival at the clock gates and SRAMs.
      - runs/signoff_final.rst
+
+Review of the rail test
+-----------------------
+
+The rail test for LS-3 changed the Balancing, Egress and Cycle budget sections
+of the specification after release 1.0. The changed specification was
+reviewed against the requirements and that specification alone, before the
+RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - RL-1
+     - A back-off held over only by the rail lowered every layer. With
+       GAIN_STEP 0 and a stored -32,768 at scale 4 on layer 7, layers 0 to 6
+       lost 24 dB that no PA needed.
+     - high
+     - With no PA over, a back-off step lowers only the layers at the rail.
+     - slot rail (two rail-only back-off steps); model test of the rail-only
+       back-off; unit bench of the balancing
+   * - RL-2
+     - A ninth evaluation over only at the rail started re-solve r+1, so a
+       slot with no PA over ended with 33 times alpha0 and 16,384 more cycles,
+       losing null depth on every layer.
+     - medium
+     - The rail alone never starts a re-solve. Such an evaluation starts the
+       back-off, which then lowers only the layers at the rail.
+     - slot rail (one re-solve, eight rail updates, then the back-off); model
+       tests
+   * - RL-3
+     - The text said that the rail can only end a slot with lower gains. With
+       two layers on one over PA, a rail step on layer 0 leaves layer 1 at
+       30,720 where it would have ended at 28,800.
+     - low
+     - The text now says that no gain is ever raised, and that a final gain
+       can still end higher than without the rail.
+     - specification text
+   * - RL-4
+     - The test is exact only for positive components. A stored -32,768 at
+       gain 1.0 and scale 0 is at the rail, though it streams as -32,768
+       without clipping.
+     - low
+     - Kept, since it errs on the safe side. The text states the 2^15 by
+       which the test is early for negative components.
+     - model tests of the threshold at both signs and every scale
+   * - RL-5
+     - The text did not say when the peak starts afresh, and a peak kept over
+       the slot gives another GAIN_FINAL and UPDATE_COUNT.
+     - low
+     - The peak starts with the first weight of its layer in subband 0 of
+       every re-solve and scale pass.
+     - model test of a scale pass replacing the peaks; bit-exact bench runs
+   * - RL-6
+     - The cycle budget left out the four deciding evaluations: the worst
+       case is 58,052 cycles, not about 57,500.
+     - low
+     - The budget counts them: about 58,100 cycles, a margin of 18%.
+     - specification; update_cycles in every bench run
+   * - RL-7
+     - RTL freeze still named the layer scale as the only change since the
+       freeze, and did not say that the rail test is an ECO.
+     - low
+     - RTL freeze names the rail test, its patch and its configuration.
+     - specification text
 

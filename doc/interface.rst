@@ -205,7 +205,8 @@ A write to STATUS clears the flags whose bits are 1 (write one to clear).
      - ro, w1c
      - 0
      - sticky flags: 0 slot done, 1 framing error, 2 overrun, 3 factor clamp,
-       4 weight saturation, 5 back-off used; bit 8 busy (not sticky)
+       4 weight saturation (a stored weight saturated; no streamed component
+       saturates), 5 back-off used; bit 8 busy (not sticky)
    * - 0x00C
      - ALPHA
      - rw
@@ -256,12 +257,13 @@ A write to STATUS clears the flags whose bits are 1 (write one to clear).
      - UPDATE_COUNT
      - ro
      - 0
-     - gain updates in the last slot
+     - gain updates in the last slot, those made for a layer at the rail
+       included
    * - 0x110
      - BACKOFF_STEPS
      - ro
      - 0
-     - back-off steps in the last slot
+     - back-off steps in the last slot (at most 54)
    * - 0x114
      - ALPHA_FINAL
      - ro

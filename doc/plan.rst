@@ -207,7 +207,8 @@ evaluation:
 The scale pass runs at most once a slot, and scales never fall within a slot.
 A stored weight can still saturate: a need of 5, a need above the scale in a
 re-solve after the scale pass, or a need above 4. The weight-saturation flag is
-set by such a weight and by a streamed component that saturates (see Egress).
+set by such a weight and by a streamed component that saturates, which the rail
+test of the balancing prevents (see Egress).
 It collects, like the clamp flag, over every re-solve of the slot except a run
 that a scale pass replaces. The scales of the last slot are read in
 LAYER_SCALE.
@@ -253,46 +254,83 @@ Leff, so the bound holds whether or not a back-off is needed. A PA is over when:
 evaluated exactly (80 bits). The product g_l^2 S_al is shifted left by 2 e_l,
 so the scale costs no multiplier.
 
+A PA under its limit can still stream a clipped component, since the limit
+bounds a PA's sum and not its largest weight. The controller therefore also
+keeps every layer's streamed components inside the 16-bit range. As the weights
+of a re-solve are written, it keeps the peak M_l of each layer, the largest
+magnitude of the real and imaginary parts of all 512 stored weights of layer l
+(``|-32768|`` counts as 32,768). The peak starts afresh with the first weight of
+the layer in subband 0 of every re-solve, so a scale pass replaces the peaks
+with its own, as it does the sums. A layer is at the rail when::
+
+    g_l * M_l * 2^(e_l)  >=  (2^16 - 1) * 2^14
+
+For a positive component this is exactly the case in which
+narrow(g_l M_l, 15 - e_l, 16) saturates. A negative one saturates only from
+(2^16 + 1) 2^14, so for it the test is early by up to 2^15 (a stored -32,768 at
+gain 1.0 and scale 0 is at the rail, although it would stream as -32,768). A
+layer under the rail therefore streams every component with ``|q|`` <= 32,767.
+The test is made for all eight layers in every evaluation, with the gains of
+that evaluation, and the evaluation is over when a PA is over or a layer is at
+the rail.
+
 One gain update:
 
-1. Evaluate E_a for all 32 PAs. If no PA is over, balancing ends.
-2. Pick the worst PA a*, the one with the largest E_a - Leff_a 2^30 (the lowest
-   index on a tie).
-3. For every layer l with g_l > 0 and 8 g_l^2 S_a*l 2^(2 e_l) >= E_a*, lower the
-   gain::
+1. Evaluate E_a for all 32 PAs and test every layer against the rail. If no PA
+   is over and no layer is at the rail, balancing ends.
+2. If a PA is over, pick the worst PA a*, the one with the largest
+   E_a - Leff_a 2^30 (the lowest index on a tie).
+3. Lower the gain of every layer l with g_l > 0 that is at the rail, or, when a
+   PA is over, that has 8 g_l^2 S_a*l 2^(2 e_l) >= E_a*::
 
        g_l = g_l - max(1, narrow(g_l * gain_step, 16, 17))
 
-These are the layers that carry at least an eighth of the worst PA's power, so
-the step follows the gradient of that PA's power, 2 g_l S_a*l 2^(2 e_l). Every
-layer is tested against the gains from before the update.
+The second kind are the layers that carry at least an eighth of the worst PA's
+power, so the step follows the gradient of that PA's power,
+2 g_l S_a*l 2^(2 e_l). Every layer is tested against the gains from before the
+update. An update made for the rail alone counts as an update like any other.
 
 The slot runs up to four re-solves, and a scale pass repeats at most one of
 them. After re-solve r (after its scale pass, if one follows it) the controller
 makes up to eight updates, each after an evaluation, and a ninth evaluation
-decides. If a PA
-is still over then and r < 3, re-solve r+1 follows with alpha_(r+1); the gains
-are kept. After re-solve 3 the ninth evaluation is the first step of the
-back-off:
+decides. If a PA is still over
+then and r < 3, re-solve r+1 follows with alpha_(r+1); the gains are kept. After
+re-solve 3, or after any re-solve whose ninth evaluation only the rail holds
+over, the ninth evaluation is the first step of the back-off. A larger alpha
+would cost every layer nulls that the rail does not need, so the rail alone
+never starts a re-solve.
 
-1. Evaluate. If no PA is over, balancing ends.
+1. Evaluate. If no PA is over and no layer is at the rail, balancing ends.
 2. If any PA has E_a > 4 Leff_a 2^30, every gain becomes narrow(g_l, 1, 17).
-   Otherwise every non-zero gain becomes g_l - max(1, narrow(g_l, 4, 17)).
+   Otherwise, if a PA is over, every non-zero gain becomes
+   g_l - max(1, narrow(g_l, 4, 17)). If no PA is over, only the layers at the
+   rail take that step.
 3. Repeat.
 
-Gains of zero pass every limit, so the back-off ends, in at most about 40 steps.
-UPDATE_COUNT counts gain updates, BACKOFF_STEPS the back-off steps that changed
-the gains, and the back-off flag is set when there was at least one. The final
-gains are kept in GAIN_FINAL_l.
+Gains of zero pass every limit and are never at the rail, so the back-off ends.
+No peak and scale can ask for more than 54 rail steps: a stored -32,768 at
+scale 4 under a gain of 65,535 reaches 2,010, under 2,048, after 54. With its
+real power sums such a PA is far over its limit, so halving steps end that
+back-off sooner. A PA limit alone takes at most about 40. UPDATE_COUNT counts gain updates,
+BACKOFF_STEPS the back-off steps that changed the gains, and the back-off flag is
+set when there was at least one. The final gains are kept in GAIN_FINAL_l.
+
+Balancing ends only on an evaluation that finds no PA over and no layer at the
+rail, so the PA-limit guarantee above holds as before, and no streamed
+component saturates. No gain is ever raised. A layer's final gain can still
+end higher than without the rail, since a rail step changes which layers the
+later updates lower.
 
 Egress
 ------
 
 Egress streams the stored weights of the last re-solve, in subband, layer,
 antenna-group order, each component scaled as q = narrow(g_l w 2^(e_l), 15, 16),
-which is narrow(g_l w, 15 - e_l, 16). A component whose narrowing saturates sets
-the weight-saturation flag. Such a component can occur when g_l 2^e_l ``|w|`` is 1
-or more on a PA that is under its limit, and its nulls are then lost.
+which is narrow(g_l w, 15 - e_l, 16). The rail test keeps every component
+inside the range, so egress saturates none. A component whose narrowing
+saturates would still set the weight-saturation flag, which is therefore set
+only by a stored weight that saturated (Layer scale). Such a weight streams as
+stored, scaled by a gain that keeps it under the rail.
 
 Stores
 ------
@@ -412,18 +450,21 @@ egress beat accepted, with ``m_axis_tready`` high (``update_cycles``).
      - under 40, four times
    * - scale pass (a re-solve again, after a factor lead-in of one subband)
      - under 8,800, at most once
-   * - gain update (64 bank reads, two products a cycle, compare)
-     - under 170, up to 32
+   * - evaluation and gain update (64 bank reads, two products a cycle,
+       compare)
+     - under 170, up to 32 updates and 4 deciding evaluations
    * - back-off
-     - under 170 a step, about 40 steps
+     - under 170 a step, at most 54 steps
    * - egress
      - 1,024 and the read pipeline
    * - worst case
-     - about 55,000
+     - about 58,100
 
-The margin of about 22% is kept for pipeline stages added in timing closure.
+The margin of about 18% is kept for pipeline stages added in timing closure.
+The rail test adds no cycle to an evaluation or a re-solve, only the updates
+and back-off steps that it asks for.
 The evaluations run at two products a cycle, half the rate of the four banks,
-which costs about 5,000 cycles in the worst case and saves two of the four
+which costs about 5,800 cycles in the worst case and saves two of the four
 32 x 36 multipliers.
 
 The re-solve issue window runs from the first to the last cycle in which the
@@ -535,6 +576,9 @@ Units
    * - balancing
      - olkhon_balance
      - Leff, evaluations, gain updates, back-off
+   * - rail test
+     - olkhon_rail, in olkhon_balance
+     - layer peaks from the power stream, rail test in each evaluation
    * - egress
      - olkhon_egress
      - weight reads, gain products, output stage
@@ -653,6 +697,11 @@ After this, an RTL change needs a reason from a report, a review or a failing
 test, and it moves the utilization, not the outline. The one such change so
 far is the layer scale for review case SR-6 (commit 7e33c4c), which took the
 placed utilization from 54.1% to 55.1%.
+
+The rail test (review case LS-3) came after release 1.0 and is an ECO. Its RTL
+and test changes are a patch in eco/ that make applies to a copy of the
+source, and its cells are added to the released database by a scripted stage,
+with a sign-off configuration of its own (runs/eco_rail.rst).
 
 * Outline: a rectangle 1.4 times as wide as tall whose core gives 53%
   utilization (standard cells after the scan swap, taps and macros over the
