@@ -33,8 +33,9 @@ endef
 # FOUR-STATE RESET RUN
 # This file is included first, so the rule is kept from becoming make's default goal.
 .PHONY: fourstate
+FOURSTATE_ROOT ?= .
 fourstate:
-	tools/fourstate.sh
+	tools/fourstate.sh $(FOURSTATE_ROOT)
 
 # RANDOM START STATE
 # One slot of the top bench with the block's flops and memories drawn at random, in two
@@ -63,3 +64,13 @@ random-start:
 	done; \
 	exit $$status
 .DEFAULT_GOAL :=
+
+# ECO CELLS
+# Synthesis of the cells that an ECO adds to a released layout, RVT alone:
+# SYNTHESIZE_ECO_CELLS,top,files,constraints,output folder. The folder gets eco_cells.v.
+define SYNTHESIZE_ECO_CELLS
+SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+    SYNTH_THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
+    $(SYNTH) tools/synth_eco.tcl > $(4)/eco_cells.log 2>&1 || (tail -30 $(4)/eco_cells.log; exit 1)
+grep -E "FLOW-040|PROOF-001" $(4)/eco_cells.log
+endef
