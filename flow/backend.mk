@@ -3,9 +3,11 @@ BACKEND_PLACED ?= $(FLOW_BUILD)/4_3_detail_place.odb
 BACKEND_LOAD := flow/load_corners.tcl $(FLOW_SDC)
 PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_OUT ?= build/signoff/full
+# The database that GDS, picture, views and the project's checks are made from; an ECO names its own.
+FINAL_STAGE ?= 5_4_recover
 
 .PHONY: cts route eco recover leakage gds picture views backend clock-report path-report vt-mix scan-shift \
-    backend-cases signoff
+    backend-cases signoff signoff-run
 
 $(BACKEND_BUILD):
 	mkdir -p $@
@@ -31,8 +33,8 @@ $(eval $(call BACKEND_INPUTS,5_1_cts,$(BACKEND_LOAD) flow/cts.tcl $(BACKEND_PLAC
 $(eval $(call BACKEND_INPUTS,5_2_route,$(BACKEND_LOAD) flow/route.tcl $(BACKEND_BUILD)/5_1_cts.odb))
 $(eval $(call BACKEND_INPUTS,5_3_eco,$(BACKEND_LOAD) flow/eco.tcl $(BACKEND_BUILD)/5_2_route.odb))
 $(eval $(call BACKEND_INPUTS,5_4_recover,$(BACKEND_LOAD) flow/recover.tcl scripts/vt_mix.tcl $(BACKEND_BUILD)/5_3_eco.odb))
-$(eval $(call BACKEND_INPUTS,gds,flow/gds.py $(BACKEND_BUILD)/5_4_recover.odb))
-$(eval $(call BACKEND_INPUTS,picture,flow/picture.tcl $(BACKEND_BUILD)/5_4_recover.odb))
+$(eval $(call BACKEND_INPUTS,gds,flow/gds.py $(BACKEND_BUILD)/$(FINAL_STAGE).odb))
+$(eval $(call BACKEND_INPUTS,picture,scripts/layout_picture.py $(BACKEND_BUILD)/$(FINAL_STAGE).odb))
 
 # STAGES
 $(BACKEND_BUILD)/5_1_cts.odb: $(BACKEND_BUILD)/5_1_cts.inputs
@@ -107,15 +109,19 @@ GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 BACKEND_GDS := $(BACKEND_BUILD)/olkhon_pre.gds
 
 $(BACKEND_GDS): $(BACKEND_BUILD)/gds.inputs
-	$(PYTHON_EXE) flow/gds.py --def $(BACKEND_BUILD)/5_4_recover.def --top olkhon_pre \
+	$(PYTHON_EXE) flow/gds.py --def $(BACKEND_BUILD)/$(FINAL_STAGE).def --top olkhon_pre \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
 	    --allow-empty 'fake.*' --out $@ > $(BACKEND_BUILD)/gds.log 2>&1 || (tail -20 $(BACKEND_BUILD)/gds.log; exit 1)
 
 gds: $(BACKEND_GDS)
 
+# The placement with every macro labelled; routing is left out, so that the cells show.
+PICTURE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+PICTURE_HIGHLIGHT ?=
 $(BACKEND_BUILD)/layout.png: $(BACKEND_BUILD)/picture.inputs
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BACKEND_BUILD)/5_4_recover.def PICTURE_OUT=$@ \
-	    openroad -no_init -exit flow/picture.tcl > $(BACKEND_BUILD)/picture.log 2>&1 || (tail -20 $(BACKEND_BUILD)/picture.log; exit 1)
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(BACKEND_BUILD)/$(FINAL_STAGE).def --lef $(PICTURE_LEFS) --out $@ \
+	    > $(BACKEND_BUILD)/picture.log 2>&1 || (tail -20 $(BACKEND_BUILD)/picture.log; exit 1)
 
 picture: $(BACKEND_BUILD)/layout.png
 
@@ -130,33 +136,33 @@ CLOCK_MODES := func shift
 
 define CLOCK_REPORT
 failed=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
-    CLOCK_DB=$(BACKEND_BUILD)/5_4_recover.odb CLOCK_SPEF=$(BACKEND_BUILD)/5_4_recover.spef CLOCK_EDIT=$(1) MODE=$$mode \
+    CLOCK_DB=$(BACKEND_BUILD)/$(FINAL_STAGE).odb CLOCK_SPEF=$(BACKEND_BUILD)/$(FINAL_STAGE).spef CLOCK_EDIT=$(1) MODE=$$mode \
     $(call BACKEND_STAGE,scripts/clock_report.tcl,clock_$$corner$$mode$(2),$$corner) > /dev/null || failed=1; \
     grep "^CLOCK" $(BACKEND_BUILD)/clock_$$corner$$mode$(2).log; done; done; exit $$failed
 endef
 
-clock-report: $(BACKEND_BUILD)/5_4_recover.odb
+clock-report: $(BACKEND_BUILD)/$(FINAL_STAGE).odb
 	$(call CLOCK_REPORT,,)
 
 # WORST PATHS FOR THE RUN RECORD
 # The five worst setup paths at SS in func, the worst hold path at FF in each mode, and the clock
 # arrival at the clock gates and SRAMs at SS, with the database's own SPEF.
 define PATH_RUN
-PATH_DB=$(BACKEND_BUILD)/5_4_recover.odb PATH_SPEF=$(BACKEND_BUILD)/5_4_recover.spef MODE=$(2) $(3) \
+PATH_DB=$(BACKEND_BUILD)/$(FINAL_STAGE).odb PATH_SPEF=$(BACKEND_BUILD)/$(FINAL_STAGE).spef MODE=$(2) $(3) \
     $(call BACKEND_STAGE,scripts/path_report.tcl,paths_$(1)$(2),$(1)) > /dev/null || exit 1; \
     grep -E "^(PATH|LATENCY)" $(BACKEND_BUILD)/paths_$(1)$(2).log
 endef
 
-path-report: $(BACKEND_BUILD)/5_4_recover.odb
+path-report: $(BACKEND_BUILD)/$(FINAL_STAGE).odb
 	$(call PATH_RUN,ss,func,PATH_LATENCY=1 PATH_HOLD_COUNT=0)
 	$(call PATH_RUN,ff,func,PATH_SETUP_COUNT=0)
 	$(call PATH_RUN,ff,shift,PATH_SETUP_COUNT=0)
 
-VT_MIX_RUN = VT_MIX_DB=$(BACKEND_BUILD)/5_4_recover.odb VT_MIX_EDIT=$(1) \
+VT_MIX_RUN = VT_MIX_DB=$(BACKEND_BUILD)/$(FINAL_STAGE).odb VT_MIX_EDIT=$(1) \
     $(call RUN_STAGE,scripts/vt_mix.tcl,$(FLOW_TO_ROOT)/$(BACKEND_BUILD)/vt_mix$(2)) > /dev/null; \
     status=$$?; grep "^VT_MIX" $(BACKEND_BUILD)/vt_mix$(2).log; exit $$status
 
-vt-mix: $(BACKEND_BUILD)/5_4_recover.odb
+vt-mix: $(BACKEND_BUILD)/$(FINAL_STAGE).odb
 	$(call VT_MIX_RUN,,)
 
 # SCAN SHIFT SIMULATION
@@ -182,7 +188,7 @@ SCAN_JOBS ?= 4
 # The stream runs a quarter of the flop count plus 1,024 cycles, over twice the longest of the 15
 # balanced chains, so that each chain's length can be found from it.
 define SCAN_SHIFT
-SCAN_DB=$(BACKEND_BUILD)/5_4_recover.odb SCAN_NETLIST=$(SCAN)/netlist$(2).v SCAN_EDIT=$(1) \
+SCAN_DB=$(BACKEND_BUILD)/$(FINAL_STAGE).odb SCAN_NETLIST=$(SCAN)/netlist$(2).v SCAN_EDIT=$(1) \
     $(call RUN_STAGE,scripts/scan_netlist.tcl,$(FLOW_TO_ROOT)/$(SCAN)/netlist$(2)) && \
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-initial unique --x-assign unique \
     -j $(SCAN_JOBS) --top-module scan_shift_tb -Mdir $(SCAN)/obj$(2) scripts/scan_shift_tb.sv $(SCAN)/netlist$(2).v \
@@ -192,11 +198,11 @@ $(SCAN)/obj$(2)/Vscan_shift_tb +verilator+rand+reset+2 +flops=$$flops +cycles=$$
     status=$$?; grep "^SCAN" $(SCAN)/sim$(2).log; exit $$status
 endef
 
-scan-shift: $(BACKEND_BUILD)/5_4_recover.odb $(SCAN)/cells.v
+scan-shift: $(BACKEND_BUILD)/$(FINAL_STAGE).odb $(SCAN)/cells.v
 	$(call SCAN_SHIFT,,)
 
 # Every check must fail on its bad case; this target fails if one passes.
-backend-cases: $(BACKEND_BUILD)/5_4_recover.odb $(SCAN)/cells.v
+backend-cases: $(BACKEND_BUILD)/$(FINAL_STAGE).odb $(SCAN)/cells.v
 	! ( $(call CLOCK_REPORT,tests/cases/clock_late_sram.tcl,_late_sram) )
 	! ( $(call CLOCK_REPORT,tests/cases/clock_slew_limit.tcl,_slew_limit) )
 	! ( $(call VT_MIX_RUN,tests/cases/vt_mix_slvt_heavy.tcl,_slvt_heavy) )
@@ -212,6 +218,10 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
 signoff: backend $(SCAN)/cells.v
+	$(MAKE) --no-print-directory signoff-run
+
+# The command and the checks alone, on the database that BACKEND_BUILD and FINAL_STAGE name.
+signoff-run: $(SCAN)/cells.v
 	status=0; \
 	( $(call SCAN_SHIFT,,) ) > $(SCAN)/shift.out 2>&1 & scan=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D backend=$(BACKEND_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \

@@ -11,7 +11,10 @@ VIEWS_OUT ?= views
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
 VIEWS_TEXT := olkhon_pre.lef $(VIEWS_CORNERS:%=olkhon_pre_%.lib) $(VIEWS_MODES:%=olkhon_pre_%.sdc)
-VIEWS_LARGE := olkhon_pre.gds olkhon_pre.v olkhon_pre_physical.v olkhon_pre.spef
+# An ECO's hand-off names the SPEF of each corner that sign-off times (VIEWS_SPEF_CORNERS).
+VIEWS_SPEF_CORNERS ?=
+VIEWS_LARGE := olkhon_pre.gds olkhon_pre.v olkhon_pre_physical.v olkhon_pre.spef \
+    $(VIEWS_SPEF_CORNERS:%=olkhon_pre_%.spef)
 VIEWS_SUMS := olkhon_pre.sha256
 
 .PHONY: views views-commit views-ports views-timing views-cases
@@ -22,15 +25,15 @@ $(VIEWS_BUILD):
 # One session of flow/views.tcl: VIEWS_STAGE,log name,settings. As in the layout stages, the log
 # path is given from the placement folder, where the stage command writes it.
 define VIEWS_STAGE
-BACKEND_BUILD=$(BACKEND_BUILD) BACKEND_PLACED=$(BACKEND_PLACED) VIEWS_BUILD=$(VIEWS_BUILD) $(2) \
+BACKEND_BUILD=$(BACKEND_BUILD) BACKEND_PLACED=$(BACKEND_PLACED) VIEWS_BUILD=$(VIEWS_BUILD) FINAL_STAGE=$(FINAL_STAGE) $(2) \
     $(call RUN_STAGE,flow/views.tcl,$(FLOW_TO_ROOT)/$(VIEWS_BUILD)/$(1))
 endef
 
 # The sessions run again only when the sha256 sums of their inputs change.
-VIEWS_INPUTS := $(BACKEND_LOAD) flow/views.tcl $(BACKEND_BUILD)/5_4_recover.odb
+VIEWS_INPUTS := $(BACKEND_LOAD) flow/views.tcl $(BACKEND_BUILD)/$(FINAL_STAGE).odb
 
 $(VIEWS_BUILD)/views.inputs: $(VIEWS_INPUTS) FORCE | $(VIEWS_BUILD)
-	@sha256sum $(VIEWS_INPUTS) $(BACKEND_BUILD)/5_4_recover.spef > $@.new
+	@sha256sum $(VIEWS_INPUTS) $(BACKEND_BUILD)/$(FINAL_STAGE).spef > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # CONSTRAINTS, ABSTRACT AND NETLISTS
@@ -51,7 +54,12 @@ $(VIEWS_BUILD)/olkhon_pre.gds: $(BACKEND_GDS) | $(VIEWS_BUILD)
 	cp $< $@
 
 $(VIEWS_BUILD)/olkhon_pre.spef: $(VIEWS_BUILD)/views.inputs
-	cp $(BACKEND_BUILD)/5_4_recover.spef $@
+	cp $(BACKEND_BUILD)/$(FINAL_STAGE).spef $@
+
+# Sign-off extracts with the same rules at the slow (max RC), typical and fast (min RC) corners,
+# so each corner's file is this extraction and their sums are equal.
+$(VIEWS_BUILD)/olkhon_pre_%.spef: $(VIEWS_BUILD)/olkhon_pre.spef
+	cp $< $@
 
 $(VIEWS_BUILD)/$(VIEWS_SUMS): $(VIEWS_LARGE:%=$(VIEWS_BUILD)/%)
 	cd $(VIEWS_BUILD) && sha256sum $(VIEWS_LARGE) > $(VIEWS_SUMS)
@@ -94,7 +102,7 @@ $(VIEWS_CHECK)/arcs_%.measured: $(VIEWS_BUILD)/olkhon_pre_%.lib $(VIEWS_BUILD)/v
     scripts/liberty_reader.py scripts/view_timing.tcl
 	mkdir -p $(VIEWS_CHECK)
 	python3 scripts/view_arcs.py points $(VIEWS_ARC_ARGS) --liberty $< --points $(VIEWS_CHECK)/arcs_$*.points
-	BACKEND_BUILD=$(BACKEND_BUILD) BACKEND_PLACED=$(BACKEND_PLACED) CORNERS=$* \
+	BACKEND_BUILD=$(BACKEND_BUILD) BACKEND_PLACED=$(BACKEND_PLACED) CORNERS=$* FINAL_STAGE=$(FINAL_STAGE) \
 	    VIEWS_POINTS=$(VIEWS_CHECK)/arcs_$*.points VIEWS_MEASURED=$@.new \
 	    $(call RUN_STAGE,scripts/view_timing.tcl,$(FLOW_TO_ROOT)/$(VIEWS_CHECK)/arcs_$*)
 	mv $@.new $@

@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] load_corners.tcl]
 
 set views $::env(VIEWS_BUILD)
 set write $::env(VIEWS_WRITE)
-read_db $backend/5_4_recover.odb
+set final [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "5_4_recover"}]
+read_db $backend/$final.odb
 set block [ord::get_db_block]
 
 # The writers open each file with comments that name the tool, its build and the libraries read.
@@ -47,7 +48,7 @@ if {$write eq "constraints"} {
     # Every corner is loaded, so that each port budget names the register nearest the mean clock
     # arrival at all three, and the timer writes the constraints out as plain SDC.
     foreach corner $corners {
-        read_spef -corner $corner $backend/5_4_recover.spef
+        read_spef -corner $corner $backend/$final.spef
     }
     set ::clock_tree_built 1
     set ::MODE $::env(MODE)
@@ -97,7 +98,7 @@ if {$write eq "timing"} {
     # One corner a session, or the fast view would take the slow clock-to-output.
     set corner [lindex $corners 0]
     read_sdc $views/liberty/olkhon_pre_func.sdc
-    read_spef $backend/5_4_recover.spef
+    read_spef $backend/$final.spef
     write_timing_model -corner $corner -library_name olkhon_pre_$corner $views/olkhon_pre_$corner.lib
     drop_comments $views/olkhon_pre_$corner.lib {^\s*/\*.*\*/\s*$}
 }

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] .. flow load_corners.tcl]
 
-read_db $backend/5_4_recover.odb
-read_spef $backend/5_4_recover.spef
+set final [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "5_4_recover"}]
+read_db $backend/$final.odb
+read_spef $backend/$final.spef
 
 # CONSTRAINTS
 # The functional constraints as the layout was signed off, less the driving cells: each point sets
