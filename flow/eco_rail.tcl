@@ -266,27 +266,33 @@ proc legalize_new {} {
 legalize_new
 
 # CLOCK
-# New flops get leaf buffers of their own, as the tree builder made them (BUFx6f, up to 16
-# sinks), so that no released leaf gains load and no released flop's clock moves. Flops are
-# grouped by place, and each group's buffer stands beside the nearest released leaf buffer, on
-# its branch net, so that the branch gains one pin and no wire. That leaf must clock its sinks
-# between 310 and 335 ps, and a branch takes at most two new leaves: the new flops then see one
-# another and their released neighbours within about 25 ps, and stay off the branches near the
-# 350 ps insertion limit. Arrivals are the released tree's at the slow corner, from its own parasitics.
+# New flops get leaf buffers of their own (BUFx6f, as the tree builder's leaves, up to 12 sinks),
+# so that no released leaf gains load and no released flop's clock moves. Flops are grouped by
+# place. Each group's buffer hangs on a branch net beside one of its released leaf buffers, so
+# that the branch gains one pin and no wire, and the new leaf's wire runs to the group. The branch
+# is the one whose leaf sinks' arrival plus 0.4 ps a micron to the group is least, among leaves
+# that clock flops between 310 and 335 ps, at most three new leaves a branch. That keeps the new sinks
+# under the 350 ps insertion limit and off its longest branches. Arrivals are the released tree's
+# at the slow corner, from its own parasitics.
 set leaf_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 set branches [dict create]
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_*_clock_tap [$inst getName]]} continue
     set sink ""
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { set sink [$iterm getInst]; break }
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set sink [$iterm getInst]
+            break
+        }
     }
     if {$sink eq ""} continue
     set arrival [get_property [get_pins [$sink getName]/CLK] arrival_max_rise]
     if {$arrival < 310.0 || $arrival > 335.0} continue
-    dict set branches [$inst getName] [list [[$inst findITerm A] getNet] [inst_center $inst]]
+    dict set branches [$inst getName] [list [[$inst findITerm A] getNet] [inst_center $inst] $arrival]
 }
 set branch_use [dict create]
+set wire_ps_per_dbu [expr {0.4 / $dbu}]
+set latest_estimate 0.0
 
 set pending [lsort -command {apply {{a b} {
     lassign [inst_center $a] ax ay
@@ -304,7 +310,7 @@ while {[llength $pending]} {
         lappend ranked [list [expr {abs($fx - $sx) + abs($fy - $sy)}] $flop]
     }
     set group {}
-    foreach item [lrange [lsort -integer -index 0 $ranked] 0 15] { lappend group [lindex $item 1] }
+    foreach item [lrange [lsort -integer -index 0 $ranked] 0 11] { lappend group [lindex $item 1] }
     set rest {}
     foreach flop $pending { if {[lsearch -exact $group $flop] < 0} { lappend rest $flop } }
     set pending $rest
@@ -320,18 +326,20 @@ while {[llength $pending]} {
     set cy [expr {$cy / [llength $group]}]
     set best ""
     foreach {name branch} $branches {
-        lassign $branch net center
+        lassign $branch net center arrival
         set net_name [$net getName]
-        if {[dict exists $branch_use $net_name] && [dict get $branch_use $net_name] >= 2} continue
+        if {[dict exists $branch_use $net_name] && [dict get $branch_use $net_name] >= 3} continue
         lassign $center bx by
         set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
-        if {$best eq "" || $distance < $best_distance} {
+        set estimate [expr {$arrival + $wire_ps_per_dbu * $distance}]
+        if {$best eq "" || $estimate < $best_estimate} {
             set best $net
-            set best_distance $distance
+            set best_estimate $estimate
             set best_center $center
         }
     }
     if {$best eq ""} { error "eco: no branch for a new clock leaf" }
+    set latest_estimate [expr {max($latest_estimate, $best_estimate)}]
     dict incr branch_use [$best getName]
 
     set buffer [odb::dbInst_create $block $leaf_master "clkbuf_leaf_eco_rail_[incr leaf_count]"]
@@ -343,9 +351,9 @@ while {[llength $pending]} {
     $buffer setLocation {*}$best_center
     $buffer setPlacementStatus PLACED
     lappend new_cells $buffer
-    set farthest [expr {$best_distance / $dbu}]
 }
-puts "ECO clock: [llength $new_flops] flops on $leaf_count new leaves, on [dict size $branch_use] branches"
+puts [format "ECO clock: %d flops on %d new leaves, on %d branches, latest estimate %.1f ps" \
+    [llength $new_flops] $leaf_count [dict size $branch_use] $latest_estimate]
 legalize_new
 
 # SCAN
