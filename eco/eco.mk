@@ -150,3 +150,16 @@ eco-views-commit: eco-backend
 	$(ECO_MAKE) -o $(ECO_BACKEND)/$(ECO_STAGE).odb views-commit
 	cp $(ECO_BACKEND)/layout.png doc/layout.png
 	cp $(ECO_BACKEND)/layout_eco_cells.png doc/layout_eco_cells.png
+
+# WORST PATHS OF THE ECO DATABASE
+# The release's path report on the ECO database, and the five worst setup paths at SS into the
+# ECO's own registers and the three released registers whose next state it changed.
+ECO_LOGIC_PINS := u_balance.u_rail.*/D u_balance.any_over*/D u_balance.test_pass*/D u_balance.gain_write_valid*/D
+
+eco-path-report: $(ECO_BACKEND)/$(ECO_STAGE).odb
+	$(ECO_MAKE) -o $(ECO_BACKEND)/$(ECO_STAGE).odb path-report
+	$(ECO_MAKE) -o $(ECO_BACKEND)/$(ECO_STAGE).odb eco-logic-paths
+
+eco-logic-paths:
+	$(call PATH_RUN,ss,func_eco,MODE=func PATH_HOLD_COUNT=1 PATH_TO='$(ECO_LOGIC_PINS)')
+

@@ -11,8 +11,13 @@ read_spef $::env(PATH_SPEF)
 
 # PATHS
 # One line a path: slack, stages (cell outputs on the data path), start and end.
+# PATH_TO narrows the report to paths that end at the pins it names (an ECO's own logic).
 proc path_lines {delay count} {
-    set ends [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    set to {}
+    if {[info exists ::env(PATH_TO)] && $::env(PATH_TO) ne ""} {
+        set to [list -to [get_pins $::env(PATH_TO)]]
+    }
+    set ends [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack {*}$to]
     if {![llength $ends]} { error "path_report: no $delay path in $::MODE at $::corner" }
     set rows {}
     foreach end $ends {
