@@ -18,6 +18,40 @@ they change only with the database.
    :start-after: .. begin source
    :end-before: .. end source
 
+Release 1.1
+-----------
+
+Release 1.1 is the rail ECO on release 1.0's database (Olkhon-PRE
+specification, Balancing). Each evaluation of the balancing controller now
+also tests every layer against the egress range with g_l M_l 2^e_l, where M_l
+is the largest stored weight part of the layer, and lowers the gain of a layer
+at the rail as it lowers those of an over PA. No streamed weight part
+saturates any more, so a slot that clipped on release 1.0 (a strong gain on a
+PA under its limit) now streams slightly lower gains on that layer and keeps
+its nulls. What the chip sees:
+
+* Ports, pins and their places, the outline, the supplies and the clock pin are
+  those of release 1.0. The register map has no new register.
+* STATUS bit 4 (weight saturation) is now set only by a stored weight that
+  saturated. Egress can no longer clip.
+* UPDATE_COUNT counts the updates made for the rail as well, and BACKOFF_STEPS
+  the back-off steps. A ninth evaluation that only the rail holds over starts
+  the back-off rather than another re-solve, so the back-off flag can be set
+  in a slot whose PAs were all under their limits.
+* The deadline holds: the longest bench slot takes 50,020 cycles against
+  71,000, as before.
+* The views of release 1.1 are in views/rail, built from the ECO database as
+  those of release 1.0 were. views/ keeps release 1.0's.
+* The SPEF is also named for each corner that sign-off times
+  (olkhon_pre_ss.spef for the slow corner with max RC, olkhon_pre_tt.spef,
+  olkhon_pre_ff.spef for the fast corner with min RC). The kit has one set of
+  extraction rules, which sign-off also uses at every corner, so the three files
+  are the same extraction and views/rail/olkhon_pre.sha256 gives them one sum.
+* The clock tree gained 30 leaf buffers for the ECO's 354 flops. The insertion
+  delay and skew of the ECO database are in runs/eco_rail.rst.
+* The 15 clk_core scan chains are 2,173 or 2,174 flops long, up from 2,149 or
+  2,150. The pclk chain is unchanged.
+
 Views
 -----
 
@@ -330,18 +364,14 @@ Known limitations
 These follow the open items of the project README and will be updated with
 them.
 
-* A weak layer's weights can saturate in the s16.15 store before the gains
-  apply (review case SR-6). The saturation is flagged in STATUS (bit 4), not
-  corrected.
+* A stored weight can still saturate (a need of 5, or a need above the scale
+  after the scale pass). It is flagged in STATUS bit 4 and streamed as stored,
+  under a gain that the rail test keeps inside the range.
 * The block has about twice the cells of the requirements' early estimate of
   52,000, within sign-off's size bar.
 * Six mutants survive the top testbench. Five change only a clock-gate enable
   or a reset that the ports cannot show, and the clock-gate unit testbench
   kills them. The sixth is equivalent.
-* From a random start state, the RTL's assertions in the solve unit fire in
-  the first edges of the power-on reset, before the synchronized reset
-  reaches them. The RTL runs start from zeros, and the gate-level runs carry
-  no assertions.
 * ATPG and a gate-level run with timing have not been run. The sign-off
   gate-level runs are zero-delay.
 * Equivalence rests on random simulation for a small part of the compare

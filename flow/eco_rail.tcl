@@ -429,8 +429,17 @@ for {set index 0} {$index < 15} {incr index} {
     set group [lrange $remaining 0 [expr {$share - 1}]]
     set remaining [lrange $remaining $share end]
     if {![llength $group]} continue
-    set head_si [[lindex $heads $index] findITerm SI]
-    set previous [$head_si getNet]
+    # A buffer beside the chain's first flop takes the scan input over to the new flops, so the
+    # released scan-in net keeps its length and the new net can be repaired.
+    set head [lindex $heads $index]
+    set head_si [$head findITerm SI]
+    set buffer [odb::dbInst_create $block $tap_master "u_balance.eco_rail_scan_$index"]
+    set previous [odb::dbNet_create $block "u_balance.eco_rail_scan_net_$index"]
+    [$buffer findITerm A] connect [$head_si getNet]
+    [$buffer findITerm Y] connect $previous
+    $buffer setLocation {*}[[$head getBBox] xMin] [[$head getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
     foreach flop $group {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
