@@ -16,3 +16,20 @@ olkhon_pre,setup_slack_ns,0.009185
 olkhon_pre,synth_cells,112347
 olkhon_pre,timed_endpoints,167333
 olkhon_pre,wire_length_um,850158
+olkhon_pre-rail,bench_lanes,4
+olkhon_pre-rail,bench_resolve_cycles,8192
+olkhon_pre-rail,bench_update_cycles,40176
+olkhon_pre-rail,cell_area_um2,23668.4
+olkhon_pre-rail,core_area_um2,63408
+olkhon_pre-rail,die_area_um2,65633.3
+olkhon_pre-rail,excepted_endpoints,101005
+olkhon_pre-rail,exceptions,14
+olkhon_pre-rail,hold_slack_ns,0.008078
+olkhon_pre-rail,max_delays_ns,11
+olkhon_pre-rail,period_ns,1
+olkhon_pre-rail,power_mw,120.877
+olkhon_pre-rail,resolve_lane_cycles,32768
+olkhon_pre-rail,setup_slack_ns,0.009172
+olkhon_pre-rail,synth_cells,115155
+olkhon_pre-rail,timed_endpoints,169095
+olkhon_pre-rail,wire_length_um,876250
