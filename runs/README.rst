@@ -140,3 +140,33 @@ figures of the last recorded sign-off run; ``signoff run --record`` writes it.
      - 0 beyond stock rules
      - 36,782
      - release_1_0.rst
+   * - rail ECO, cells at the mean of their pins
+     - before 43cd543
+     - detailed route, 234 violations left; extraction refused the shorts
+     - not extracted
+     - not extracted
+     - not extracted
+     - 1,019
+     - 234
+     - not reported
+     - eco_rail.rst
+   * - rail ECO, spread cells and tap buffers, first RTL
+     - before 43cd543
+     - ECO database
+     - -43.6 (layout's extraction)
+     - -210.6
+     - +6.4
+     - 0
+     - 0
+     - 37,329
+     - eco_rail.rst
+   * - rail ECO, own clock leaves, whole sign-off
+     - 3f6c429
+     - ECO database, GDS, views, whole sign-off
+     - +9.2 (sign-off)
+     - 0
+     - +8.1
+     - 0
+     - 0 beyond stock rules
+     - 37,181
+     - eco_rail.rst
