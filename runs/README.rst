@@ -170,3 +170,14 @@ figures of the last recorded sign-off run; ``signoff run --record`` writes it.
      - 0 beyond stock rules
      - 37,181
      - eco_rail.rst
+   * - release 1.1, fresh clone
+     - fea95c8
+     - release 1.0's database held to its sums, ECO database, whole sign-off
+       with --release (not finished when recorded; 13 checks passed)
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - eco_rail.rst
