@@ -189,9 +189,8 @@ run. The runs that decided something:
      - the fault moves the flop to a legal place (fea95c8); ``--only faults``
        then passed, 1 of 1
    * - release run on a fresh clone of fea95c8, empty HOME
-     - lock, rebuilt, size, structure, design, bench, coverage, placement,
-       frozen, equiv, grid, lvs and crossings passed; the run had not finished
-       when this was written
+     - 21 checks passed and none failed (the last of them gatesim); the run
+       had not finished when this was written
      - 
 
 The whole run on 3f6c429 ended as below (its verdict lines, in order)::
