@@ -189,7 +189,7 @@ run. The runs that decided something:
      - the fault moves the flop to a legal place (fea95c8); ``--only faults``
        then passed, 1 of 1
    * - release run on a fresh clone of fea95c8, empty HOME
-     - 21 checks passed and none failed (the last of them gatesim); the run
+     - 30 checks passed and none failed (only faults and record left); the run
        had not finished when this was written
      - 
 
