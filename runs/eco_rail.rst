@@ -189,9 +189,8 @@ run. The runs that decided something:
      - the fault moves the flop to a legal place (fea95c8); ``--only faults``
        then passed, 1 of 1
    * - release run on a fresh clone of fea95c8, empty HOME
-     - 30 checks passed and none failed (only faults and record left); the run
-       had not finished when this was written
-     - 
+     - SIGNOFF PASS, 32 passed; not applicable: antenna, levels
+     - release 1.1 is fea95c8
 
 The whole run on 3f6c429 ended as below (its verdict lines, in order)::
 
@@ -270,3 +269,49 @@ Not run or not checked
 * The ECO's equivalence and its gate-level runs are sign-off's, against the
   resynthesized patched RTL; the project's own equivalence job covers the
   release flow's placed netlist only.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit fea95c8. A fresh clone with an empty HOME ran ``make
+eco-signoff SIGNOFF_FLAGS=--release`` alone: release 1.0's DEF and GDS matched
+their sums, and the ECO database was built and signed off. Its verdict lines::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  size         2 of 2 items passed, 109 s
+    PASS  design       14 of 14 items passed, 148 s
+    PASS  structure    7 of 7 items passed, 185 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        14 of 14 items passed, 196 s
+    PASS  coverage     11 of 11 items passed, 400 s
+    PASS  placement    4 of 4 items passed, 401 s
+    PASS  frozen       7 of 7 items passed, 718 s
+    PASS  equiv        6 of 6 items passed, 726 s
+    PASS  grid         7 of 7 items passed, 1586 s
+    PASS  lvs          7 of 7 items passed, 2090 s
+    PASS  crossings    8 of 8 items passed, 2098 s
+    PASS  power        4 of 4 items passed, 3295 s
+    PASS  rtl          7 of 7 items passed, 3501 s
+    PASS  electrical   13 of 13 items passed, 3999 s
+    PASS  parasitics   3 of 3 items passed, 4004 s
+    PASS  slack        36 of 36 items passed, 4015 s
+    PASS  corners      11 of 11 items passed, 4016 s
+    PASS  ir           2 of 2 items passed, 4572 s
+    PASS  gatesim      20 of 20 items passed, 5325 s
+    PASS  exceptions   3 of 3 items passed, 5763 s
+    PASS  clocks       16 of 16 items passed, 5765 s
+    PASS  constrained  19 of 19 items passed, 5766 s
+    PASS  sdc          21 of 21 items passed, 5766 s
+    PASS  macros       15 of 15 items passed, 5782 s
+    PASS  drc          3 of 3 items passed, 6204 s
+    PASS  mutants      2 of 2 items passed, 6298 s
+    PASS  routing      6 of 6 items passed, 6824 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 796 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS olkhon_pre-rail: 32 passed; not applicable: antenna, levels
+
+The project's scan shift, clock, Vt-mix, view and four-state checks passed in
+the same run.
