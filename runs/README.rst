@@ -173,7 +173,7 @@ figures of the last recorded sign-off run; ``signoff run --record`` writes it.
    * - release 1.1, fresh clone
      - fea95c8
      - release 1.0's database held to its sums, ECO database, whole sign-off
-       with --release (not finished when recorded; 30 checks passed, none failed)
+       with --release, SIGNOFF PASS (32 checks)
      - not reported
      - not reported
      - not reported
