@@ -174,10 +174,10 @@ figures of the last recorded sign-off run; ``signoff run --record`` writes it.
      - fea95c8
      - release 1.0's database held to its sums, ECO database, whole sign-off
        with --release, SIGNOFF PASS (32 checks)
-     - not reported
-     - not reported
-     - not reported
-     - not reported
-     - not reported
-     - not reported
+     - +9.2 (sign-off)
+     - 0
+     - +8.1
+     - 0
+     - 0 beyond stock rules
+     - 37,181
      - eco_rail.rst
