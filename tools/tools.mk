@@ -56,7 +56,7 @@ random-start:
 		log=$(RANDOM_START_BUILD)/seed$$seed.log; \
 		poppy sim -f $(RANDOM_START_BUILD)/files.f --timescale 1ns/1ps --top olkhon_pre_tb --seed $$seed \
 			--two-state=random:$$seed --two-state-module olkhon_pre \
-			+test=slot +case=$(RANDOM_START_CASE) +period_ns=1 > $$log 2>&1 || status=1; \
+			+test=slot +case=$(RANDOM_START_CASE) +period_ns=0.909 > $$log 2>&1 || status=1; \
 		grep -q '^BENCH PASS$$' $$log || status=1; \
 		! grep -Eq 'assertion failed|BENCH FAIL|^ERROR' $$log || status=1; \
 		echo "seed $$seed: $$(grep -Ec 'assertion failed' $$log) failed assertions, $$(grep -E '^BENCH' $$log)"; \
@@ -64,13 +64,3 @@ random-start:
 	done; \
 	exit $$status
 .DEFAULT_GOAL :=
-
-# ECO CELLS
-# Synthesis of the cells that an ECO adds to a released layout, RVT alone:
-# SYNTHESIZE_ECO_CELLS,top,files,constraints,output folder. The folder gets eco_cells.v.
-define SYNTHESIZE_ECO_CELLS
-SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
-    SYNTH_THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
-    $(SYNTH) tools/synth_eco.tcl > $(4)/eco_cells.log 2>&1 || (tail -30 $(4)/eco_cells.log; exit 1)
-grep -E "FLOW-040|PROOF-001" $(4)/eco_cells.log
-endef
