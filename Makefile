@@ -9,7 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 -include flow/backend.mk
-include eco/eco.mk
+include flow/releases.mk
 include tests/unit/factor.mk
 include tests/unit/solve.mk
 include tests/unit/balance.mk
@@ -31,8 +31,8 @@ coverage:
 units: unit-factor unit-solve unit-balance unit-egress unit-integ unit-gating unit-gating-mutants unit-solve-mutants unit-balance-mutants
 
 # LANDING CHECK
-CI_STEPS := model-test bench random-start mutants unit-gating unit-gating-mutants unit-solve-mutants unit-balance-mutants coverage flow-ci \
-    eco-model-test eco-bench eco-unit-balance eco-mutants eco-coverage
+CI_STEPS := model-test bench random-start mutants unit-gating unit-gating-mutants unit-solve-mutants unit-balance \
+    unit-balance-mutants coverage flow-ci
 
 ci:
 	scripts/ci.sh $(CI_STEPS)

@@ -18,6 +18,7 @@
     "rtl/olkhon_lane.sv",
     "rtl/olkhon_solve.sv",
     "rtl/olkhon_power.sv",
+    "rtl/olkhon_rail.sv",
     "rtl/olkhon_balance.sv",
     "rtl/olkhon_egress.sv",
     "rtl/olkhon_ctrl.sv",
@@ -29,8 +30,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "pclk",

@@ -6,7 +6,7 @@ RTL_FILES := $(filter-out rtl/models/%,$(shell python3 -c 'import json; print(" 
 FLOW_BUILD := build/flow
 FLOW_SDC := flow/constraints/olkhon_pre.sdc
 FLOW_LOAD := flow/load.tcl $(FLOW_SDC)
-SIGNOFF_CONFIG ?= signoff/olkhon_pre.toml
+SIGNOFF_CONFIG ?= signoff/olkhon_pre_1100mhz.toml
 
 .PHONY: synth floorplan power place flow-ci check-design check-floorplan check-floorplan-case check-outline-case check-design-case \
     check-scan-enable check-scan-enable-case netlist equivalence early FORCE

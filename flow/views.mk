@@ -7,7 +7,7 @@
 # paths of its 5_4_recover.odb and olkhon_pre.gds. Otherwise make stamps and may rebuild the
 # stages that made them, in that folder.
 VIEWS_BUILD ?= $(BACKEND_BUILD)/views
-VIEWS_OUT ?= views
+VIEWS_OUT ?= views/1100mhz
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
 VIEWS_TEXT := olkhon_pre.lef $(VIEWS_CORNERS:%=olkhon_pre_%.lib) $(VIEWS_MODES:%=olkhon_pre_%.sdc)

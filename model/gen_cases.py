@@ -276,6 +276,19 @@ def ties(rng):
                                  gain_init=gains, limits=limits)
 
 
+def rail(rng):
+    # Layer 4 of subband 9 is 1/9 as strong as the others, so its weights reach
+    # 0.75 (24,711) with no need of a scale. At gains of 1.875 that layer would
+    # stream parts of up to 1.41, while the largest PA carries 3.6e9 of its
+    # Leff of 4.29e9, so no PA is over in the whole slot. The rail lowers gain 4
+    # by 1/32 in each of the eight updates of re-solve 0, and then by 1/16 in two
+    # back-off steps of that layer alone, since the rail never starts a re-solve.
+    channel = gaussian_channel(rng, power=0.5,
+                               layer_scale=lambda s, l: 1 / 9 if (s, l) == (9, 4) else 1.0)
+    return channel, model.Config(alpha=0x1000, alpha_step=0x1000, gain_step=0x800,
+                                 gain_init=[0xF000] * model.LAYERS)
+
+
 def zero(rng):
     channel = gaussian_channel(rng)
     return channel, model.Config(alpha=0xF0000000, alpha_step=0x08000000, gain_step=0x1000,
@@ -299,6 +312,7 @@ SLOTS = [
     ("zero", "zero", 601, zero),
     ("parallel", "parallel", 701, parallel),
     ("ties", "ties", 801, ties),
+    ("rail", "rail", 506, rail),
 ]
 
 
@@ -329,12 +343,18 @@ def clamp_edge():
 
 # The slot as a store without the layer scale gives it: every need is
 # dropped, so re-solve 0 runs once and the weights saturate.
-def clipped_slot(grams, channel, config):
+def clipped_slot(grams, channel, config, rail=True):
     def resolver(r, alpha, scales=None):
         resolve = model.run_resolve(r, alpha, grams, channel)
         resolve.needs = [0] * model.LAYERS
         return resolve
-    return model.balance_slot(config, resolver)
+    return model.balance_slot(config, resolver, rail)
+
+
+# The slot as release 1.0 balanced it, without the rail test, so egress clips
+# the parts of a layer whose gain is too high for its weights.
+def release_slot(grams, channel, config):
+    return model.run_slot(grams, channel, config, rail=False)
 
 
 def write_slot(folder, channel, config, run=model.run_slot):
@@ -377,6 +397,10 @@ def main():
     slot = write_slot(os.path.join(args.out, "weak_phases_clipped"), channel, config, clipped_slot)
     print("%-11s status %02x resolves %d updates %2d, the stream of weak_phases from a clipping store" % (
         "weak_phases_clipped", slot.status(), slot.resolve_count, slot.update_count))
+    channel, config = rail(random.Random(506))
+    slot = write_slot(os.path.join(args.out, "rail_clipped"), channel, config, release_slot)
+    print("%-11s status %02x resolves %d updates %2d, the stream of rail without the rail test" % (
+        "rail_clipped", slot.status(), slot.resolve_count, slot.update_count))
     channel, config = clamp_edge()
     slot = write_slot(os.path.join(args.out, "clamp_edge"), channel, config)
     print("%-11s status %02x resolves %d scales %s, D_7 at the clamp" % (

@@ -266,20 +266,47 @@ def worst_pa(powers, leffs):
     return worst
 
 
-def gain_update(gains, sums, powers, worst, gain_step, scales=None):
+# A layer is at the rail when g M 2^e reaches (2^16 - 1) 2^14, where
+# narrow(g M, 15 - e, 16) saturates.
+RAIL = ((1 << 16) - 1) << 14
+
+
+def layer_peaks(weights):
+    peaks = [0] * LAYERS
+    for subband in weights:
+        for row in subband:
+            for l, (re, im) in enumerate(row):
+                peaks[l] = max(peaks[l], abs(re), abs(im))
+    return peaks
+
+
+def at_rail(gains, peaks, scales=None):
     scales = scales or [0] * LAYERS
+    return [gains[l] * peaks[l] << scales[l] >= RAIL for l in range(LAYERS)]
+
+
+# worst is None when no PA is over and the update is made for the rail alone.
+def gain_update(gains, sums, powers, worst, gain_step, scales=None, railed=None):
+    scales = scales or [0] * LAYERS
+    railed = railed or [False] * LAYERS
     new = list(gains)
     for l in range(LAYERS):
         g = gains[l]
-        if g > 0 and 8 * layer_power(g, sums[worst][l], scales[l]) >= powers[worst]:
+        lower = railed[l]
+        if worst is not None and 8 * layer_power(g, sums[worst][l], scales[l]) >= powers[worst]:
+            lower = True
+        if g > 0 and lower:
             new[l] = g - max(1, narrow(g * gain_step, 16, 17))
     return new
 
 
-def backoff_step(gains, powers, leffs):
+def backoff_step(gains, powers, leffs, railed=None):
     if any(powers[a] > (leffs[a] << 32) for a in range(ANTENNAS)):
         return [narrow(g, 1, 17) for g in gains]
-    return [g - max(1, narrow(g, 4, 17)) if g > 0 else 0 for g in gains]
+    # with no PA over, only the layers at the rail step
+    over = any(powers[a] > (leffs[a] << 30) for a in range(ANTENNAS))
+    railed = railed if railed is not None and not over else [True] * LAYERS
+    return [g - max(1, narrow(g, 4, 17)) if g > 0 and railed[l] else g for l, g in enumerate(gains)]
 
 
 # SLOT
@@ -392,17 +419,19 @@ def run_resolve(index, alpha, grams, channel, scales=None):
     return resolve
 
 
-def run_slot(grams, channel, config):
-    return balance_slot(config, lambda r, alpha, scales=None: run_resolve(r, alpha, grams, channel, scales))
+def run_slot(grams, channel, config, rail=True):
+    return balance_slot(config, lambda r, alpha, scales=None: run_resolve(r, alpha, grams, channel, scales), rail)
 
 
 # A resolver is called as resolver(r, alpha) while every scale is 0, and as
-# resolver(r, alpha, scales) after a scale pass.
-def balance_slot(config, resolver):
+# resolver(r, alpha, scales) after a scale pass. With rail False the layers are
+# never tested against the rail, as in release 1.0.
+def balance_slot(config, resolver, rail=True):
     slot = Slot()
     slot.leffs = [leff(limit) for limit in config.limits]
     gains = list(config.gain_init)
     passed = False
+    rail_only = False
 
     for r in range(RESOLVES):
         alpha = min(config.alpha + r * config.alpha_step, (1 << 32) - 1)
@@ -417,28 +446,33 @@ def balance_slot(config, resolver):
         slot.resolves.append(resolve)
         slot.clamp |= any(any(f.clamp) for f in resolve.factors)
         slot.weight_saturation |= resolve.saturated
+        peaks = layer_peaks(resolve.weights) if rail else [0] * LAYERS
 
         while True:
             powers = pa_powers(gains, resolve.sums, slot.scales)
             worst = worst_pa(powers, slot.leffs)
-            if worst is None:
+            railed = at_rail(gains, peaks, slot.scales)
+            if worst is None and not any(railed):
                 passed = True
                 break
             if len(resolve.updates) == UPDATES:
+                # the rail alone never starts a re-solve
+                rail_only = worst is None
                 break
-            gains = gain_update(gains, resolve.sums, powers, worst, config.gain_step, slot.scales)
+            gains = gain_update(gains, resolve.sums, powers, worst, config.gain_step, slot.scales, railed)
             resolve.updates.append((worst, list(gains)))
-        if passed:
+        if passed or rail_only:
             break
 
-    # back-off after the last re-solve
+    # back-off after the last re-solve, or after one that only the rail holds over
     if not passed:
         sums = slot.resolves[-1].sums
         while True:
             powers = pa_powers(gains, sums, slot.scales)
-            if worst_pa(powers, slot.leffs) is None:
+            railed = at_rail(gains, peaks, slot.scales)
+            if worst_pa(powers, slot.leffs) is None and not any(railed):
                 break
-            gains = backoff_step(gains, powers, slot.leffs)
+            gains = backoff_step(gains, powers, slot.leffs, railed)
             slot.backoff.append(list(gains))
 
     slot.gains = gains
@@ -569,6 +603,7 @@ def dump_resolve(resolve, folder):
     os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, "scale.hex"), [pack_scales(resolve.scales)], 8)
     write_hex(os.path.join(folder, "needs.hex"), [pack_scales(resolve.needs)], 8)
+    write_hex(os.path.join(folder, "peaks.hex"), layer_peaks(resolve.weights), 4)
 
     steps = []
     for f in resolve.factors:
@@ -611,7 +646,7 @@ def dump(slot, out):
     with open(os.path.join(out, "updates.txt"), "w") as handle:
         for resolve in slot.resolves:
             for number, (worst, after) in enumerate(resolve.updates):
-                handle.write("%d %d %d\n" % (resolve.index, number, worst))
+                handle.write("%d %d %d\n" % (resolve.index, number, -1 if worst is None else worst))
                 gains.append(pack_gains(after))
     write_hex(os.path.join(out, "gains.hex"), gains, 32)
     write_hex(os.path.join(out, "backoff.hex"), [pack_gains(g) for g in slot.backoff], 32)

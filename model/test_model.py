@@ -346,7 +346,7 @@ def unscaled_pa_powers(gains, sums, scales=None):
     return [sum(gains[l] * gains[l] * sums[a][l] for l in range(model.LAYERS)) for a in range(model.ANTENNAS)]
 
 
-def unscaled_gain_update(gains, sums, powers, worst, gain_step, scales=None):
+def unscaled_gain_update(gains, sums, powers, worst, gain_step, scales=None, railed=None):
     new = list(gains)
     for l in range(model.LAYERS):
         g = gains[l]
@@ -384,7 +384,7 @@ def check_unscaled_slot(grams, channel, config):
             mock.patch.object(model, "gain_update", unscaled_gain_update), \
             mock.patch.object(model, "egress", unscaled_egress), \
             mock.patch.object(model, "weight_from_x", unscaled_weights):
-        before = gen_cases.clipped_slot(grams, channel, config)
+        before = gen_cases.clipped_slot(grams, channel, config, rail=False)
     assert slot.egress == before.egress, "egress differs from the unscaled formulas"
     assert slot.result_words() == before.result_words(), "result registers differ from the unscaled formulas"
     assert slot.pa_stream_power == before.pa_stream_power, "PA power differs from the unscaled formulas"
@@ -412,6 +412,234 @@ class FakeResolver:
         return resolve
 
 
+# RAIL
+
+def stream_saturates(gain, peak, e):
+    return model.narrow(gain * peak, 15 - e, 16) != model.narrow(gain * peak, 15 - e, 24)
+
+
+def check_rail_threshold(at_rail):
+    # Both signs of a stored part, every scale, and one step either side of the
+    # threshold in the gain and in the peak
+    for e in range(model.SCALE_MAX + 1):
+        edge_peak = 1 << (14 - e)
+        cases = [(g, p) for g in (32768, 65535) for p in (32767, 32768)]
+        cases += [(65535, p) for p in (edge_peak - 1, edge_peak, edge_peak + 1)]
+        for peak in (32767, 32768, 20000):
+            edge = -(-model.RAIL // (peak << e))
+            cases += [(g, peak) for g in (edge - 1, edge, edge + 1) if g < 1 << 16]
+        for gain, peak in cases:
+            railed = at_rail([gain] + [0] * 7, [peak] + [0] * 7, [e] + [0] * 7)[0]
+            assert railed == stream_saturates(gain, peak, e), \
+                "gain %d, peak %d, scale %d: rail %s" % (gain, peak, e, railed)
+            for part in (peak, -peak):
+                if -32768 <= part <= 32767 and not railed:
+                    q = model.narrow(gain * part, 15 - e, 16)
+                    assert abs(q) <= 32767, "gain %d, part %d, scale %d streams %d under the rail" % (gain, part, e, q)
+
+
+def peak_weights(peaks, subband=0):
+    # Layer l stores its peak in I on antenna l of one subband (a peak of
+    # 32,768 as -32,768), and 0 elsewhere
+    weights = uniform_weights((0, 0))
+    for l, peak in enumerate(peaks):
+        weights[subband][l][l] = (-peak if peak > 32767 else peak, 0)
+    return weights
+
+
+def check_peaks():
+    # |-32,768| counts as 32,768, and Q parts as I parts. At gain 1.0 a stored
+    # -32,768 is at the rail and 32,767 is not.
+    weights = uniform_weights((0, 0))
+    weights[7][12][3] = (32767, -32768)
+    weights[2][30][5] = (100, -20000)
+    weights[15][0][6] = (32767, 5)
+    peaks = model.layer_peaks(weights)
+    assert peaks == [0, 0, 0, 32768, 0, 20000, 32767, 0], "peaks %s" % peaks
+    slot = model.balance_slot(model.Config(), fixed_resolver(weights))
+    assert slot.resolves[0].updates == [(None, [0x8000] * 3 + [0x7800] + [0x8000] * 4)], \
+        "updates %s" % slot.resolves[0].updates
+
+
+def lowered(gains, selected, gain_step):
+    return [g - max(1, model.narrow(g * gain_step, 16, 17)) if pick and g > 0 else g
+            for g, pick in zip(gains, selected)]
+
+
+def railed_layers(gains, peaks, scales):
+    return [stream_saturates(g, p, e) for g, p, e in zip(gains, peaks, scales)]
+
+
+def check_rail_alone():
+    # No PA is over. Layers 0 and 2 start at the rail (2 exactly at it) and
+    # layer 3 one LSB under it.
+    peaks = [30000, 20000, 16384, 16383, 100, 100, 100, 100]
+    gains = [65535, 40000, 65535, 65535, 0x8000, 0x8000, 0, 0x8000]
+    config = model.Config(gain_step=0x2000, gain_init=gains)
+    slot = model.balance_slot(config, fixed_resolver(peak_weights(peaks)))
+    expected = []
+    while any(railed_layers(gains, peaks, [0] * 8)):
+        gains = lowered(gains, railed_layers(gains, peaks, [0] * 8), config.gain_step)
+        expected.append((None, gains))
+    assert slot.resolves[0].updates == expected, "rail updates %s, expected %s" % (slot.resolves[0].updates, expected)
+    assert slot.resolve_count == 1 and slot.backoff_steps == 0
+    assert slot.update_count == 5 and slot.gains[1:] == [40000, 57343, 65535, 0x8000, 0x8000, 0, 0x8000]
+
+
+def check_rail_with_pa_over():
+    # PA 0 is over and carries layer 0 (the worst PA's layer) and a 1/100
+    # share of layer 1. Layer 2 is at the rail on antenna 2, under its limit.
+    weights = peak_weights([0, 0, 30000, 0, 0, 0, 0, 0], subband=3)
+    for s in range(model.SUBBANDS):
+        weights[s][0] = [(1000, 0), (100, 0)] + [(0, 0)] * 6
+    gains = [0x8000, 0x8000, 65535, 0x8000, 0x8000, 0x8000, 0x8000, 0x8000]
+    config = model.Config(gain_step=0x1000, gain_init=gains, limits=[100] + [0xFFFFFFFF] * 31)
+    slot = model.balance_slot(config, fixed_resolver(weights))
+    worst, after = slot.resolves[0].updates[0]
+    assert worst == 0, "update took PA %s" % worst
+    expected = lowered(gains, [True, False, True] + [False] * 5, config.gain_step)
+    assert after == expected, "gains %s after the first update, expected %s" % (after, expected)
+
+
+def check_rail_backoff():
+    # gain_step 0 lowers layer 0 by 1 in each of the 8 updates of re-solve 0. The
+    # ninth evaluation is over only at the rail, so no re-solve follows and the
+    # back-off steps layer 0 alone, the layers under the rail keep their gains.
+    peaks = [30000, 100, 100, 100, 100, 100, 100, 100]
+    gains = [65535] + [0x8000] * 7
+    config = model.Config(gain_step=0, gain_init=gains)
+    slot = model.balance_slot(config, fixed_resolver(peak_weights(peaks)))
+    assert slot.resolve_count == 1 and slot.update_count == 8, \
+        "%d re-solves, %d updates" % (slot.resolve_count, slot.update_count)
+    assert all(worst is None for r in slot.resolves for worst, _ in r.updates)
+    gains = [65535 - 8] + [0x8000] * 7
+    assert slot.resolves[-1].updates[-1][1] == gains
+    expected = []
+    while any(railed_layers(gains, peaks, [0] * 8)):
+        gains = [gains[0] - max(1, model.narrow(gains[0], 4, 17))] + gains[1:]
+        expected.append(gains)
+    assert len(expected) == 10
+    assert slot.backoff == expected, "back-off %s, expected %s" % (slot.backoff, expected)
+    assert slot.result_words()[:4] == [0x21, 1, 8, 10]
+
+
+class ScaledResolver:
+    # The unscaled run stores layer 0 saturated at 32,767 and needs scale 1,
+    # and the scale pass stores the peaks it is given. Without power sums no
+    # PA is ever over.
+    def __init__(self, scaled_peaks, needs=None, sums=True):
+        self.scaled = peak_weights(scaled_peaks)
+        self.unscaled = peak_weights([32767] + scaled_peaks[1:])
+        self.needs = needs or [1] + [0] * 7
+        self.sums = sums
+
+    def __call__(self, index, alpha, scales=None):
+        resolve = model.Resolve(index, alpha, scales)
+        resolve.needs = list(self.needs)
+        resolve.weights = self.scaled if scales and any(scales) else self.unscaled
+        resolve.sums = model.power_sums(resolve.weights if self.sums else uniform_weights((0, 0)))
+        return resolve
+
+
+def check_longest_backoff():
+    # A stored -32,768 at scale 4 under gain 65,535, after 8 updates of 1. The
+    # sums are left at 0 so that the rail alone holds the back-off, which is
+    # the longest one: 54 steps from 65,535 to 2,010.
+    config = model.Config(gain_step=0, gain_init=[65535] + [0x8000] * 7)
+    slot = model.balance_slot(config, ScaledResolver([32768] + [0] * 7, [4] + [0] * 7, sums=False))
+    assert slot.scales == [4] + [0] * 7 and slot.update_count == 8
+    assert slot.backoff_steps == 54, "%d back-off steps" % slot.backoff_steps
+    assert slot.gains == [2010] + [0x8000] * 7, "gains %s after the back-off" % slot.gains
+    assert slot.result_words()[3] == 54
+    gains = [65535] + [0] * 7
+    steps = 0
+    while any(model.at_rail(gains, [32768] + [0] * 7, [4] + [0] * 7)):
+        gains = model.backoff_step(gains, [0] * model.ANTENNAS, [0] * model.ANTENNAS,
+                                   model.at_rail(gains, [32768] + [0] * 7, [4] + [0] * 7))
+        steps += 1
+    assert (steps, gains[0]) == (54, 2010), "%d steps to %d from 65,535" % (steps, gains[0])
+
+    # With its true sums the PA that carries the weight is over by far more
+    # than 4 times, so the back-off halves the gains three times and ends
+    # sooner.
+    slot = model.balance_slot(config, ScaledResolver([32768] + [0] * 7, [4] + [0] * 7))
+    assert [b[0] for b in slot.backoff[:4]] == [32752, 16376, 8188, 7676], "back-off %s" % slot.backoff[:4]
+    assert slot.backoff_steps == 25 and slot.gains[0] == 1980, "%d back-off steps" % slot.backoff_steps
+
+
+def check_scale_pass_peaks():
+    # At scale 1 a peak of 8,000 under gain 65,535 is under the rail, where
+    # the run before the scale pass (32,767) is at it at either scale.
+    slot = model.balance_slot(model.Config(gain_init=[65535] + [0x8000] * 7), ScaledResolver([8000] + [0] * 7))
+    assert slot.unscaled is not None and slot.scales == [1] + [0] * 7
+    assert slot.update_count == 0, "%d updates on peaks of the replaced run" % slot.update_count
+    # At gain 1.0 the replaced run's 32,767 at scale 0 is under the rail, and
+    # the scale pass's 16,400 at scale 1 is at it.
+    slot = model.balance_slot(model.Config(gain_init=[0x8000] * 8), ScaledResolver([16400] + [0] * 7))
+    assert not stream_saturates(0x8000, 32767, 0) and stream_saturates(0x8000, 16400, 1)
+    assert slot.update_count == 1 and slot.resolves[0].updates[0] == (None, [0x8000 - 0x800] + [0x8000] * 7), \
+        "updates %s" % slot.resolves[0].updates
+
+
+def rail_off(gains, peaks, scales=None):
+    return [False] * model.LAYERS
+
+
+# ZERO FORCING
+
+SOLVE_ERROR = 4        # LSB of x, the bound of the solve for random channels
+
+
+def exact_inverse(h, alpha):
+    # (H^H H + alpha I)^-1 in double, from an LDL whose D is held at 1/32 as
+    # in the factor unit
+    a = h.conj().T @ h + alpha * np.eye(model.LAYERS)
+    lower = np.eye(model.LAYERS, dtype=complex)
+    d = np.zeros(model.LAYERS)
+    for j in range(model.LAYERS):
+        d[j] = max((a[j, j] - sum(abs(lower[j, k]) ** 2 * d[k] for k in range(j))).real, 1 / 32)
+        for i in range(j + 1, model.LAYERS):
+            lower[i, j] = (a[i, j] - sum(lower[i, k] * lower[j, k].conjugate() * d[k] for k in range(j))) / d[j]
+    inverse = np.linalg.inv(lower)
+    return inverse.conj().T @ np.diag(1 / d) @ inverse
+
+
+def clipped_parts(slot):
+    count = 0
+    for subband in slot.resolves[-1].weights:
+        for row in subband:
+            for l, w in enumerate(row):
+                count += sum(stream_saturates(slot.gains[l], part, slot.scales[l]) for part in w)
+    return count
+
+
+def check_zero_forcing(channel, slot):
+    # Each off-diagonal entry of H^H W, with W = q / g from the stream, is
+    # held to the same entry of the exact solution. The bound sums over the
+    # antennas |h| times the weight error: SOLVE_ERROR, the store's rounding
+    # at scale e and the stream's at gain g.
+    assert clipped_parts(slot) == 0, "%d streamed parts clipped" % clipped_parts(slot)
+    worst = 0.0
+    for s in range(model.SUBBANDS):
+        h = as_array(channel[s])
+        exact = h.conj().T @ h @ exact_inverse(h, slot.alpha_final / 2**24)
+        product = h.conj().T @ streamed_weights(slot, s)
+        for j in range(model.LAYERS):
+            if slot.gains[j] == 0:
+                continue
+            e = slot.scales[j]
+            error = (SOLVE_ERROR + (2**e / 2 * np.sqrt(2) if e else 0) + np.sqrt(0.5) * LSB / slot.gains[j]) / LSB
+            for i in range(model.LAYERS):
+                if i == j:
+                    continue
+                bound = np.abs(h[:, i]).sum() * error
+                deviation = abs(product[i, j] - exact[i, j])
+                assert deviation <= bound, "subband %d: (H^H W)_%d%d is %.5f off the exact solution, bound %.5f" % (
+                    s, i, j, deviation, bound)
+                worst = max(worst, deviation / bound)
+    return worst
+
+
 # COMMITTED CASES
 
 def read_case(name):
@@ -432,6 +660,12 @@ def check_case(files):
 def slot_names():
     with open(os.path.join(CASES, "slots.txt")) as handle:
         return [line.split()[0] for line in handle if line.strip()]
+
+
+def committed_slot(name, rail=True):
+    files = read_case(name)
+    grams, channel = model.unpack_ingest(files["ingest"])
+    return channel, model.run_slot(grams, channel, model.Config.from_words(files["config"]), rail)
 
 
 # TESTS
@@ -601,13 +835,13 @@ class LayerScaleTest(unittest.TestCase):
         self.assertRaises(AssertionError, check_unscaled_slot, grams, channel, config)
 
     def test_saturated_stream_sets_the_flag(self):
-        # ties needs no scale; gains 65,530 and 65,535 saturate q, which only
-        # the flag shows
+        # ties needs no scale. Without the rail test, gain 65,535 takes layer 7
+        # to q of 32,768, which saturates and sets the flag.
         files = read_case("ties")
         grams, channel = model.unpack_ingest(files["ingest"])
         config = model.Config.from_words(files["config"])
-        self.assertRaises(AssertionError, check_unscaled_slot, grams, channel, config)
-        self.assertEqual(model.run_slot(grams, channel, config).status(), 0x11)
+        self.assertEqual(model.run_slot(grams, channel, config, rail=False).status(), 0x11)
+        self.assertEqual(model.run_slot(grams, channel, config).status(), 0x01)
 
 
 class ScaleRuleTest(unittest.TestCase):
@@ -719,6 +953,73 @@ class ScaleRuleTest(unittest.TestCase):
         resolver = FakeResolver({(0, False): (need, True, False), (2, True): (need, True, False)})
         slot = model.balance_slot(config, resolver)
         self.assertTrue(slot.weight_saturation)
+
+
+class RailTest(unittest.TestCase):
+    def test_threshold_matches_narrow(self):
+        check_rail_threshold(model.at_rail)
+
+    def test_threshold_one_over_is_caught(self):
+        with mock.patch.object(model, "RAIL", model.RAIL + 1):
+            self.assertRaises(AssertionError, check_rail_threshold, model.at_rail)
+
+    def test_peaks(self):
+        check_peaks()
+
+    def test_rail_alone_lowers_only_rail_layers(self):
+        check_rail_alone()
+
+    def test_update_with_pa_over_lowers_both(self):
+        check_rail_with_pa_over()
+
+    def test_backoff_held_by_rail(self):
+        check_rail_backoff()
+
+    def test_longest_backoff(self):
+        check_longest_backoff()
+
+    def test_scale_pass_replaces_peaks(self):
+        check_scale_pass_peaks()
+
+    def test_balancing_without_rail_is_caught(self):
+        with mock.patch.object(model, "at_rail", rail_off):
+            for check in (check_peaks, check_rail_alone, check_rail_with_pa_over, check_rail_backoff,
+                          check_longest_backoff, check_scale_pass_peaks):
+                with self.subTest(check=check.__name__):
+                    self.assertRaises(AssertionError, check)
+
+
+class ZeroForcingTest(unittest.TestCase):
+    def test_weak_and_rail_slots(self):
+        for name in ("weak", "weak_null", "weak_phases", "rail"):
+            with self.subTest(slot=name):
+                check_zero_forcing(*committed_slot(name))
+
+    # L_21 of parallel saturates in the factor by design, so its weights are
+    # not the exact solution.
+    def test_other_slots(self):
+        for name in slot_names():
+            if name not in ("weak", "weak_null", "weak_phases", "rail", "parallel"):
+                with self.subTest(slot=name):
+                    check_zero_forcing(*committed_slot(name))
+
+    def test_slots_without_rail_are_caught(self):
+        for name in ("weak", "rail"):
+            with self.subTest(slot=name):
+                self.assertRaises(AssertionError, check_zero_forcing, *committed_slot(name, rail=False))
+
+    def test_leakage_without_clipping_is_caught(self):
+        channel, slot = committed_slot("rail", rail=False)
+        with mock.patch.object(sys.modules[__name__], "clipped_parts", lambda slot: 0):
+            self.assertRaises(AssertionError, check_zero_forcing, channel, slot)
+
+    def test_rail_clipped_folder_is_the_release_stream(self):
+        files = read_case("rail_clipped")
+        grams, channel = model.unpack_ingest(files["ingest"])
+        slot = model.run_slot(grams, channel, model.Config.from_words(files["config"]), rail=False)
+        self.assertEqual(slot.egress, files["egress"])
+        self.assertEqual(slot.status(), 0x11)
+        self.assertEqual(read_case("rail")["ingest"], files["ingest"])
 
 
 class CommittedCaseTest(unittest.TestCase):

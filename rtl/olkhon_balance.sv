@@ -22,6 +22,10 @@ module olkhon_balance
   output logic bal_re,
   output logic [BANK_ADDR_W-1:0] bal_raddr,
   input  logic [BANKS-1:0][BANK_W-1:0] bank_rdata,
+  input  logic stream_valid,                    // weights as the lanes write them
+  input  logic stream_first,
+  input  logic [BANK_ADDR_W-1:0] stream_addr,
+  input  logic [LANES-1:0][31:0] weight,
   output logic busy,
   input  logic rst_pin_n                        // reset pin ahead of its synchronizer, for the checks alone
 );
@@ -114,6 +118,8 @@ module olkhon_balance
   logic finish_pass;
   logic update_go;
   logic backoff_go;
+  logic to_backoff;
+  logic backoff_write;                          // a back-off step writes this layer
   logic backoff_eval;
   logic eval_go;
   logic reread_go;
@@ -127,10 +133,13 @@ module olkhon_balance
 
   assign init_finish = init_active && init_step == 5'(INIT_LAST_STEP) && init_pa == PA_W'(ANTENNAS - 1);
   assign launch = !slot_init && !running && !init_active && (start || start_pending);
-  assign finish = decide && (!any_over || (updates_done == 4'(UPDATES) && !last_resolve));
+  // An evaluation that only the rail holds over goes to the back-off after any re-solve, since a
+  // larger alpha would cost nulls that the rail does not need.
+  assign to_backoff = last_resolve || !best_valid;
+  assign finish = decide && (!any_over || (updates_done == 4'(UPDATES) && !to_backoff));
   assign finish_pass = !any_over;
   assign update_go = decide && any_over && updates_done != 4'(UPDATES);
-  assign backoff_go = decide && any_over && updates_done == 4'(UPDATES) && last_resolve;
+  assign backoff_go = decide && any_over && updates_done == 4'(UPDATES) && to_backoff;
   assign reread_go = update_go;
   assign eval_go = launch || reread_last || backoff_eval;
 
@@ -483,13 +492,29 @@ module olkhon_balance
   always_ff @(posedge clk) begin
     if (!rst_n || slot_init || eval_go) begin
       best_valid <= 1'b0;
-      any_over <= 1'b0;
       any_big <= 1'b0;
     end else if (judge_valid[2]) begin
       best_valid <= best_valid || judge_better;
-      any_over <= any_over || judge_over;
       any_big <= any_big || judge_big;
     end
+  end
+
+  // A layer at the rail holds the evaluation over. Its test runs only on the evaluation's own
+  // reads, so it never meets the cycle that clears the flag.
+  logic any_over_next;
+  logic rail_hit;
+
+  always_comb begin
+    any_over_next = any_over;
+    if (!rst_n || slot_init || eval_go) begin
+      any_over_next = 1'b0;
+    end else if (judge_valid[2]) begin
+      any_over_next = any_over || judge_over;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    any_over <= any_over_next || rail_hit;
   end
 
   always_ff @(posedge best_clk) begin
@@ -518,7 +543,8 @@ module olkhon_balance
   logic step_round_up;
   logic test_valid;
   logic [LAYER_W-1:0] test_layer;
-  logic test_pass;                              // 8 g^2 S >= E*
+  logic test_pass;                              // 8 g^2 S >= E* of an over PA, or at the rail
+  logic test_select;
   logic [GAIN_W-1:0] step_quotient;
   logic step_carry_in;
 
@@ -581,12 +607,36 @@ module olkhon_balance
     test_positive <= !test_difference[SUM_W];
     step_sum <= step_product_sum;
     step_carry <= step_product_carry;
-    test_pass <= test_positive;
+    test_pass <= test_select;
     step_quotient <= step_product[SQUARE_W-1:16];
 
     // g - max(1, q) becomes g + ~q + carry, with the carry 0 where q rounds up or is 0.
     step_carry_in <= !step_round_up && step_product[SQUARE_W-1:16] != '0;
   end
+
+  // RAIL TEST
+  // Each evaluation read tests its layer, so all eight are tested before the decision. The gains
+  // are final by the first read, as the squares are by its second stage.
+  olkhon_rail u_rail (
+    .clk(clk),
+    .stream_valid(stream_valid),
+    .stream_first(stream_first),
+    .stream_addr(stream_addr),
+    .weight(weight),
+    .eval_valid(tag[1].valid && !tag[1].reread),
+    .eval_layer(tag[1].layer),
+    .gain(gain),
+    .scale(scale),
+    .decide(decide),
+    .best_valid(best_valid),
+    .test_positive(test_positive),
+    .test_layer(test_layer),
+    .op_active(op_active),
+    .op_layer(op_layer),
+    .rail_hit(rail_hit),
+    .test_select(test_select),
+    .backoff_write(backoff_write)
+  );
 
   // GAIN WRITE AND SQUARE
   // The squarer also gives Leff, of each judged PA and of the worst PA at an update. Gains are never
@@ -632,13 +682,13 @@ module olkhon_balance
       op_active <= 1'b1;
       op_layer <= 3'd1;
       op_kind <= slot_init ? OP_LOAD : (any_big ? OP_HALVE : OP_SHRINK);
-      gain_write_valid <= 1'b1;
+      gain_write_valid <= slot_init || backoff_write;
       gain_write_layer <= '0;
       gain_write_op <= slot_init ? OP_LOAD : (any_big ? OP_HALVE : OP_SHRINK);
     end else if (op_active) begin
       op_active <= op_layer != '1;
       op_layer <= op_layer + 1'b1;
-      gain_write_valid <= 1'b1;
+      gain_write_valid <= op_kind == OP_LOAD || backoff_write;
       gain_write_layer <= op_layer;
       gain_write_op <= op_kind;
     end else begin
@@ -784,6 +834,11 @@ module olkhon_balance
       if (gain_write_valid) begin
         assert (!(test_valid && op_active));
         assert (!leff_request);
+      end
+      // A slot_init that cuts an evaluation can meet a rail pulse; decide is cleared with it, so the
+      // flag it sets is never read before the next launch clears it.
+      if (rail_hit) begin
+        assert (!eval_go);
       end
     end
   end

@@ -412,6 +412,10 @@ module olkhon_pre
     .bal_re(bal_re),
     .bal_raddr(bal_raddr),
     .bank_rdata(bank_rdata),
+    .stream_valid(pw_valid[0]),
+    .stream_first(pw_first[0]),
+    .stream_addr(pw_addr[0]),
+    .weight(pw_data),
     .busy(),
     .rst_pin_n(rst_core_n)
   );

@@ -516,13 +516,15 @@ module olkhon_pre_tb;
     zf.worst_offdiag = 0.0;
     zf.worst_identity = 0.0;
     zf.largest_offdiag = 0.0;
+    zf.clipped = 0;
     zf.check(ingest_beats, egress.captured, gains, scales, alpha, cases.names[c]);
-    $display("%s: H^H W largest off-diagonal %.3g, weight error up to %.1f LSB; use of the bounds: weights %.2f, off-diagonal %.2f, H^H W %.2f",
-             cases.names[c], zf.largest_offdiag, zf.worst_weight_lsb, zf.worst_weight, zf.worst_offdiag, zf.worst_identity);
+    $display("%s: H^H W largest off-diagonal %.3g, weight error up to %.1f LSB, %0d parts clipped at egress; use of the bounds: weights %.2f, off-diagonal %.2f, H^H W %.2f",
+             cases.names[c], zf.largest_offdiag, zf.worst_weight_lsb, zf.clipped, zf.worst_weight, zf.worst_offdiag, zf.worst_identity);
   endtask
 
   // The check must fail on its bad inputs: a stream whose weak layer was
-  // clipped in the store, and a D at the edge of the clamp.
+  // clipped in the store, a D at the edge of the clamp, and a stream that
+  // egress clipped because no layer was held under the rail.
   task automatic expect_zf_failure(string name);
     logic [127:0] ingest_beats [1280];
     logic [127:0] egress_beats [1024];
@@ -538,11 +540,14 @@ module olkhon_pre_tb;
     for (int beat = 0; beat < 1024; beat++) egress_beats[beat] = cases.egress_beat(c, beat);
     for (int l = 0; l < layers; l++) gains[l] = cases.result(c, 5 + l);
     counted = zf.errors;
+    zf.largest_offdiag = 0.0;
+    zf.clipped = 0;
     zf.quiet = 1;
     zf.check(ingest_beats, egress_beats, gains, cases.layer_scale(c), cases.result(c, 4), name);
     zf.quiet = 0;
     if (zf.errors == counted) fail($sformatf("the zero-forcing check passes %s", name));
-    else $display("%s: the zero-forcing check fails it with %0d errors, as it must", name, zf.errors - counted);
+    else $display("%s: the zero-forcing check fails it with %0d errors (%0d parts clipped at egress, H^H W largest off-diagonal %.3g), as it must",
+                  name, zf.errors - counted, zf.clipped, zf.largest_offdiag);
     zf.errors = counted;
   endtask
 
@@ -755,15 +760,19 @@ module olkhon_pre_tb;
     configure(c);
     run_slot(c);
     check_counters("after the slot");
+
+    // Egress checked the stream with the model's gains. Where the block chose other gains, only
+    // its own registers make sense of the stream.
+    check_weights(c);
   endtask
 
   // ---------------------------------------------------------------------------
-  // DR-4, THE LIMITS, EXACT TIES AND THE SATURATED FACTOR
+  // DR-4, THE LIMITS, EXACT TIES, THE SATURATED FACTOR AND THE RAIL
   task automatic test_limits();
-    string names [6];
+    string names [7];
     int c;
     int previous;
-    names = '{"tight", "dr4", "zero", "weak_zero", "parallel", "ties"};
+    names = '{"tight", "dr4", "zero", "weak_zero", "parallel", "ties", "rail"};
     previous = -1;
     foreach (names[n]) begin
       c = cases.find(names[n]);
@@ -800,6 +809,7 @@ module olkhon_pre_tb;
     end
     expect_zf_failure("weak_phases_clipped");
     expect_zf_failure("clamp_edge");
+    expect_zf_failure("rail_clipped");
 
     // framing error: a frame cut short
     configure(e);

@@ -1,6 +1,6 @@
 module olkhon_tb_cases;
 
-  localparam int CASES = 18;
+  localparam int CASES = 20;
   localparam int INGEST_BEATS = 1280;
   localparam int EGRESS_BEATS = 1024;
   localparam int CONFIG_WORDS = 43;
@@ -24,11 +24,18 @@ module olkhon_tb_cases;
   endfunction
 
   // LOAD
-  // A missing file fails the run rather than leaving zeros to compare against.
+  // A missing file fails the run rather than leaving zeros to compare against. The case folder is
+  // tests/cases unless the bench is built with CASES_DIR set, as an ECO's copy of the source is.
+`define OLKHON_STRING(text) `"text`"
+`ifdef CASES_DIR
+`define OLKHON_CASES `OLKHON_STRING(`CASES_DIR)
+`else
+`define OLKHON_CASES "tests/cases"
+`endif
   function automatic void load(int c, string file, string kind);
     string path;
     int fd;
-    path = {"tests/cases/", names[c], "/", file};
+    path = {`OLKHON_CASES, "/", names[c], "/", file};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       $display("ERROR: cannot read %s", path);
@@ -66,6 +73,8 @@ module olkhon_tb_cases;
     names[15] = "weak_phases_clipped";
     names[16] = "weak_zero";
     names[17] = "clamp_edge";
+    names[18] = "rail";
+    names[19] = "rail_clipped";
     for (int c = 0; c < CASES; c++) begin
       load(c, "ingest.hex", "ingest");
       load(c, "egress.hex", "egress");

@@ -113,9 +113,10 @@ module olkhon_tb_egress (
     zf.worst_offdiag = 0.0;
     zf.worst_identity = 0.0;
     zf.largest_offdiag = 0.0;
+    zf.clipped = 0;
     zf.check(ingest_beats, captured, gains, cases.layer_scale(c), cases.result(c, 4), cases.names[c]);
-    $display("slot %0d %s: H^H W largest off-diagonal %.3g, weight error up to %.1f LSB; use of the bounds: weights %.2f, off-diagonal %.2f, H^H W %.2f",
-             slots_done, cases.names[c], zf.largest_offdiag, zf.worst_weight_lsb, zf.worst_weight, zf.worst_offdiag, zf.worst_identity);
+    $display("slot %0d %s: H^H W largest off-diagonal %.3g, weight error up to %.1f LSB, %0d parts clipped at egress; use of the bounds: weights %.2f, off-diagonal %.2f, H^H W %.2f",
+             slots_done, cases.names[c], zf.largest_offdiag, zf.worst_weight_lsb, zf.clipped, zf.worst_weight, zf.worst_offdiag, zf.worst_identity);
     if (exact) zf_checked[c] = 1;
   endfunction
 

@@ -7,6 +7,7 @@ module olkhon_tb_zf_check;
   real worst_offdiag;    // largest off-diagonal |(H^H W)_ij| over its bound
   real worst_identity;   // largest |H^H W - exact| over its bound
   real largest_offdiag;  // largest off-diagonal |(H^H W)_ij| seen
+  int  clipped;          // streamed parts clipped at egress from a stored weight in range
 
   // Loop bounds are variables so that the simulator keeps the loops rolled.
   int subbands;
@@ -29,6 +30,7 @@ module olkhon_tb_zf_check;
     worst_offdiag = 0.0;
     worst_identity = 0.0;
     largest_offdiag = 0.0;
+    clipped = 0;
   end
 
   function automatic void fail(string text);
@@ -49,13 +51,16 @@ module olkhon_tb_zf_check;
     return q;
   endfunction
 
-  // A weight part x as egress can carry it with gain g: g x within -2^15 to 2^15 - 1.
-  function automatic real stream_range(real x, logic [31:0] gain);
-    real q;
-    q = x * real'(gain);
-    if (q > 32767.0) q = 32767.0;
-    if (q < -32768.0) q = -32768.0;
-    return q / real'(gain);
+  // A streamed part q of gain g that egress clipped. Every part must stream with |q| <= 32,767,
+  // so -32,768 is always clipped. At 32,767 the part counts when g x exceeds 32,767.5 by more than
+  // the error of the stored weight. A stored weight that may have saturated is left to the weight
+  // error, so the count is of egress alone.
+  function automatic bit clipped_part(int q, real x, real error, logic [31:0] gain, int scale);
+    real stored_edge;
+    stored_edge = 32767.5 * LSB * real'(1 << scale);
+    if (q == -32768) return 1;
+    if (q != 32767 || x + error >= stored_edge) return 0;
+    return real'(gain) * (x - error) > 32767.5;
   endfunction
 
   // ERROR BOUND OF THE FIXED-POINT SOLVE
@@ -69,12 +74,11 @@ module olkhon_tb_zf_check;
   // A margin of 0.05 LSB covers the second-order terms and the 6-bit
   // narrowing of G.
   //
-  // The double LDL clamps D_j at 1/32 as the factor unit does, and each part
-  // of g x is held to the range of q as egress holds it, so the exact weights
-  // are the ones that the specification asks for. H^H W is compared with its
-  // exact value, which is I - alpha A^-1 when nothing clamps or saturates.
-  // Holding a part to a range moves it no further from the exact value, so
-  // the bound stands.
+  // The double LDL clamps D_j at 1/32 as the factor unit does. Nothing else
+  // is held to a range, because the rail must keep every streamed part within
+  // +-32,767: a part that egress clipped is counted as an error, and the nulls
+  // it costs fail the off-diagonal bound. H^H W is compared with its exact
+  // value, which is I - alpha A^-1 when nothing clamps or saturates.
   function automatic void check(input logic [127:0] ingest_beats [1280], input logic [127:0] egress_beats [1024],
                                 input logic [31:0] gains [8], input logic [31:0] scale_word,
                                 input logic [31:0] alpha_word, input string label);
@@ -85,6 +89,8 @@ module olkhon_tb_zf_check;
     real xr [32][8];
     real xi [32][8];
     real bound [32][8];
+    int qr [32][8];
+    int qi [32][8];
     real store [8];
     real ar [8][8];
     real ai [8][8];
@@ -116,9 +122,11 @@ module olkhon_tb_zf_check;
           beat = 2 * ((8 * s + l) * 4 + a / 8) + (a % 8) / 4;
           hr[a][l] = real'($signed(ingest_beats[256 + beat][32*(a%4) +: 16])) * LSB;
           hi[a][l] = real'($signed(ingest_beats[256 + beat][32*(a%4) + 16 +: 16])) * LSB;
+          qr[a][l] = int'($signed(egress_beats[beat][32*(a%4) +: 16]));
+          qi[a][l] = int'($signed(egress_beats[beat][32*(a%4) + 16 +: 16]));
           if (gains[l] != 0) begin
-            wr[a][l] = real'($signed(egress_beats[beat][32*(a%4) +: 16])) / real'(gains[l]);
-            wi[a][l] = real'($signed(egress_beats[beat][32*(a%4) + 16 +: 16])) / real'(gains[l]);
+            wr[a][l] = real'(qr[a][l]) / real'(gains[l]);
+            wi[a][l] = real'(qi[a][l]) / real'(gains[l]);
           end else begin
             wr[a][l] = 0.0;
             wi[a][l] = 0.0;
@@ -264,12 +272,20 @@ module olkhon_tb_zf_check;
           for (int k = i; k < layers; k++) ex[i] += magnitude(vr[k][i], vi[k][i]) * e_in[k];
         end
         for (int l = 0; l < layers; l++) begin
-          // w = conj(x), in the range of q / g
+          // w = conj(x)
           xr[a][l] = sr[l];
           xi[a][l] = -si[l];
           if (gains[l] == 0) continue;
-          xr[a][l] = stream_range(xr[a][l], gains[l]);
-          xi[a][l] = stream_range(xi[a][l], gains[l]);
+          for (int part = 0; part < 2; part++) begin
+            automatic int q = part == 0 ? qr[a][l] : qi[a][l];
+            automatic real x = part == 0 ? xr[a][l] : xi[a][l];
+            automatic real error = ex[l] + store[l] + 0.05 * LSB;
+            if (clipped_part(q, x, error, gains[l], scale_word[3*l +: 3])) begin
+              clipped++;
+              fail($sformatf("%s subband %0d antenna %0d layer %0d: part %0d streams %0d for g x = %.1f, clipped at egress",
+                             label, s, a, l, part, q, real'(gains[l]) * x));
+            end
+          end
           bound[a][l] = ex[l] + store[l] + 32768.0 / real'(gains[l]) * LSB / $sqrt(2.0) + 0.05 * LSB;
           deviation = magnitude(wr[a][l] - xr[a][l], wi[a][l] - xi[a][l]);
           if (deviation / bound[a][l] > worst_weight) worst_weight = deviation / bound[a][l];

@@ -4,10 +4,17 @@ if {![info exists MODE]} {
 }
 
 # CLOCKS
+# clk_core's functional period is one variable, CORE_PERIOD_PS, and the 1.1 GHz grade's 909 ps
+# unless set: 1/1.1 GHz rounded up would be longer than the specification's 0.909 ns. The bounds of
+# one clk_core cycle on the crossings and the reset wires follow it. Scan shifts at 100 MHz.
+if {![info exists CORE_PERIOD_PS]} {
+    set CORE_PERIOD_PS [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 909}]
+}
+set func_period $CORE_PERIOD_PS
 if {$MODE eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 1000
+    set core_period $func_period
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -83,7 +90,7 @@ set_output_delay {*}$apb_ports -min 0 [get_ports {scan_out[15]}]
 
 # The tester drives scan_in and samples scan_out only while shifting at 100 MHz. In func the flops
 # load D, but the SI setup check of the scan flop has no condition on SE and stays timed against
-# the 1 ns clock, so only the hold checks of the scan ports are kept there.
+# the functional clock, so only the hold checks of the scan ports are kept there.
 if {$MODE ne "shift"} {
     set_false_path -setup -from [get_ports scan_in*]
     set_false_path -setup -to [get_ports scan_out*]
@@ -91,7 +98,7 @@ if {$MODE ne "shift"} {
 
 # scan_en carries the scan budget against both clocks, and the SE pins and clock gates of each
 # domain are timed against their own clock. Launched against the other clock, the enable would
-# meet the 1 ns bound of the synchronized crossings below, which is meant for the logic, so those
+# meet the one-cycle bound of the synchronized crossings below, which is meant for the logic, so those
 # pairs are bounded by one shift period instead: the tester's change must settle in both domains
 # within the cycle. Their hold is not checked, as for every crossing.
 if {$MODE eq "shift"} {
@@ -101,9 +108,9 @@ if {$MODE eq "shift"} {
 
 # CROSSINGS
 # pclk and clk_core are asynchronous. Every crossing goes through a synchronizer or a held
-# handshake word, so its delay is bounded to one clk_core cycle and hold is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+# handshake word, so its delay is bounded to one functional clk_core cycle and hold is not checked.
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
@@ -126,7 +133,7 @@ if {$MODE eq "shift"} {
 } else {
     set_input_delay {*}$core_ports 0 [get_ports rst_core_n]
     set_input_delay {*}$apb_ports 0 [get_ports rst_apb_n]
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
+    set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
     set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
 }
 

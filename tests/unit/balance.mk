@@ -1,6 +1,8 @@
 UNIT_BALANCE_DIR := build/balance/unit
 UNIT_BALANCE_CASES ?= $(shell cut -d ' ' -f 1 tests/cases/slots.txt)
 UNIT_BALANCE_STRESS ?= 1 2 3 4 5 6 7 8 9 11 14 15 19
+UNIT_BALANCE_RAIL ?= rail_alone rail_with_pa rail_backoff rail_backoff_mixed rail_edges_a rail_edges_b \
+	rail_edges_peak rail_edges_peak_over rail_scale_pass rail_resolves
 UNIT_BALANCE_PYTHON ?= python3
 UNIT_BALANCE_JOBS ?= 4
 UNIT_BALANCE_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -14,6 +16,7 @@ UNIT_BALANCE_SOURCES := \
 	rtl/olkhon_power_regfile.sv \
 	rtl/olkhon_booth_recode.sv \
 	rtl/olkhon_multiply_add.sv \
+	rtl/olkhon_rail.sv \
 	rtl/olkhon_balance.sv \
 	tests/unit/balance_tb.sv
 
@@ -25,8 +28,9 @@ $(UNIT_BALANCE_DIR)/Vbalance_tb: $(UNIT_BALANCE_SOURCES) tests/unit/balance.mk
 		-o ../Vbalance_tb $(UNIT_BALANCE_SOURCES) > $(UNIT_BALANCE_DIR)/balance_build.log
 
 # The model writes each slot's intermediate values: Leff, the sums of every re-solve, the gains after
-# every update and back-off step, the weights and the egress stream. The stress slots add ties,
-# full-scale sums, zero gains and saturating weights.
+# every update and back-off step, the weights, the layer peaks and the egress stream. The stress
+# slots add ties, full-scale sums, zero gains and full-scale weights, and the rail slots put
+# layers on either side of the rail at every scale.
 unit-balance-dumps:
 	mkdir -p $(UNIT_BALANCE_DIR)
 	for slot in $(UNIT_BALANCE_CASES); do \
@@ -38,8 +42,12 @@ unit-balance-dumps:
 		rm -rf $(UNIT_BALANCE_DIR)/model/stress$$seed; \
 		$(UNIT_BALANCE_PYTHON) tests/unit/balance_stress.py --seed $$seed --out $(UNIT_BALANCE_DIR)/model/stress$$seed > /dev/null || exit 1; \
 	done
+	for slot in $(UNIT_BALANCE_RAIL); do \
+		rm -rf $(UNIT_BALANCE_DIR)/model/$$slot; \
+		$(UNIT_BALANCE_PYTHON) tests/unit/balance_stress.py --case $$slot --out $(UNIT_BALANCE_DIR)/model/$$slot > /dev/null || exit 1; \
+	done
 
-UNIT_BALANCE_SLOTS = $(UNIT_BALANCE_CASES) $(addprefix stress,$(UNIT_BALANCE_STRESS))
+UNIT_BALANCE_SLOTS = $(UNIT_BALANCE_CASES) $(addprefix stress,$(UNIT_BALANCE_STRESS)) $(UNIT_BALANCE_RAIL)
 
 # Every slot on the bench command $(1), stopping at the first that fails. Each slot runs once with
 # the conversion first, once with its first start during the conversion, once after a slot_init in
@@ -55,13 +63,18 @@ unit-balance: unit-balance-dumps $(UNIT_BALANCE_DIR)/Vbalance_tb
 	$(call unit_balance_slots,$(UNIT_BALANCE_DIR)/Vbalance_tb)
 
 # MUTANTS
-# Numbered as in the sign-off mutation run, each one sed edit of one RTL file. Mutant 111 holds
-# start_pending at 0 where it is read, so a start that comes during the Leff conversion is lost.
-# At the top level a start never comes that early, but the bench gives one in every slot.
-UNIT_BALANCE_MUTANTS := 111
+# Numbered as in the sign-off mutation run, each one sed edit of one RTL file that finds its lines
+# by their text, so that edits elsewhere do not move it. Mutant 111 holds start_pending at 0 where
+# it is read, so a start that comes during the Leff conversion is lost. At the top level a start
+# never comes that early, but the bench gives one in every slot. Mutant 8 holds the rail test
+# valid, so that idle cycles rewrite the rail flags of the layers and raise rail hits.
+UNIT_BALANCE_MUTANTS := 8 111
+
+unit_balance_file_8 := rtl/olkhon_rail.sv
+unit_balance_sed_8 := s/test_valid <= operand_valid;/test_valid <= 1\x27b1;/
 
 unit_balance_file_111 := rtl/olkhon_balance.sv
-unit_balance_sed_111 := 129s/start_pending/1\x27b0/;179s/start_pending/1\x27b0/;196s/start_pending/1\x27b0/
+unit_balance_sed_111 := /assign launch/s/start_pending/1\x27b0/;/last_resolve <=/s/start_pending/1\x27b0/;/busy <=/s/start_pending/1\x27b0/
 
 # A mutant counts as killed when its build succeeds and some slot fails or runs past the time-out.
 # A sed that leaves the file unchanged or a build that breaks is an error of the target.

@@ -8,6 +8,10 @@ module balance_tb;
   localparam int BACKOFF_MAX = 64;
   localparam int INIT_LIMIT = 1200;
   localparam int UPDATE_LIMIT = 170;
+  localparam int RUNS = RESOLVE_MAX + 2;       // the re-solves, the run a scale pass replaced, zeros
+  localparam int UNSCALED = RESOLVE_MAX;
+  localparam int ZEROS = RESOLVE_MAX + 1;
+  localparam int WEIGHT_WORDS = SUBBANDS * LAYERS * 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -33,6 +37,10 @@ module balance_tb;
   logic bank_we = 1'b0;
   logic [BANK_ADDR_W-1:0] bank_waddr = '0;
   logic [BANKS-1:0][BANK_W-1:0] bank_wdata;
+  logic stream_valid = 1'b0;
+  logic stream_first = 1'b0;
+  logic [BANK_ADDR_W-1:0] stream_addr = '0;
+  logic [LANES-1:0][31:0] stream_weight = '0;
 
   always #0.5 clk = !clk;
 
@@ -57,6 +65,10 @@ module balance_tb;
     .bal_re(bal_re),
     .bal_raddr(bal_raddr),
     .bank_rdata(bank_rdata),
+    .stream_valid(stream_valid),
+    .stream_first(stream_first),
+    .stream_addr(stream_addr),
+    .weight(stream_weight),
     .busy(busy),
     .rst_pin_n(rst_n)
   );
@@ -84,6 +96,9 @@ module balance_tb;
   logic [127:0] backoff_gains [BACKOFF_MAX];
   logic [63:0] sums [RESOLVE_MAX*BANKS*64];
   logic [31:0] resolve_scale [RESOLVE_MAX];
+  logic [255:0] weight_words [RUNS*WEIGHT_WORDS];
+  logic [15:0] peaks [RUNS*LAYERS];
+  int unscaled_resolve;                         // the re-solve that a scale pass repeated, or -1
   int update_resolve [UPDATE_MAX];
   int update_worst [UPDATE_MAX];
   int resolves;
@@ -96,6 +111,19 @@ module balance_tb;
     errors++;
     $display("ERROR: %s (time %0t)", message, $time);
   endfunction
+
+  // Stored weights and layer peaks of one run. Both files must exist.
+  task automatic load_run(string folder, int run);
+    int fd;
+    fd = $fopen({folder, "/weights.hex"}, "r");
+    if (fd == 0) $fatal(1, "cannot read %s/weights.hex", folder);
+    $fclose(fd);
+    fd = $fopen({folder, "/peaks.hex"}, "r");
+    if (fd == 0) $fatal(1, "cannot read %s/peaks.hex", folder);
+    $fclose(fd);
+    $readmemh({folder, "/weights.hex"}, weight_words, run*WEIGHT_WORDS, run*WEIGHT_WORDS + WEIGHT_WORDS - 1);
+    $readmemh({folder, "/peaks.hex"}, peaks, run*LAYERS, run*LAYERS + LAYERS - 1);
+  endtask
 
   task automatic load_expected();
     string config_file;
@@ -130,8 +158,17 @@ module balance_tb;
     backoffs = result[3];
     if (backoffs > 0) $readmemh({dump_dir, "/backoff.hex"}, backoff_gains, 0, backoffs - 1);
     // The scales each re-solve was balanced with; a dump without them ran at scale 0.
+    unscaled_resolve = -1;
+    for (int n = 0; n < WEIGHT_WORDS; n++) weight_words[ZEROS*WEIGHT_WORDS + n] = '0;
     for (int r = 0; r < resolves; r++) begin
       $readmemh($sformatf("%s/resolve%0d/power.hex", dump_dir, r), sums, r*BANKS*64, r*BANKS*64 + BANKS*64 - 1);
+      load_run($sformatf("%s/resolve%0d", dump_dir, r), r);
+      fd = $fopen($sformatf("%s/resolve%0d_unscaled/weights.hex", dump_dir, r), "r");
+      if (fd != 0) begin
+        $fclose(fd);
+        unscaled_resolve = r;
+        load_run($sformatf("%s/resolve%0d_unscaled", dump_dir, r), UNSCALED);
+      end
       resolve_scale[r] = '0;
       fd = $fopen($sformatf("%s/resolve%0d/scale.hex", dump_dir, r), "r");
       if (fd != 0) begin
@@ -156,6 +193,58 @@ module balance_tb;
     end
     @(negedge clk);
     bank_we = 1'b0;
+  endtask
+
+  // WEIGHT STREAM
+  // As the lanes write a re-solve: subband by subband, layers 7 down to 0, antenna slots 0 to 7,
+  // the four lanes side by side, {Q, I} each. Random idle cycles fall anywhere and carry random
+  // data, addresses and first flags.
+  task automatic stream_weights(int run);
+    logic [255:0] word;
+    for (int s = 0; s < SUBBANDS; s++) begin
+      for (int l = LAYERS - 1; l >= 0; l--) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          @(negedge clk);
+          while ($urandom_range(3) == 0) begin
+            stream_valid = 1'b0;
+            stream_first = 1'($urandom());
+            stream_addr = BANK_ADDR_W'($urandom());
+            for (int lane = 0; lane < LANES; lane++) stream_weight[lane] = $urandom();
+            @(negedge clk);
+          end
+          stream_valid = 1'b1;
+          stream_first = s == 0;
+          stream_addr = {3'(slot), 3'(l)};
+          for (int lane = 0; lane < LANES; lane++) begin
+            word = weight_words[run*WEIGHT_WORDS + (s*LAYERS + l)*4 + lane];
+            stream_weight[lane] = word[32*slot +: 32];
+          end
+        end
+      end
+    end
+    @(negedge clk);
+    stream_valid = 1'b0;
+    stream_first = 1'b0;
+  endtask
+
+  // The peaks of a run are compared once the stream has settled.
+  task automatic check_peaks(int run, string what);
+    repeat (4) @(posedge clk);
+    for (int l = 0; l < LAYERS; l++) begin
+      if (dut.u_rail.peak[l] !== peaks[run*LAYERS + l]) begin
+        fail($sformatf("%s: peak of layer %0d %h, model %h", what, l, dut.u_rail.peak[l], peaks[run*LAYERS + l]));
+      end
+    end
+  endtask
+
+  // A re-solve's weights, after the run that its scale pass replaced.
+  task automatic stream_resolve(int r);
+    if (unscaled_resolve == r) begin
+      stream_weights(UNSCALED);
+      check_peaks(UNSCALED, $sformatf("re-solve %0d before its scale pass", r));
+    end
+    stream_weights(r);
+    check_peaks(r, $sformatf("re-solve %0d", r));
   endtask
 
   // LIVE LIMITS
@@ -234,7 +323,7 @@ module balance_tb;
       if (k >= updates) begin
         fail($sformatf("update %0d, the model has %0d", k + 1, updates));
       end else begin
-        if (int'(dut.best_index) != update_worst[k]) fail($sformatf("update %0d: worst PA %0d, model %0d", k + 1, dut.best_index, update_worst[k]));
+        if (update_worst[k] >= 0 && int'(dut.best_index) != update_worst[k]) fail($sformatf("update %0d: worst PA %0d, model %0d", k + 1, dut.best_index, update_worst[k]));
         fork
           check_gains(update_gains[k], $sformatf("update %0d", k + 1));
         join_none
@@ -299,7 +388,10 @@ module balance_tb;
     for (int k = 0; k < updates; k++) begin
       if (update_resolve[k] == r) expected_updates++;
     end
-    if (!early) write_banks(r);
+    if (!early) begin
+      stream_resolve(r);
+      write_banks(r);
+    end
     scale = resolve_scale[r][23:0];
     last_step_cycle = -1;
     @(negedge clk);
@@ -347,7 +439,13 @@ module balance_tb;
 
   task automatic run_slot(bit early_start);
     reset_figures();
-    if (early_start) write_banks(0);
+
+    // The weights of re-solve 0 come before slot_init here, so that the start can meet the
+    // conversion.
+    if (early_start) begin
+      stream_resolve(0);
+      write_banks(0);
+    end
     scale = resolve_scale[0][23:0];
     init_slot(early_start);
     if (!early_start) begin
@@ -383,7 +481,10 @@ module balance_tb;
     // Same slot again, with the first start during the conversion.
     run_slot(1'b1);
 
-    // A slot_init in the middle of an evaluation drops it; the slot then runs from the start.
+    // A slot_init in the middle of an evaluation drops it; the slot then runs from the start. The
+    // weights are zero here, because the controller asserts that no rail test ends in the cycle of
+    // slot_init, which only this bench can bring about.
+    stream_weights(ZEROS);
     write_banks(0);
     @(negedge clk);
     slot_init = 1'b1;

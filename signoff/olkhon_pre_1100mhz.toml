@@ -1,27 +1,24 @@
-# The rail ECO on the released, recovered database: the patched source, its resynthesized netlist
-# and the ECO stage's layout, held to the same limits.
-include = "signoff/olkhon_pre.limits.toml"
-name = "olkhon_pre-rail"
-design = "build/eco/design.json"
+include = "signoff/olkhon_pre_1100mhz.limits.toml"
+name = "olkhon_pre_1100mhz"
+design = "design.json"
 
 [vars]
-backend = "build/eco/backend"
-release = "build/backend"
+backend = "build/backend"
 
 [files]
-synth = "build/eco/flow/1_synth.v"
-def = "$backend/6_1_rail.def"
+synth = "build/flow/1_synth.v"
+def = "$backend/5_4_recover.def"
 gds = "$backend/olkhon_pre.gds"
 
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/olkhon_pre.sdc"]
-vars = { MODE = "func" }
+vars = { MODE = "func", CORE_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/olkhon_pre.sdc"]
-vars = { MODE = "shift" }
+vars = { MODE = "shift", CORE_PERIOD_PS = "909" }
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -153,62 +150,37 @@ module = "olkhon_factor"
 text = ["assign l_entry = (read_l_index < 5'd28)", "assign c_entry = (read_c_index < 5'd28)"]
 reason = "read_l_index and read_c_index load only at an issue, from triangle(row) + term with term below row, or from the lower-triangle index of (row, column) with row above column. Both stay within 0 to 27, so only the store arm, which every factorization reaches, is taken."
 
-# THE ECO AGAINST THE RELEASE
-# The rail ECO adds cells and rewires released nets, so netlist, logic and the routing layers are
-# left out of keep. The new flops join the clock tree through leaf buffers of their own, which the
-# clock_tree item counts as changes of the tree.
+# LEAKAGE RECOVERY AS AN ECO
+# The recovery only swaps cells to a higher Vt flavor of the same footprint on the closed
+# database. The swap changes the master of a cell and its Vt implant, so netlist and base_layers
+# are left out of keep, and logic still holds the function.
 [frozen]
-start = "$release/5_4_recover.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_balance.u_rail.*", "clkbuf_leaf_eco_rail_*"]
-reason = "the rail test's flops and their leaf buffers are new sinks and cells of the tree; every released cell keeps its place"
+start = "$backend/5_3_eco.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 
-# No released cell moves or goes, and the released cells keep their masters. The additions are the
-# rail test's 2,471 synthesized cells, 312 tap buffers, 23 leaf buffers and repair buffers; the
-# bound leaves 20% for repair. Rerouted nets are the new cells' nets, the tapped and rewired
-# released nets and the scan links, under 4,500.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 3400
-
-[[goal]]
-figure = "nets_rerouted"
-max = 4500
-
-# The fault moves one released cell in the ECO stage.
+# The fault remakes only the recovered database in the copy, from the closed one that it keeps.
 [[fault]]
-patch = "tests/faults/eco_moves_cell.patch"
-build = "make FLOW_THREADS=4 -o build/backend/5_4_recover.odb -o build/eco/eco_cells.txt eco-layout"
-needs = ["build/backend/5_4_recover.odb", "build/backend/5_4_recover.spef", "build/backend/5_4_recover.def", "build/eco/eco_cells.txt"]
+patch = "tests/faults/recover_moves_cell.patch"
+build = "make FLOW_THREADS=4 BACKEND_BUILD=$backend -o $backend/5_3_eco.odb $backend/5_4_recover.odb"
+needs = ["$backend/5_3_eco.odb", "$backend/5_3_eco.spef"]
 fails = "frozen"
 
 # HAND-OFF VIEWS
 # make views copies the text views into views/ when they change; the GDS, the netlists and the
 # SPEF are given by their checksums.
 [[rebuilt]]
-committed = "views/rail/*.lef"
+committed = "views/1100mhz/*.lef"
 built = "$backend/views/*.lef"
 
 [[rebuilt]]
-committed = "views/rail/*.lib"
+committed = "views/1100mhz/*.lib"
 built = "$backend/views/*.lib"
 
 [[rebuilt]]
-committed = "views/rail/*.sdc"
+committed = "views/1100mhz/*.sdc"
 built = "$backend/views/*.sdc"
 
 [[rebuilt]]
-committed = "views/rail/*.sha256"
+committed = "views/1100mhz/*.sha256"
 built = "$backend/views/*.sha256"
