@@ -401,3 +401,64 @@ RTL was written.
      - RTL freeze names the rail test, its patch and its configuration.
      - specification text
 
+
+Speed grade at 1.1 GHz
+----------------------
+
+The cases below were found on the plan for the 1.1 GHz grade (Speed grade at
+1.1 GHz in doc/plan.rst), before its layout. The GR rows come from a review of
+that section against the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - SG-1
+     - An added register in the lane makes a 9-cycle step, 36,864
+       lane-cycles against the 32,770 of the re-solve bound, while the
+       update deadline still passes.
+     - high
+     - The grade's plan adds no stage to the lane or to anything that
+       lengthens the re-solve window. Lane paths close by sizing, Vt and
+       placement, and a stage may go only outside the re-solve.
+     - the locked goal resolve_lane_cycles and the testbench's
+       resolve_cycles check, in the bench step of CI and in every sign-off
+       run of the grade
+   * - SG-2
+     - A locked testbench alone would leave its expected data open, so a
+       timing push could change what the testbench checks.
+     - high
+     - The bench data of tests/cases (every file that the model's case
+       generator writes) are locked with tb/.
+     - ``signoff lock`` in the bench step of CI and in every sign-off run
+   * - SG-3
+     - Folding the rail patch into the mainline would break the ECO's
+       source copy (the patch applied twice), and a release commit fails
+       beside the new lock, since its testbench is release 1.0's.
+     - high
+     - The mainline holds release 1.1's source. ``make release-rebuild``
+       rebuilds both releases in a clone of release 1.1's commit with no
+       locked limits beside it.
+     - release 1.0's DEF and GDS sums and views/rail, rebuilt by
+       ``make release-rebuild`` on the folded mainline (runs/grade_1100mhz.rst)
+   * - SG-4
+     - The recovered database timed at 0.909 ns reads about -86 ps on every
+       path that the recovery slowed, which hides what the design itself asks.
+     - medium
+     - The misses are classed on the closed database (5_3_eco), and the
+       recovery's misses are a class of their own.
+     - the class table in the specification (Timing classes), made by
+       scripts/miss_classes.tcl
+   * - SG-5
+     - Useful skew bounded by the 80 ps skew cap alone ignores the insertion
+       margin, the port registers' window and the FF hold margin.
+     - medium
+     - The grade's skew budget takes the smallest of the four bounds, and
+       port registers get none. No useful skew is used.
+     - the clock script at every corner and mode, and sign-off's clocks and
+       hold checks

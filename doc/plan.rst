@@ -10,7 +10,8 @@ the regularization constant alpha until every PA is under its limit. It then
 streams the weights, scaled by the final gains, to the precoding array.
 
 The block is one flat level, ``olkhon_pre``, hardened on ASAP7 at 1.0 GHz
-(SS, 0.63 V, 100 C). The ports and registers are specified in
+(SS, 0.63 V, 100 C), with a 1.1 GHz speed grade of the same RTL in the same
+outline and pins (see Speed grade at 1.1 GHz). The ports and registers are specified in
 doc/interface.rst. The reference model in model/ implements this document bit
 for bit, and the RTL must match it at every store and port.
 
@@ -630,7 +631,7 @@ never meets an ingest write on the Gram macro.
 Clocks and resets
 -----------------
 
-clk_core (1.0 GHz) runs the data path and the register file. pclk (100 MHz,
+clk_core (1.0 GHz, or 1.1 GHz in the speed grade) runs the data path and the register file. pclk (100 MHz,
 asynchronous) runs only the APB bridge and the status outputs. clk_core must be
 at least four times pclk.
 
@@ -698,10 +699,10 @@ test, and it moves the utilization, not the outline. The one such change so
 far is the layer scale for review case SR-6 (commit 7e33c4c), which took the
 placed utilization from 54.1% to 55.1%.
 
-The rail test (review case LS-3) came after release 1.0 and is an ECO. Its RTL
-and test changes are a patch in eco/ that make applies to a copy of the
-source, and its cells are added to the released database by a scripted stage,
-with a sign-off configuration of its own (runs/eco_rail.rst).
+The rail test (review case LS-3) came after release 1.0 and was an ECO on
+release 1.0's database (release 1.1, runs/eco_rail.rst). The mainline RTL
+holds the rail test as ordinary source, and the speed grade is implemented
+from it.
 
 * Outline: a rectangle 1.4 times as wide as tall whose core gives 53%
   utilization (standard cells after the scan swap, taps and macros over the
@@ -733,3 +734,201 @@ with a sign-off configuration of its own (runs/eco_rail.rst).
   its registers. The SRAM clock pins are sinks of the register tree.
 * Power: M1 and M2 followpins, M5 and M6 straps, a macro grid on M5, M7 straps,
   and an M8 and M9 mesh whose M9 straps are the supply pins. Signals use M2 to M7.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The 1.1 GHz grade is the same RTL in the same floorplan slot: the same outline,
+pins and pin order, LEF abstract, macros, modes, port budgets in picoseconds,
+clock insertion and skew caps, IR limit, routing layers, Vt bounds and deadline
+in cycles. Only the functional period of clk_core changes, to 0.909 ns at SS
+(0.63 V, 100 C). Scan shift and pclk stay at 100 MHz. The period is one
+variable of the constraints (``CORE_PERIOD_PS``, 909 unless set), and the
+bounds of one clk_core cycle on the crossings and the reset wires follow it.
+The value is exactly 909 ps, since 1/1.1 GHz rounded up would be longer than
+the limit.
+
+The grade is built by the same flow scripts in its own build folder, from a
+new synthesis at 909 ps, with its own leakage recovery and sign-off
+configuration (signoff/olkhon_pre_1100mhz.toml).
+
+Clocking and budgets
+~~~~~~~~~~~~~~~~~~~~
+
+Setup uncertainty stays 30 ps and hold uncertainty 10 ps, with the 5% derates
+on cells and nets and 10% on the SRAMs. A register-to-register path therefore
+loses 91 ps against release 1.1. The port budgets are fixed in picoseconds, so
+the share left inside the block shrinks by the same 91 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget outside (ps)
+     - inside at 1.0 GHz (ps)
+     - inside at 1.1 GHz (ps)
+   * - ingest data and valid in, ``s_axis_tready`` out
+     - 450
+     - 520
+     - 429
+   * - egress data out, ``m_axis_tready`` in
+     - 550
+     - 420
+     - 329
+   * - ``slot_start`` in
+     - 400
+     - 570
+     - 479
+   * - crossings and reset wires, bound
+     - one clk_core cycle
+     - 1,000
+     - 909
+
+The inside share is the period less the outside budget and the setup
+uncertainty, before the capturing flop's setup time.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The deadline stays 71,000 cycles, which is 64.5 us at 1.1 GHz, and the worst
+case stays about 58,100 cycles (52.8 us). No stage is planned. The lane keeps
+its 8-cycle loop: a work value sits in an 8-position ring whose write reaches
+the read point exactly 8 cycles after issue, so one added register in the lane,
+or anywhere that lengthens the re-solve window, would make a 9-cycle step,
+36,864 lane-cycles against the 32,770 of the re-solve bound, while the deadline
+would still pass. Lane paths close by retiming inside the existing stages,
+placement, sizing and Vt. A stage may be added only outside the re-solve (the
+egress gain product, the power scan's input, the balancing datapath). Such a
+stage costs one cycle an egress word or a few cycles an evaluation, at most
+about 200 cycles in all, and counts against the worst case of about 58,100
+cycles, not against the testbench's 50,020.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Switching power scales with the clock at the same activity per cycle, so the
+workload's 120.9 mW at TT in release 1.1 becomes about 133 mW. The SRAM powers
+for the IR analysis scale with it to 3.3, 1.98 and 0.66 mW a macro (17.8 mW for
+the nine). The grid is unchanged, and its 1.87% static drop at 1.0 GHz becomes
+about 2.1%, against the 3% limit. Leakage rises with the cells that leave RVT,
+mostly in SLVT, which leaks about 25 times as much as RVT at TT.
+
+Vt plan
+~~~~~~~
+
+After the leakage recovery at least 30% of the cells must be RVT and at most
+32% SLVT.
+
+* Flops stay RVT (the scan swap's SDFH), and the clock tree and clock gates
+  stay SLVT, as in release 1.0.
+* Logic cells may leave RVT for LVT or SLVT where repair at 909 ps needs it.
+  Synthesis maps to RVT and LVT, and placement, global-route and post-route
+  repair may use SLVT.
+* Hold buffers stay RVT, since a slow buffer is what they are for.
+* The leakage recovery swaps cells one Vt step up wherever 5 ps of slack stay
+  at 909 ps, so it must run on the grade's own closed database. Release 1.0's
+  recovered database, timed at 909 ps, misses on almost every path that the
+  recovery slowed (about -86 ps), so it is no starting point.
+
+The grade's first placement at 909 ps had 72% RVT, 23% LVT and 5% SLVT cells,
+so the bounds leave room for about 27 points more of SLVT.
+
+Skew budget
+~~~~~~~~~~~
+
+The tree is built as in release 1.0: a trunk from the corner pin to the
+centre of the sinks, balanced leaves below it, the SRAM clock pins on the
+register tree. We aim at 340 ps of insertion at SS, against release 1.0's
+340.9 ps and the 350 ps cap, and at 60 ps of skew against the 80 ps cap.
+
+No useful skew is planned. Where one would be needed, a register's clock may be
+delayed by at most the smallest of these bounds, each read on the grade's own
+tree:
+
+* the margin under the 350 ps insertion cap at SS (about 9 ps if the tree
+  comes out as release 1.0's);
+* the FF hold margin of the paths that the register launches (+8.1 ps in
+  release 1.1);
+* the margin under the 80 ps skew cap;
+* for registers on port paths, none: sign-off holds them within 30 ps (the
+  tighter of 5% of the period and 30 ps) of their mean arrival, and their
+  budgets count from that mean.
+
+Timing classes
+~~~~~~~~~~~~~~
+
+We timed release 1.0's closed database (before the leakage recovery), its
+recovered one and its 1.0 GHz placement at 909 ps at SS, and release 1.1's
+rail ECO database, and sorted the failing setup endpoints by class
+(scripts/miss_classes.tcl). The closed database shows what the design asks at
+909 ps, and the recovered ones what the recovery adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - closed, endpoints and worst (ps)
+     - added by recovery
+     - fix
+   * - lane multiply and 40-bit accumulate
+     - 12, -28.9
+     - 594, -85.9
+     - sizing and Vt, recovery at 909 ps; no stage
+   * - factor multiply-accumulate
+     - 100, -60.6
+     - 199, -78.1
+     - sizing and Vt
+   * - factor broadcast into the lanes
+     - 1, -4.3
+     - 6, -47.4
+     - sizing and Vt
+   * - 512-bit read buses from the far macros
+     - 0
+     - 3, -26.8
+     - none; the wrappers register the read word beside the macro
+   * - power scan's square
+     - 5, -17.4
+     - 116, -85.4
+     - sizing and Vt
+   * - balancing multiplier
+     - 123, -53.5
+     - 258, -80.5
+     - sizing and Vt; a stage in the balancing datapath only if global
+       route with the Vt allowance still misses
+   * - egress gain product
+     - 119, -53.0
+     - 219, -83.1
+     - sizing and Vt; a stage after the product only if global route
+       still misses
+   * - rail logic
+     - not in release 1.0
+     - 53, -69.0 (release 1.1, recovered)
+     - sizing and Vt
+   * - clock-gate enables
+     - 0
+     - 25, -38.6
+     - recovery at 909 ps
+   * - ingest, egress and strobe ports
+     - 93, -60.8
+     - 46, -42.1
+     - placement and repair at 909 ps, see below
+   * - scan enable
+     - 0
+     - 0
+     - none
+   * - sequencer and registers
+     - 1, -8.5
+     - 39, -61.2
+     - sizing and Vt
+
+Every port miss runs from ``m_axis_tready`` to the egress output registers.
+The worst carries 101 ps of hold buffers on the shared input net, put there
+at FF for the latest-clocked of its 27 loads, and a register whose clock
+arrives 49 ps before the mean arrival that the budget counts from. These
+paths must be repaired at 909 ps, with hold delay placed at the loads that
+need it rather than on the shared net.
+
+The grade's own placement at 909 ps (ideal clocks, placement parasitics) had
+no miss, with +29.0 ps worst. RTL is changed only where a repair at 909 ps at
+global route with the Vt allowance still misses, and then only outside the
+re-solve.

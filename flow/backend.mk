@@ -6,7 +6,7 @@ SIGNOFF_OUT ?= build/signoff/full
 # The database that GDS, picture, views and the project's checks are made from; an ECO names its own.
 FINAL_STAGE ?= 5_4_recover
 
-.PHONY: cts route eco recover leakage gds picture views backend clock-report path-report vt-mix scan-shift \
+.PHONY: cts route eco recover leakage gds picture views backend clock-report path-report vt-mix scan-shift miss-classes \
     backend-cases signoff signoff-run
 
 $(BACKEND_BUILD):
@@ -227,8 +227,21 @@ signoff-run: $(SCAN)/cells.v
 	signoff run $(SIGNOFF_CONFIG) -D backend=$(BACKEND_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	( $(call CLOCK_REPORT,,) ) || status=1; \
 	( $(call VT_MIX_RUN,,) ) || status=1; \
-	$(MAKE) --no-print-directory views-ports views-timing || status=1; \
+	$(MAKE) --no-print-directory views-ports views-pins views-timing || status=1; \
 	wait $$scan || status=1; \
 	cat $(SCAN)/shift.out; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	exit $$status
+
+# SETUP MISSES BY CLASS
+# A database of this run timed at SS in func, by default at the constraints' period; set
+# CORE_PERIOD_PS to time it at another. MISS_BASE names the endpoint list of an earlier run, so
+# that endpoints failing only here count as the leakage recovery's.
+MISS_STAGE ?= 5_3_eco
+MISS_BASE ?=
+
+miss-classes: $(BACKEND_BUILD)/$(MISS_STAGE).odb
+	MISS_DB=$(BACKEND_BUILD)/$(MISS_STAGE).odb MISS_SPEF=$(BACKEND_BUILD)/$(MISS_STAGE).spef MISS_CLOCKED=1 \
+	    MISS_BASE=$(MISS_BASE) MISS_LIST=$(BACKEND_BUILD)/miss_$(MISS_STAGE).ends \
+	    $(call BACKEND_STAGE,scripts/miss_classes.tcl,miss_$(MISS_STAGE),ss) > /dev/null
+	grep -E "^MISS" $(BACKEND_BUILD)/miss_$(MISS_STAGE).log

@@ -17,7 +17,7 @@ VIEWS_LARGE := olkhon_pre.gds olkhon_pre.v olkhon_pre_physical.v olkhon_pre.spef
     $(VIEWS_SPEF_CORNERS:%=olkhon_pre_%.spef)
 VIEWS_SUMS := olkhon_pre.sha256
 
-.PHONY: views views-commit views-ports views-timing views-cases
+.PHONY: views views-commit views-ports views-pins views-timing views-cases
 
 $(VIEWS_BUILD):
 	mkdir -p $@
@@ -89,6 +89,13 @@ endef
 views-ports: views
 	$(call VIEWS_PORTS,$(VIEWS_BUILD)/olkhon_pre.lef)
 
+# Every grade drops into the same floorplan slot, so its abstract must give release 1.0's pins, in
+# the same order, at the same places and layers, on the same outline.
+RELEASED_LEF := views/olkhon_pre.lef
+
+views-pins: $(VIEWS_BUILD)/olkhon_pre.lef
+	python3 scripts/lef_pins.py --macro olkhon_pre --reference $(RELEASED_LEF) --lef $<
+
 # Each timing view must give the block's own port timing at its corner, on the routed database
 # with its SPEF, for an ingest input, an egress output, an APB input and a status output. Early
 # delays and hold times agree with the timer to 0.01 ps, the rounding of the tables. Late delays
@@ -113,12 +120,16 @@ views-timing: $(VIEWS_CORNERS:%=$(VIEWS_CHECK)/arcs_%.measured)
 	        --measured $(VIEWS_CHECK)/arcs_$$corner.measured --tolerance $(VIEWS_TOLERANCE) || status=1; \
 	done; exit $$status
 
-# Each check must fail on its bad case: a pin dropped from the abstract, and a setup time of the
-# slow view moved by 5 ps.
+# Each check must fail on its bad case: a pin dropped from the abstract, a pin moved by one track,
+# and a setup time of the slow view moved by 5 ps.
 views-cases: views $(VIEWS_CHECK)/arcs_ss.measured
 	sed -f tests/cases/views_dropped_pin.sed $(VIEWS_BUILD)/olkhon_pre.lef > $(VIEWS_CHECK)/dropped_pin.lef
 	! $(call VIEWS_PORTS,$(VIEWS_CHECK)/dropped_pin.lef) > $(VIEWS_CHECK)/dropped_pin.out
 	grep "^VIEW_PORTS FAIL .*no port" $(VIEWS_CHECK)/dropped_pin.out
+	sed -f tests/cases/lef_moved_pin.sed $(VIEWS_BUILD)/olkhon_pre.lef > $(VIEWS_CHECK)/moved_pin.lef
+	! python3 scripts/lef_pins.py --macro olkhon_pre --reference $(RELEASED_LEF) --lef $(VIEWS_CHECK)/moved_pin.lef \
+	    > $(VIEWS_CHECK)/moved_pin.out
+	grep "^LEF_PINS FAIL clk_core: shapes" $(VIEWS_CHECK)/moved_pin.out
 	awk -f tests/cases/views_moved_setup.awk $(VIEWS_BUILD)/olkhon_pre_ss.lib > $(VIEWS_CHECK)/moved_setup_ss.lib
 	! python3 scripts/view_arcs.py compare $(VIEWS_ARC_ARGS) --liberty $(VIEWS_CHECK)/moved_setup_ss.lib \
 	    --measured $(VIEWS_CHECK)/arcs_ss.measured --tolerance $(VIEWS_TOLERANCE) > $(VIEWS_CHECK)/moved_setup.out
