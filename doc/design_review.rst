@@ -462,3 +462,83 @@ that section against the requirements alone.
        port registers get none. No useful skew is used.
      - the clock script at every corner and mode, and sign-off's clocks and
        hold checks
+   * - GR-1
+     - The first skew budget bounded a delayed register's clock by the hold
+       margin of the paths it launches, which a later clock only widens, and
+       set no setup bound on them. An 8 ps delay could then break FF hold on
+       a path into the register.
+     - high
+     - A delay is bounded by the FF hold margin of the captured paths, the SS
+       setup margin of the launched paths, and the insertion and skew cap
+       margins. Port registers and SRAM clock pins get none. No useful skew
+       is used.
+     - specification text; sign-off's hold at FF and setup at SS on the
+       grade
+   * - GR-2
+     - A constraints file with 909 ps as its default period would build any
+       1.0 GHz rebuild from it at 909 ps, and sign-off at 1.0 ns would still
+       pass.
+     - high
+     - The constraints refuse to load without ``CORE_PERIOD_PS``. The
+       mainline's make and the grade's configuration pass 909. Releases 1.0
+       and 1.1 are rebuilt from their own commit, whose constraints hold
+       1,000 ps.
+     - sign-off's sdc check of the period against the locked limit;
+       ``make release-rebuild`` against release 1.0's sums
+   * - GR-3
+     - Lane closure named retiming, which either breaks the equivalence proof
+       (synthesis retiming) or is an RTL change inside the re-solve, and gave
+       no fallback if the lane still missed.
+     - medium
+     - Synthesis does not retime. The lane closes by sizing, Vt and
+       placement. A reordered diagonal (R_5 last) is written down as the
+       fallback, not planned.
+     - the lane class in the grade's run record (no miss)
+   * - GR-4
+     - The worst egress port path of release 1.0 captures at a register 49 ps
+       before the mean arrival, outside a port window of 45 ps at 909 ps.
+     - medium
+     - The egress output registers must stay within the window, and hold
+       delay goes at the loads that need it.
+     - sign-off's clocks check (port registers) and port budgets on the grade
+   * - GR-5
+     - A stage outside the re-solve was costed as "one cycle an egress word",
+       and a stage at the power scan's input lengthens the drain that the
+       evaluation waits for.
+     - medium
+     - Costs are latency: one cycle a slot for egress, one an evaluation for
+       balancing (91 in the worst case). The power scan's input is no longer
+       a place for a stage. No stage was added.
+     - specification text; update_cycles in every bench run
+   * - GR-6
+     - Paths through the SRAMs at 909 ps rest on typical-only views with
+       10% derate, and the plan reported them as met.
+     - medium
+     - Every figure on a macro path is an estimate, and the grade's results
+       say so.
+     - README and run record; sign-off's slack and pulse-width checks
+   * - GR-7
+     - Power and IR scaled from 1.0 GHz include leakage, and an activity
+       recorded at 1.0 ns would give 1.0 GHz power. The grade's simulations
+       were not named.
+     - medium
+     - Leakage is stated apart. The testbench takes its period from the
+       design description (0.909 ns), so bench, gate-level runs and the power
+       activity run at the grade's clock.
+     - sign-off's bench, gatesim, power and ir on the grade; the project's
+       scan shift and four-state runs in ``make signoff``
+   * - GR-8
+     - The Vt bounds did not say which cells count, and the room left for
+       SLVT ignored the clock tree and clock-gate copies.
+     - medium
+     - Every netlist cell counts, the tree and hold buffers included, and
+       fill, decap and taps do not. The grade's leakage and Vt report is
+       generated as release 1.0's is.
+     - the Vt-mix script on the grade; runs/leakage_1100mhz.rst
+   * - GR-9
+     - The crossing row applied the inside-share rule, the interface still
+       gave 1.0 GHz, and the insertion aim differed between sections.
+     - low
+     - The crossing bound is stated on the path, the interface names both
+       grades, and the grade aims at release 1.0's 341 ps.
+     - specification text

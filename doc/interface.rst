@@ -23,7 +23,7 @@ Ports
      - 1
      -
      - south-west corner
-     - 1.0 GHz core clock
+     - core clock, 1.0 GHz (releases 1.0 and 1.1) or 1.1 GHz (speed grade)
    * - pclk
      - in
      - 1

@@ -743,10 +743,13 @@ pins and pin order, LEF abstract, macros, modes, port budgets in picoseconds,
 clock insertion and skew caps, IR limit, routing layers, Vt bounds and deadline
 in cycles. Only the functional period of clk_core changes, to 0.909 ns at SS
 (0.63 V, 100 C). Scan shift and pclk stay at 100 MHz. The period is one
-variable of the constraints (``CORE_PERIOD_PS``, 909 unless set), and the
-bounds of one clk_core cycle on the crossings and the reset wires follow it.
-The value is exactly 909 ps, since 1/1.1 GHz rounded up would be longer than
-the limit.
+variable of the constraints (``CORE_PERIOD_PS``), without which the
+constraints refuse to load, and the bounds of one clk_core cycle on the
+crossings and the reset wires follow it. The mainline's make passes 909 ps,
+and the grade's sign-off configuration names the same value. It is exactly
+909 ps, since 1/1.1 GHz rounded up would be longer than the limit. Releases
+1.0 and 1.1 keep their own constraints with 1,000 ps, since they are rebuilt
+from their own commit.
 
 The grade is built by the same flow scripts in its own build folder, from a
 new synthesis at 909 ps, with its own leakage recovery and sign-off
@@ -779,13 +782,11 @@ the share left inside the block shrinks by the same 91 ps.
      - 400
      - 570
      - 479
-   * - crossings and reset wires, bound
-     - one clk_core cycle
-     - 1,000
-     - 909
 
 The inside share is the period less the outside budget and the setup
-uncertainty, before the capturing flop's setup time.
+uncertainty, before the capturing flop's setup time. The crossings and the
+reset wires keep a bound of one clk_core cycle, 909 ps, on the path itself,
+with clock latency ignored.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -796,28 +797,53 @@ its 8-cycle loop: a work value sits in an 8-position ring whose write reaches
 the read point exactly 8 cycles after issue, so one added register in the lane,
 or anywhere that lengthens the re-solve window, would make a 9-cycle step,
 36,864 lane-cycles against the 32,770 of the re-solve bound, while the deadline
-would still pass. Lane paths close by retiming inside the existing stages,
-placement, sizing and Vt. A stage may be added only outside the re-solve (the
-egress gain product, the power scan's input, the balancing datapath). Such a
-stage costs one cycle an egress word or a few cycles an evaluation, at most
-about 200 cycles in all, and counts against the worst case of about 58,100
-cycles, not against the testbench's 50,020.
+would still pass. Lane paths close by sizing, Vt and
+placement. Synthesis does not retime, since registers keep their names for the
+equivalence proof, and logic may move between the lane's existing stages in
+the RTL only where a repair at global route still misses. A stage may be added
+only outside the re-solve (the egress gain product, the balancing datapath).
+Its cost is latency: one cycle a slot for an egress stage, and one cycle an
+evaluation for a balancing stage, of which the worst case has 91 (36
+evaluations, 54 back-off steps and the last), so at most about 100 cycles in
+all. It counts against the worst case of about 58,100 cycles, not against the
+testbench's 50,020. A stage at the power scan's input would lengthen the drain
+of every re-solve, so the first evaluation would have to wait for the scan's
+last write rather than a fixed count. An egress stage must stall with
+``m_axis_tready``, which must then still drive only the output registers.
+
+If the lane itself still missed, the fallback would be a schedule change, not
+a stage: issuing the diagonal steps as R_0 to R_4, R_6, R_7, R_5 makes every
+read of a work value come at least two steps (16 cycles) after its write, so
+one lane stage would fit in the 8,192-cycle window. That change needs the
+model, the schedule of the channel-word reads and a review of its own, and it
+is not planned.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Switching power scales with the clock at the same activity per cycle, so the
-workload's 120.9 mW at TT in release 1.1 becomes about 133 mW. The SRAM powers
-for the IR analysis scale with it to 3.3, 1.98 and 0.66 mW a macro (17.8 mW for
-the nine). The grid is unchanged, and its 1.87% static drop at 1.0 GHz becomes
-about 2.1%, against the 3% limit. Leakage rises with the cells that leave RVT,
-mostly in SLVT, which leaks about 25 times as much as RVT at TT.
+workload's 120.9 mW at TT in release 1.1 becomes about 133 mW. The power and IR
+analysis of the grade uses the activity of the testbench run at 909 ps (the
+testbench takes its period from the design description), not that of a 1.0 GHz
+run. The SRAM powers for the IR analysis scale with the clock to 3.3, 1.98 and
+0.66 mW a macro (17.8 mW for the nine). The grid is unchanged, and its 1.87%
+static drop at 1.0 GHz becomes about 2.1%, against the 3% limit.
+
+Leakage does not scale with the clock. It rises with the cells that leave RVT,
+mostly in SLVT, which leaks about 25 times as much as RVT at TT. Cell leakage
+was 0.24 mW at TT in release 1.0, so even at the 32% SLVT bound (roughly five
+times release 1.0's SLVT leakage) it stays near 1 mW, under 1% of the total.
+The grade's leakage and Vt mix of its closed and recovered databases are
+reported as release 1.0's are (runs/leakage_1100mhz.rst).
 
 Vt plan
 ~~~~~~~
 
 After the leakage recovery at least 30% of the cells must be RVT and at most
-32% SLVT.
+32% SLVT. The count takes every standard cell of the netlist, the clock tree,
+clock-gate copies and hold buffers included, and leaves out fill, decap and
+tap cells. The flow prints the mix after placement and after the recovery, and
+the Vt-mix script fails the run above either bound.
 
 * Flops stay RVT (the scan swap's SDFH), and the clock tree and clock gates
   stay SLVT, as in release 1.0.
@@ -830,29 +856,36 @@ After the leakage recovery at least 30% of the cells must be RVT and at most
   recovered database, timed at 909 ps, misses on almost every path that the
   recovery slowed (about -86 ps), so it is no starting point.
 
-The grade's first placement at 909 ps had 72% RVT, 23% LVT and 5% SLVT cells,
-so the bounds leave room for about 27 points more of SLVT.
+The grade's first placement at 909 ps had 72% RVT, 23% LVT and 5% SLVT cells.
+The clock tree and the clock-gate copies (about 1,500 SLVT cells, 1% of the
+cells) come after placement, so the bounds leave room for about 25 points more
+of SLVT.
 
 Skew budget
 ~~~~~~~~~~~
 
 The tree is built as in release 1.0: a trunk from the corner pin to the
 centre of the sinks, balanced leaves below it, the SRAM clock pins on the
-register tree. We aim at 340 ps of insertion at SS, against release 1.0's
-340.9 ps and the 350 ps cap, and at 60 ps of skew against the 80 ps cap.
+register tree. The floorplan's aim of 300 ps was not reached in release 1.0
+(340.9 ps), so for the grade we aim at no more than release 1.0's 341 ps at
+SS, against the 350 ps cap, and at 60 ps of skew against the 80 ps cap. A tree
+above 350 ps would need the trunk moved, since an LVT tree is slower (394 ps).
 
-No useful skew is planned. Where one would be needed, a register's clock may be
-delayed by at most the smallest of these bounds, each read on the grade's own
-tree:
+No useful skew is planned. Delaying a register's clock by d gives the paths
+that it captures d more setup time and d less hold margin, and takes d from
+the setup margin of the paths that it launches. Where one would be needed, d
+is at most the smallest of these bounds, each read on the grade's own tree:
 
+* the FF hold margin of the paths that the register captures (the block's
+  worst is +8.1 ps in release 1.1);
+* the SS setup margin at 909 ps of the paths that the register launches;
 * the margin under the 350 ps insertion cap at SS (about 9 ps if the tree
   comes out as release 1.0's);
-* the FF hold margin of the paths that the register launches (+8.1 ps in
-  release 1.1);
-* the margin under the 80 ps skew cap;
-* for registers on port paths, none: sign-off holds them within 30 ps (the
-  tighter of 5% of the period and 30 ps) of their mean arrival, and their
-  budgets count from that mean.
+* the margin under the 80 ps skew cap.
+
+Registers on port paths and the SRAM clock pins get none. Sign-off holds the
+port registers within 5% of the period (45 ps) or 30 ps of their mean arrival,
+and the port budgets count from that mean.
 
 Timing classes
 ~~~~~~~~~~~~~~
@@ -886,6 +919,7 @@ rail ECO database, and sorted the failing setup endpoints by class
      - 0
      - 3, -26.8
      - none; the wrappers register the read word beside the macro
+       (an estimate, see below)
    * - power scan's square
      - 5, -17.4
      - 116, -85.4
@@ -926,7 +960,13 @@ The worst carries 101 ps of hold buffers on the shared input net, put there
 at FF for the latest-clocked of its 27 loads, and a register whose clock
 arrives 49 ps before the mean arrival that the budget counts from. These
 paths must be repaired at 909 ps, with hold delay placed at the loads that
-need it rather than on the shared net.
+need it rather than on the shared net, and the egress output registers must
+stay within the port registers' window of their mean arrival.
+
+The SRAM views are typical only, with 10% on their delays, so every figure on
+a macro path (access time into the read registers, setup of the address,
+data and enables at the macro pins, and the macros' minimum period and pulse
+width at 909 ps) is an estimate, and the grade's results say so.
 
 The grade's own placement at 909 ps (ideal clocks, placement parasitics) had
 no miss, with +29.0 ps worst. RTL is changed only where a repair at 909 ps at
