@@ -6,7 +6,7 @@ SIGNOFF_OUT ?= build/signoff/full
 # The database that GDS, picture, views and the project's checks are made from; an ECO names its own.
 FINAL_STAGE ?= 5_4_recover
 
-.PHONY: cts route eco recover leakage gds picture views backend clock-report path-report vt-mix scan-shift miss-classes \
+.PHONY: cts route eco recover leakage gds picture picture-commit views backend clock-report path-report vt-mix scan-shift miss-classes \
     backend-cases signoff signoff-run
 
 $(BACKEND_BUILD):
@@ -125,6 +125,10 @@ $(BACKEND_BUILD)/layout.png: $(BACKEND_BUILD)/picture.inputs
 
 picture: $(BACKEND_BUILD)/layout.png
 
+PICTURE_OUT ?= doc/layout_1100mhz.png
+picture-commit: $(BACKEND_BUILD)/layout.png
+	cp $< $(PICTURE_OUT)
+
 include flow/views.mk
 
 backend: gds picture views leakage
@@ -227,7 +231,7 @@ signoff-run: $(SCAN)/cells.v
 	signoff run $(SIGNOFF_CONFIG) -D backend=$(BACKEND_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	( $(call CLOCK_REPORT,,) ) || status=1; \
 	( $(call VT_MIX_RUN,,) ) || status=1; \
-	$(MAKE) --no-print-directory views-ports views-pins views-timing || status=1; \
+	$(MAKE) --no-print-directory -k views-ports views-pins views-timing || status=1; \
 	wait $$scan || status=1; \
 	cat $(SCAN)/shift.out; \
 	$(MAKE) --no-print-directory fourstate || status=1; \

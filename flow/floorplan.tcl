@@ -142,24 +142,39 @@ foreach inst [concat $channel $gram $banks $weights] {
 }
 
 # PINS
-# Ingest on the west edge and egress on the east edge, both below the macro band. The south edge
-# takes the slot strobe and core reset on the west side, APB, status and the APB reset in the
-# middle beside the register file, and scan to the east. clk_core enters at the southwest corner.
-set band_bottom [expr {$top - 3 * $row_height * 10}]
-set side_region "[expr {$margin + 2}]-[format %.3f $band_bottom]"
-set ingest [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tready}]
-set egress [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tready}]
-set_io_pin_constraint -pin_names $ingest -region left:$side_region
-set_io_pin_constraint -pin_names $egress -region right:$side_region
-
-set third [expr {$die_width / 3}]
-set_io_pin_constraint -pin_names [get_ports {slot_start rst_core_n}] \
-    -region bottom:[format "%.3f-%.3f" 10 [expr {$third - 10}]]
-set_io_pin_constraint -pin_names [get_ports {pclk rst_apb_n apb_* status_*}] \
-    -region bottom:[format "%.3f-%.3f" $third [expr {2 * $third}]]
-set_io_pin_constraint -pin_names [get_ports {scan_en test_mode scan_in* scan_out*}] \
-    -region bottom:[format "%.3f-%.3f" [expr {2 * $third}] [expr {$die_width - 10}]]
-place_pin -pin_name clk_core -layer M5 -location [list [expr {$margin + 1}] 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5
+# Every grade drops into release 1.0's floorplan slot, so each signal pin goes exactly where
+# release 1.0's abstract has it. Release 1.0 placed them by region: ingest on the west edge and
+# egress on the east edge below the macro band, on the south edge the slot strobe and core reset
+# to the west, APB, status and the APB reset in the middle beside the register file, and scan to
+# the east, with clk_core at the southwest corner.
+set released_lef [file join $flow_dir .. views olkhon_pre.lef]
+set channel [open $released_lef]
+set pin ""
+set layer ""
+set placed 0
+while {[gets $channel line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+        PIN {
+            set pin [lindex $words 1]
+            set layer ""
+        }
+        LAYER { set layer [lindex $words 1] }
+        RECT {
+            if {$pin eq "" || $pin in {VDD VSS}} continue
+            if {![llength [get_ports -quiet $pin]]} { error "floorplan: the released pin $pin is no port" }
+            lassign [lrange $words 1 4] x1 y1 x2 y2
+            place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+                -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            incr placed
+        }
+        END {
+            if {[lindex $words 1] eq $pin} { set pin "" }
+        }
+    }
+}
+close $channel
+set ports [llength [get_ports *]]
+if {$placed != $ports} { error "floorplan: $placed pins placed from $released_lef for $ports ports" }
 
 save_stage 2_floorplan

@@ -3,6 +3,10 @@ DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JS
 # Behavioural SRAM and cell models serve simulation only; the library views stand for them here.
 RTL_FILES := $(filter-out rtl/models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null))
 
+# The 1.1 GHz grade's clk_core period, exactly 0.909 ns: 1/1.1 GHz rounded up would be longer.
+CORE_PERIOD_PS ?= 909
+export CORE_PERIOD_PS
+
 FLOW_BUILD := build/flow
 FLOW_SDC := flow/constraints/olkhon_pre.sdc
 FLOW_LOAD := flow/load.tcl $(FLOW_SDC)
@@ -25,7 +29,7 @@ $(FLOW_BUILD)/$(1).inputs: $(2) FORCE | $(FLOW_BUILD)
 endef
 
 $(eval $(call STAGE_INPUTS,1_synth,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)))
-$(eval $(call STAGE_INPUTS,2_floorplan,$(FLOW_LOAD) flow/floorplan.tcl $(FLOW_BUILD)/1_synth.v))
+$(eval $(call STAGE_INPUTS,2_floorplan,$(FLOW_LOAD) flow/floorplan.tcl views/olkhon_pre.lef $(FLOW_BUILD)/1_synth.v))
 $(eval $(call STAGE_INPUTS,3_power,$(FLOW_LOAD) flow/power.tcl $(FLOW_BUILD)/2_floorplan.odb))
 $(eval $(call STAGE_INPUTS,4_1_global_place,$(FLOW_LOAD) flow/global_place.tcl $(FLOW_BUILD)/3_power.odb))
 $(eval $(call STAGE_INPUTS,4_2_repair,$(FLOW_LOAD) flow/repair.tcl $(FLOW_BUILD)/4_1_global_place.odb))

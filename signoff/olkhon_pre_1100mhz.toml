@@ -138,7 +138,7 @@ reason = "read data and error are held in clk_core while the acknowledge is high
 [[coverage.exclude]]
 module = "olkhon_apb_bridge"
 text = ["BRIDGE_WAIT: begin", "if (!ready_sync) begin", "end else if (!ack_sync) begin", "state <= ack_sync ? BRIDGE_WAIT : BRIDGE_REQUEST;"]
-reason = "BRIDGE_WAIT is entered only when an access is taken while the previous acknowledge is still high in pclk. The core drops ack three clk_core edges after req falls, which with the bench's 1 ns clk_core is before the next pclk edge, so ack_sync is low two pclk edges after pready. The input registers and the answered term keep a back-to-back access from being taken before the third edge. Only a clk_core near the 4:1 minimum ratio reaches the state. The BRIDGE_REQUEST arm of the entry line is reached in every access."
+reason = "BRIDGE_WAIT is entered only when an access is taken while the previous acknowledge is still high in pclk. The core drops ack three clk_core edges after req falls, which with the bench's 0.909 ns clk_core is before the next pclk edge, so ack_sync is low two pclk edges after pready. The input registers and the answered term keep a back-to-back access from being taken before the third edge. Only a clk_core near the 4:1 minimum ratio reaches the state. The BRIDGE_REQUEST arm of the entry line is reached in every access."
 
 [[coverage.exclude]]
 module = "olkhon_balance"

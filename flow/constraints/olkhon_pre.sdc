@@ -4,11 +4,14 @@ if {![info exists MODE]} {
 }
 
 # CLOCKS
-# clk_core's functional period is one variable, CORE_PERIOD_PS, and the 1.1 GHz grade's 909 ps
-# unless set: 1/1.1 GHz rounded up would be longer than the specification's 0.909 ns. The bounds of
-# one clk_core cycle on the crossings and the reset wires follow it. Scan shifts at 100 MHz.
+# clk_core's functional period is one variable, CORE_PERIOD_PS, which each build must give, so that
+# no grade takes another's period by default. The bounds of one clk_core cycle on the crossings and
+# the reset wires follow it. Scan shifts at 100 MHz.
 if {![info exists CORE_PERIOD_PS]} {
-    set CORE_PERIOD_PS [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 909}]
+    if {![info exists ::env(CORE_PERIOD_PS)]} {
+        error "constraints: CORE_PERIOD_PS is not set"
+    }
+    set CORE_PERIOD_PS $::env(CORE_PERIOD_PS)
 }
 set func_period $CORE_PERIOD_PS
 if {$MODE eq "shift"} {
