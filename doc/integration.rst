@@ -52,6 +52,50 @@ its nulls. What the chip sees:
 * The 15 clk_core scan chains are 2,173 or 2,174 flops long, up from 2,149 or
   2,150. The pclk chain is unchanged.
 
+Speed grades
+------------
+
+The block comes in two grades of release 1.1's RTL, which drop into the same
+floorplan slot. They have the same outline, pins, pin order and layers (one
+LEF abstract), the same macros, modes, port budgets in picoseconds, supplies
+and scan chains. Only clk_core's functional period differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - clk_core at SS, func
+     - views
+     - database
+   * - 1.0 GHz (release 1.1)
+     - 1.0 ns
+     - views/rail
+     - the rail ECO on release 1.0's database
+   * - 1.1 GHz
+     - 0.909 ns
+     - views/1100mhz
+     - its own synthesis and layout at 0.909 ns
+
+What differs for the chip:
+
+* Liberty. The grade's timing views are its own, at SS, TT and FF. Its port
+  arcs differ from the 1.0 GHz grade's by the clock tree and the paths behind
+  the ports, so a chip built with one grade must be timed with that grade's
+  views.
+* SDC. The grade's constraint views give clk_core a period of 0.909 ns in
+  func. The crossing and reset bounds of one clk_core cycle are 0.909 ns. The
+  shift mode and pclk are unchanged.
+* Power. Switching power rises with the clock, so the workload's power at TT
+  is higher, and the SRAM powers of the IR analysis scale by 1.1. The grade's
+  figures are in runs/grade_1100mhz.rst.
+* The LEF is the same: ``make views-pins`` holds the grade's abstract to
+  release 1.0's, pin by pin, in order and on the same layers and outline.
+* The update deadline is the same 71,000 cycles, which is 64.5 us at 1.1 GHz.
+
+Take views/1100mhz for a chip that runs clk_core at 1.1 GHz, and views/rail for
+one at 1.0 GHz. The grade's text views and the sums of its GDS, netlists and
+SPEF are in views/1100mhz, and views/README.rst lists every folder.
+
 Views
 -----
 

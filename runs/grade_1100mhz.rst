@@ -1,0 +1,188 @@
+Speed grade at 1.1 GHz (release 1.2)
+====================================
+
+The grade is release 1.1's RTL built for clk_core at 0.909 ns at SS (0.63 V,
+100 C) in release 1.0's outline and pins, signed off by
+signoff/olkhon_pre_1100mhz.toml against its own locked limits. The plan is the
+specification's section Speed grade at 1.1 GHz, and the review of that plan is
+in doc/design_review.rst (SG-1 to SG-5, GR-1 to GR-9).
+
+What changed and why
+--------------------
+
+* Source. The rail ECO's patch is folded into rtl/, model/, tb/, tests/ and
+  design.json, so the mainline is release 1.1's source with ``olkhon_rail`` as
+  an ordinary unit. The testbench and its bench data are release 1.1's, byte
+  for byte.
+* RTL. Nothing changed for the grade. The lane keeps its 8-cycle loop, and no
+  stage was added anywhere.
+* Constraints. clk_core's functional period is the variable
+  ``CORE_PERIOD_PS``, which make passes as 909 and without which the
+  constraints refuse to load. The crossing and reset bounds of one clk_core
+  cycle follow it. design.json gives clk_core 0.909 ns, so the testbench, the
+  gate-level runs and the power activity run at the grade's clock.
+* Flow. The same scripts in the mainline's build folder: synthesis at 909 ps,
+  floorplan at the frozen outline and pins, scan swap and stitching, power
+  grid, placement, clock tree, routing, the ECO stage and the leakage
+  recovery. Nothing in the scripts changed for the grade.
+* Vt plan. Synthesis maps to RVT and LVT, repair may use SLVT, flops stay RVT
+  and the clock tree SLVT, and the recovery swaps one Vt step up wherever 5 ps
+  stay at 909 ps.
+* Floorplan and clock. Release 1.0's: the same macro band, pins and trunk, and
+  no useful skew.
+
+Misses by class, before layout
+------------------------------
+
+``scripts/miss_classes.tcl`` timed release 1.0's databases at 909 ps at SS
+(func, SPEF of each database, propagated clocks) and sorted every failing
+setup endpoint by class. The table is in the specification (Timing classes).
+In short, release 1.0's closed database (5_3_eco) missed on 454 endpoints, by
+-60.8 ps at worst, in the factor and balancing multipliers, the egress gain
+product and the egress port. Its recovered database (5_4_recover) missed on
+1,959, by -86.5 ps, because the recovery had slowed 1,505 paths to about 5 ps
+at 1.0 ns. The same script on the grade's own closed database reads::
+
+    MISS_RUN db build/backend/5_3_eco.odb corner ss mode func clk_core_ps 909.0 clocked 1 parasitics spef worst_ps 21.7
+    MISS total              endpoints     0 worst_ps     0.0 tns_ps       0.0
+
+The first attempt closed, so no second or third was needed: synthesis at
+909 ps and repair with the Vt allowance met every class without an RTL change.
+
+Flow stages
+-----------
+
+The flow's own timing with both modes and the SS and FF corners loaded, from
+each stage's log (source and scripts of commit 825db37).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS SS (ps)
+     - hold WNS FF (ps)
+     - Vt mix RVT / LVT / SLVT
+     - cells
+   * - synthesis
+     -
+     -
+     -
+     - 117,914
+   * - detailed placement (ideal clocks)
+     - +29.0
+     - +19.0
+     - 72.0 / 23.0 / 5.0%
+     - 124,424
+   * - clock tree
+     - +24.8
+     - +8.0
+     -
+     -
+   * - routing
+     - +21.7
+     - +4.0
+     -
+     -
+   * - ECO (closed database)
+     - +21.7
+     - +7.2
+     - 72.4 / 19.3 / 8.3%
+     - 141,373
+   * - leakage recovery
+     - +5.1
+     - +7.2
+     - 77.6 / 15.2 / 7.2%
+     - 141,373
+
+The first whole run
+-------------------
+
+``make signoff-run SIGNOFF_FLAGS=--record`` on that database (commit e171243,
+after ``make backend views-commit``) gave::
+
+    PASS  frozen       25 of 25 items passed, 871 s
+    PASS  lvs          7 of 7 items passed, 1034 s
+    PASS  slack        36 of 36 items passed, 4311 s
+    PASS  clocks       16 of 16 items passed, 6457 s
+    PASS  ir           2 of 2 items passed, 6548 s
+    PASS  faults       1 of 1 items passed, 849 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS olkhon_pre_1100mhz: 31 passed; not applicable: antenna, levels, record
+
+The project's scan shift (16 chains, 32,735 flops), clock, Vt-mix, view-port
+and four-state checks passed, but the new pin check failed::
+
+    LEF_PINS FAIL 339 of 386 pins differ from views/olkhon_pre.lef
+
+The floorplan had placed the pins by region, as release 1.0's did, and the pin
+placer's order within each region follows the netlist, which the new synthesis
+changed. The same edges and regions are therefore not enough for the chip's
+floorplan slot. The floorplan now places each signal pin at the place, layer
+and size that release 1.0's abstract gives (views/olkhon_pre.lef), and fails
+if a port is left without one. The new floorplan's 384 pins equal those of
+release 1.0's floorplan DEF in name, layer, shape, place and orientation. The
+view-timing check did not run in the first whole run, since make stopped at
+the failing pin check; the three view checks now run with ``make -k``.
+
+The constraints no longer default to 909 ps (review finding GR-2). With the
+period passed by make, the databases came out byte for byte as before
+(5_3_eco and 5_4_recover DEFs, GDS and synthesis netlist compared by sha256).
+
+Flow against sign-off
+---------------------
+
+The flow reads the same constraints, derates and uncertainties as sign-off,
+with the same propagated clock tree. They differ in the parasitics (the flow
+extracts with the router's extractor and the kit's rules, sign-off with its
+own extraction at each corner) and in sign-off's own copy of the sequential
+Liberty. The flow's timing is the more pessimistic of the two on the grade's
+worst paths. At SS in func on the first whole run's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - flow
+     - flow with sign-off's SPEF
+     - sign-off
+   * - ``u_solve.g_lane[2].u_lane.product_re[45]``
+     - +6.2 ps
+     - +12.6 ps
+     - +12.7 ps
+   * - ``u_solve.g_lane[0].u_lane.product_im[45]``
+     - +6.6 ps
+     - +13.4 ps
+     - +13.8 ps
+   * - ``u_solve.g_lane[2].u_lane.product_re[44]``
+     - +5.1 ps
+     - +14.2 ps
+     - +14.2 ps
+   * - ``u_solve.g_lane[2].u_lane.product_im[45]``
+     - +5.4 ps
+     - +13.9 ps
+     - +14.3 ps
+   * - ``u_solve.g_lane[0].u_lane.product_re[44]``
+     - +7.2 ps
+     - +15.7 ps
+     - +15.9 ps
+
+With sign-off's SPEF the flow's timer agrees with sign-off within 0.4 ps, so
+the whole difference of 6 to 9 ps is the extraction. The flow's worst path
+(+5.1 ps, the lane's product) is also sign-off's, and the flow never read
+more slack than sign-off on these paths.
+
+Releases rebuilt
+----------------
+
+``make release-rebuild`` on the folded mainline (commit 825db37, six
+threads, 14 minutes) cloned commit fea95c8 into build/releases/1.1, built
+release 1.0's database from its own source and the rail ECO on it, and ended::
+
+    build/backend/5_4_recover.def: OK
+    build/backend/olkhon_pre.gds: OK
+    diff -r build/releases/1.1/views/rail views/rail
+    RELEASES PASS: release 1.0's database and release 1.1's views rebuilt to their sums
+
+So release 1.0's DEF and GDS keep the sums of runs/release_1_0.rst, and
+release 1.1's text views and the sums of its GDS, netlists and SPEF equal
+views/rail.
