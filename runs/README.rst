@@ -181,3 +181,34 @@ figures of the last recorded sign-off run; ``signoff run --record`` writes it.
      - 0 beyond stock rules
      - 37,181
      - eco_rail.rst
+   * - releases 1.0 and 1.1 rebuilt on the folded mainline
+     - 825db37
+     - clone of fea95c8, release 1.0's DEF and GDS and views/rail equal
+     - as released
+     - 0
+     - as released
+     - 0
+     - as released
+     - as released
+     - grade_1100mhz.rst
+   * - 1.1 GHz grade, first whole sign-off
+     - e171243
+     - recovered database, GDS, views, whole sign-off with --record, SIGNOFF
+       PASS (31 checks); pin check failed on 339 pins
+     - +12.7 (sign-off, 909 ps)
+     - 0
+     - +7.0
+     - 0
+     - 0 beyond stock rules
+     - 37,556
+     - grade_1100mhz.rst
+   * - 1.1 GHz grade, pins at release 1.0's places
+     - eaa7374
+     - recovered database, GDS, views; pin check passes
+     - +5.4 (flow, 909 ps)
+     - 0
+     - +8.9 (flow)
+     - 0
+     - not run
+     - 37,674
+     - grade_1100mhz.rst

@@ -269,6 +269,12 @@ Not run or not checked
 * The ECO's equivalence and its gate-level runs are sign-off's, against the
   resynthesized patched RTL; the project's own equivalence job covers the
   release flow's placed netlist only.
+* The comment above the goals of release 1.1's configuration
+  (signoff/olkhon_pre_rail.toml in commit fea95c8) names 2,471 synthesized
+  cells and 23 leaf buffers, the counts of an earlier trial of the stage. The
+  run's counts are those above, 2,518 and 30. The goals themselves are
+  unaffected, and the mainline no longer holds that configuration, since
+  release 1.1 is rebuilt and signed off from its own commit.
 
 Release 1.1
 -----------
