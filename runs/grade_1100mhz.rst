@@ -135,8 +135,9 @@ The flow reads the same constraints, derates and uncertainties as sign-off,
 with the same propagated clock tree. They differ in the parasitics (the flow
 extracts with the router's extractor and the kit's rules, sign-off with its
 own extraction at each corner) and in sign-off's own copy of the sequential
-Liberty. The flow's timing is the more pessimistic of the two on the grade's
-worst paths. At SS in func on the first whole run's database:
+Liberty. At SS in func, on the release run's database, the flow's timer was
+run on the five worst endpoints of sign-off with its own SPEF and with
+sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -145,31 +146,33 @@ worst paths. At SS in func on the first whole run's database:
      - flow
      - flow with sign-off's SPEF
      - sign-off
-   * - ``u_solve.g_lane[2].u_lane.product_re[45]``
-     - +6.2 ps
-     - +12.6 ps
-     - +12.7 ps
-   * - ``u_solve.g_lane[0].u_lane.product_im[45]``
-     - +6.6 ps
-     - +13.4 ps
-     - +13.8 ps
-   * - ``u_solve.g_lane[2].u_lane.product_re[44]``
-     - +5.1 ps
-     - +14.2 ps
-     - +14.2 ps
-   * - ``u_solve.g_lane[2].u_lane.product_im[45]``
+   * - ``u_solve.g_lane[1].u_lane.product_re[44]``
      - +5.4 ps
-     - +13.9 ps
-     - +14.3 ps
-   * - ``u_solve.g_lane[0].u_lane.product_re[44]``
-     - +7.2 ps
-     - +15.7 ps
-     - +15.9 ps
+     - +9.9 ps
+     - +10.0 ps
+   * - ``u_egress.g_part[2].product[28]``
+     - +6.2 ps
+     - +12.0 ps
+     - +12.6 ps
+   * - ``u_solve.g_lane[2].u_lane.product_re[45]``
+     - +5.5 ps
+     - +13.3 ps
+     - +13.4 ps
+   * - ``u_solve.g_lane[1].u_lane.m3_sum[23]``
+     - +7.4 ps
+     - +14.8 ps
+     - +15.2 ps
+   * - ``u_egress.g_part[2].product[29]``
+     - +9.1 ps
+     - +14.7 ps
+     - +15.8 ps
 
-With sign-off's SPEF the flow's timer agrees with sign-off within 0.4 ps, so
-the whole difference of 6 to 9 ps is the extraction. The flow's worst path
-(+5.1 ps, the lane's product) is also sign-off's, and the flow never read
-more slack than sign-off on these paths.
+With sign-off's SPEF the flow's timer agrees with sign-off within 1.1 ps, so
+the difference of 4.6 to 7.8 ps is the extraction, and the flow is the more
+pessimistic on every one of these paths. The flow's worst path (+5.4 ps, the
+lane's product) is also sign-off's worst. The first whole run's database
+showed the same: 5.1 to 7.2 ps in the flow against 12.7 to 15.9 ps in
+sign-off, and within 0.4 ps of sign-off with its SPEF.
 
 Releases rebuilt
 ----------------
