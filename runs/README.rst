@@ -212,3 +212,14 @@ figures of the last recorded sign-off run; ``signoff run --record`` writes it.
      - not run
      - 37,674
      - grade_1100mhz.rst
+   * - release 1.2 (1.1 GHz grade), fresh clone
+     - 6a8e2f7
+     - synthesis to GDS and views, whole sign-off with --release, SIGNOFF
+       PASS (32 checks), project checks passing
+     - +10.0 (sign-off, 909 ps)
+     - 0
+     - +8.7
+     - 0
+     - 0 beyond stock rules
+     - 37,674
+     - grade_1100mhz.rst

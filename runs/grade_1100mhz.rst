@@ -189,3 +189,130 @@ release 1.0's database from its own source and the rail ECO on it, and ended::
 So release 1.0's DEF and GDS keep the sums of runs/release_1_0.rst, and
 release 1.1's text views and the sums of its GDS, netlists and SPEF equal
 views/rail.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 6a8e2f7. We cloned it fresh beside the locked limits,
+with an empty HOME and a build folder of its own, and ran ``make signoff
+SIGNOFF_FLAGS=--release`` alone on the machine (2 h 33 min, 24.0 GB at most).
+It rebuilt synthesis, layout, ECO, leakage recovery, GDS and views from the
+checkout, byte for byte as in the mainline's build (synthesis netlist and
+recovered DEF compared by sha256), and ended::
+
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  frozen       25 of 25 items passed, 955 s
+    PASS  lvs          7 of 7 items passed, 1225 s
+    PASS  slack        36 of 36 items passed, 4302 s
+    PASS  clocks       16 of 16 items passed, 5881 s
+    PASS  ir           2 of 2 items passed, 6106 s
+    PASS  drc          3 of 3 items passed, 7498 s
+    PASS  faults       1 of 1 items passed, 866 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS olkhon_pre_1100mhz: 32 passed; not applicable: antenna, levels
+
+tb/pending was empty. The project's checks passed in the same run::
+
+    CLOCK ss func sinks 32613 (SRAM pins 13), insertion 333.2 ps at u_solve.g_lane[3].u_lane.ring[1902]$_DFF_P_/CLK
+    CLOCK ss func earliest 284.7 ps at u_balance.judge_excess[1]$_DFF_P_/CLK, skew 48.5 ps
+    VT_MIX SLVT  12769 cells   9.0%  pass, max 32.0%
+    VT_MIX RVT  113210 cells  80.0%  pass, min 30.0%
+    VIEW_PORTS PASS 8 views agree on 384 signal bits and 2 supplies
+    LEF_PINS PASS 386 pins, their order and the outline equal views/olkhon_pre.lef
+    VIEW_ARCS PASS build/backend/views/olkhon_pre_ss.lib: 108 points within 1.0 ps
+    SCAN PASS: 16 chains, 32735 flops, 9207 cycles
+    FOURSTATE PASS
+
+The clock script passed at SS, TT and FF in both modes (insertion 333.2,
+264.3 and 231.6 ps, skew 48.5, 41.6 and 41.1 ps).
+
+Figures
+-------
+
+Release 1.1 at 1.0 GHz (its whole sign-off run, runs/eco_rail.rst) against
+the grade at 1.1 GHz (the release run). Clock, Vt and leakage figures are the
+project's scripts, the rest sign-off's. SRAM figures are estimates from
+typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1, 1.0 GHz
+     - grade, 1.1 GHz
+   * - setup WNS func SS / TT / FF (ps)
+     - +9.2 / +146.0 / +206.4
+     - +10.0 / +121.4 / +162.2
+   * - setup WNS shift SS / TT / FF (ps)
+     - +697.9 / +800.6 / +857.0
+     - +605.0 / +707.3 / +762.9
+   * - setup TNS, every corner and mode
+     - 0
+     - 0
+   * - hold WNS SS / TT / FF, both modes (ps)
+     - +22.5 / +13.1 / +8.1
+     - +25.4 / +15.1 / +8.7
+   * - clock insertion SS / TT / FF (ps)
+     - 347.9 / 274.6 / 236.2
+     - 333.2 / 264.3 / 231.6
+   * - clock skew SS / TT / FF (ps)
+     - 40.6 / 31.1 / 27.1
+     - 48.5 / 41.6 / 41.1
+   * - Vt mix SLVT / LVT / RVT
+     - 5.5% / 9.3% / 85.2%
+     - 9.0% / 11.0% / 80.0%
+   * - leakage at TT, SRAMs included (sign-off)
+     - 1.46 mW
+     - 1.55 mW
+   * - power at TT, workload (SRAMs)
+     - 120.9 mW (52.4)
+     - 139.1 mW (57.4)
+   * - static IR drop
+     - 1.87%
+     - 2.07%
+   * - cells at synthesis / routed
+     - 115,155 / 137,753
+     - 117,905 / 141,560
+   * - utilization (sign-off)
+     - 58.9%
+     - 59.7%
+   * - update cycles, workload / most
+     - 40,176 / 50,020
+     - 40,220 / 50,075
+   * - DRC / LVS
+     - 0 / 7 of 7
+     - 0 / 7 of 7
+
+The update cycles rise by 44 and 55 at the same RTL because pclk stays at
+100 MHz, so the register accesses and crossings of a slot take more clk_core
+cycles. Power rises by 15%, a little more than the clock, from the repair
+buffers and the larger share of LVT and SLVT cells. The project's leakage
+record of the grade is runs/leakage_1100mhz.rst (cell leakage 325.5 uW at
+TT after the recovery, against 384.4 uW before it).
+
+Worst paths
+-----------
+
+The five worst setup paths at SS in func (sign-off), all in the lane's
+product and the egress gain product::
+
+    +10.0 ps  u_solve.g_lane[1].u_lane.m2_sum[3]       to u_solve.g_lane[1].u_lane.product_re[44]
+    +12.6 ps  u_egress.gain_minus_one[7]               to u_egress.g_part[2].product[28]
+    +13.4 ps  u_solve.g_lane[2].u_lane.m1_carry[15]    to u_solve.g_lane[2].u_lane.product_re[45]
+    +15.2 ps  u_solve.g_lane[1].u_lane.f_re[23]        to u_solve.g_lane[1].u_lane.m3_sum[23]
+    +15.8 ps  u_egress.gain_minus_one[7]               to u_egress.g_part[2].product[29]
+
+The worst hold path at FF, in both modes, is a scan link in the factor unit
+(+8.9 ps in the flow, ``u_factor.u_mac.y_first[23]`` to
+``u_factor.u_mac.l_im[11]/SI``).
+
+Not run or not checked
+----------------------
+
+* ATPG and a gate-level run with timing. The sign-off gate-level runs are
+  zero-delay, at the grade's clock.
+* Equivalence rests on random simulation for part of the compare points
+  (748 of 100,298 in the first whole run).
+* The SRAM views are typical only, so every figure on a macro path, and the
+  SRAM share of power and IR drop, is an estimate.
