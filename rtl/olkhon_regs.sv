@@ -236,13 +236,27 @@ module olkhon_regs
 
   // ANSWER, THIRD CYCLE
   // A LIMIT write waits while balancing converts the limits, and in the capture start cycle,
-  // whose conversion must still find the old value.
+  // whose conversion must still find the old value. A capture that starts while the write is
+  // already held restarts the conversion from PA 0, so the write ends in that start cycle and the
+  // new conversion reads the written value. Without this a neighbor that keeps restarting the
+  // capture would hold the write, and the APB bus, for as long as it did so.
   logic refused;
   logic write_done;
+  logic limit_held;                     // this LIMIT write was held in the last cycle
+  logic limit_wait;
 
   assign refused = (group == GROUP_NONE) || (write && !writable);
-  assign answer_held = answer_valid && write && !refused && (group == GROUP_LIMIT) && (capture_start || limits_busy);
+  assign limit_wait = capture_start ? !limit_held : limits_busy;
+  assign answer_held = answer_valid && write && !refused && (group == GROUP_LIMIT) && limit_wait;
   assign write_done = answer_done && write && !refused;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_held <= 1'b0;
+    end else begin
+      limit_held <= answer_held;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (answer_valid) begin
