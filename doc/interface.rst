@@ -83,7 +83,7 @@ Ports
      - 1
      - clk_core
      - south
-     - one-cycle strobe, one per frame
+     - strobe, one per frame; slot_start high at n edges is n strobes
    * - apb_psel, apb_penable, apb_pwrite
      - in
      - 1
@@ -161,7 +161,8 @@ antennas 8g to 8g+3 and beat 2n+1 antennas 8g+4 to 8g+7 of word n.
   other cycle until beat 1,279 is taken, and no beat can follow the last one
   into update. A pause of the neighbor there therefore shows ready low for one
   to three cycles. After beat 1,279 without tlast (a framing error) ready is
-  low for up to two cycles while ingest returns to idle.
+  low for up to two cycles while ingest returns to idle. A strobe that ends
+  the capture once beat 1,278 is taken still leaves ready low for one cycle.
 * ``m_axis_tvalid`` rises with the first egress beat and stays high until the
   last beat is taken; data and tlast are held while tready is low.
 * A beat is taken at a rising edge of clk_core where valid and ready are both
@@ -181,6 +182,8 @@ held (pready comes late) until the conversion ends. Result registers (ro) are wr
 balancing or by the events they count. Writing a read-only register, or any
 access to an unmapped address, ends with ``apb_pslverr`` high and no effect.
 A write to STATUS clears the flags whose bits are 1 (write one to clear).
+In the rw registers and STATUS, bits that the table does not list read as 0
+and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -308,9 +311,10 @@ APB transfers
 
 The bridge takes an access in the setup phase, raises a request into clk_core
 (four-phase handshake, address and data held in pclk) and ends the access phase
-with pready once the acknowledge returns, normally 3 to 5 pclk cycles after
-penable. Requests and slot events that meet on one register are ordered as
-follows.
+with pready once the acknowledge returns, 3 to 5 pclk cycles after penable,
+back to back or not, with clk_core more than five times pclk, and up to 6 at
+lower ratios, except in the cases of the table below. Requests and slot events
+that meet on one register are ordered as follows.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +325,13 @@ follows.
      - takes effect at the next capture start
    * - LIMIT write during the Leff conversion
      - held until the conversion ends, then takes effect at the next capture
-       start; pready comes up to 60 pclk cycles late
+       start; pready comes up to the conversion's 600 clk_core cycles late (60
+       pclk cycles at 10:1)
+   * - capture start while a LIMIT write is held (a frame that ended early,
+       then a new strobe)
+     - the write ends in the start cycle and the new capture's conversion uses
+       the written value, so the hold never outlasts the conversion that was
+       running when the write arrived
    * - write in the same clk_core cycle as the capture start that copies it
      - the shadow takes the old value; the new one acts on the next slot
    * - STATUS write one to clear in the cycle a flag is set
@@ -336,7 +346,9 @@ follows.
    * - access while rst_apb_n is low
      - pready stays low; the access is not taken
    * - first access after a reset ends
-     - served normally once core-ready is high
+     - served normally once core-ready is high, and after an APB reset that
+       dropped a held LIMIT write, once the core has ended that write's
+       conversion
 
 Power banks
 ~~~~~~~~~~~

@@ -427,9 +427,10 @@ strobe pending capture.
      - framing error, the rest of the frame is owed (owed + 1)
 
 A beat and a strobe in the same cycle: the beat is handled in the phase before
-the strobe, then the strobe, then the start of a capture. The sequencer's end
-of a slot reaches ingest three cycles after the last egress beat, so a strobe
-in those cycles counts as an overrun. A frame that ends in a framing error produces no egress and no
+the strobe, then the strobe, then the start of a capture. A strobe in the cycle of the last
+egress beat counts as an overrun, and one in any later cycle meets idle.
+``s_axis_tready`` is high again from the third cycle after the last egress
+beat. A frame that ends in a framing error produces no egress and no
 update; the block returns to idle, and the frame counters say what happened.
 
 Cycle budget
@@ -633,7 +634,9 @@ Clocks and resets
 
 clk_core (1.0 GHz, or 1.1 GHz in the speed grade) runs the data path and the register file. pclk (100 MHz,
 asynchronous) runs only the APB bridge and the status outputs. clk_core must be
-at least four times pclk.
+at least four times pclk. pclk may stop while no APB access is in flight and no
+reset is held. The core runs on, and the bridge and status outputs follow again
+when pclk returns.
 
 Each reset input passes through its own synchronizer of three flops, which
 asserts and releases on its clock's edge. The second stage holds the port
@@ -654,7 +657,8 @@ reset is asserted. The pclk side learns of
 the reset through a core-ready flag, synchronized into pclk: while it is low
 the bridge answers every access at once with ``apb_pslverr`` high and no effect,
 an access in flight when it falls ends the same way, and no new request is
-raised until the core's acknowledge is seen low.
+raised until the core's acknowledge is seen low. After the reset, slot_start
+counts from the edge that raises ``s_axis_tready``; earlier strobes are ignored.
 
 A reset of pclk alone clears the bridge and the status outputs. An access in
 flight is dropped; the core completes or ignores it, since its address and data
