@@ -31,7 +31,7 @@ coverage:
 units: unit-factor unit-solve unit-balance unit-egress unit-integ unit-gating unit-gating-mutants unit-solve-mutants unit-balance-mutants
 
 # LANDING CHECK
-CI_STEPS := model-test bench random-start mutants unit-gating unit-gating-mutants unit-solve-mutants unit-balance \
+CI_STEPS := model-test bench random-start mutants unit-integ unit-gating unit-gating-mutants unit-solve-mutants unit-balance \
     unit-balance-mutants coverage flow-ci
 
 ci:

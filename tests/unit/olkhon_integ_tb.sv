@@ -109,7 +109,8 @@ module olkhon_integ_tb;
 
   // APB MASTER
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] rdata, output bit error, output int wait_cycles);
+                            output logic [31:0] rdata, output bit error, output int wait_cycles,
+                            input int max_wait = 200);
     logic ready_now;
     @(posedge pclk);
     #0.2;
@@ -130,7 +131,7 @@ module olkhon_integ_tb;
       @(posedge pclk);
       #0.2;
       wait_cycles++;
-    end while (!ready_now && wait_cycles < 200);
+    end while (!ready_now && wait_cycles < max_wait);
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
   endtask
@@ -186,6 +187,34 @@ module olkhon_integ_tb;
         egress_lasts++;
       end
     end
+  end
+
+  // CAPTURE STARTS AND LIMIT WRITES
+  int core_cycle = 0;
+  int capture_count = 0;
+  int capture_cycles[$];
+  int limit_write_cycle = 0;
+
+  always @(negedge clk_core) begin
+    core_cycle++;
+    if (dut.capture_start) begin
+      capture_count++;
+      capture_cycles.push_back(core_cycle);
+    end
+    if (|dut.u_regs.limit_write) begin
+      limit_write_cycle = core_cycle;
+    end
+  end
+
+  // The register file ends a held LIMIT write at a capture start because every capture start
+  // restarts the conversion in the next cycle.
+  logic capture_started = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (rst_core_n && dut.u_balance.rst_n && capture_started) begin
+      check(dut.u_balance.slot_init, "capture start without a restart of the limit conversion");
+    end
+    capture_started = dut.capture_start;
   end
 
   // INGEST DRIVER
@@ -275,6 +304,7 @@ module olkhon_integ_tb;
   int taken_before;
   int egress_before;
   logic [31:0] alpha_value;
+  int captures_before;
 
   initial begin
     // Reset: handshakes low, registers at reset values
@@ -581,6 +611,125 @@ module olkhon_integ_tb;
     join
     wait_idle();
     apb_expect(LIMIT + 12'd20, 32'h0000_4000);
+
+    // Captures that restart every 250 cycles, each frame one beat long: the held LIMIT write ends
+    // at the first restart, and the last conversion reads the written value
+    captures_before = capture_count;
+    fork
+      begin
+        int first_capture;
+        strobe();
+        wait_core(2);
+        first_capture = capture_cycles[captures_before];
+        send_beats(20, 1, 0);
+        for (int capture = 1; capture < 12; capture++) begin
+          while (core_cycle < first_capture + 250 * capture - 3) begin
+            step();
+          end
+          strobe();
+          wait_core(2);
+          send_beats(20 + capture, 1, 0);
+        end
+      end
+      begin
+        logic [31:0] rdata;
+        bit error;
+        int wait_cycles;
+        wait (capture_count == captures_before + 1);
+        wait_core(10);
+        apb_access(1'b1, LIMIT + 12'd28, 32'h0004_0000, rdata, error, wait_cycles, 1000);
+        check(!error && wait_cycles <= 65, $sformatf("write held across restarts: error %0d after %0d", error, wait_cycles));
+        check(limit_write_cycle <= capture_cycles[captures_before] + 600,
+              $sformatf("write held across restarts ended %0d cycles after its capture start",
+                        limit_write_cycle - capture_cycles[captures_before]));
+        check(capture_count > captures_before + 1 && limit_write_cycle == capture_cycles[captures_before + 1],
+              "held write did not end at the first restart");
+      end
+    join
+    check(capture_count - captures_before == 12, $sformatf("%0d captures in the restarts", capture_count - captures_before));
+    wait_core(3);
+    wait (!dut.u_balance.limits_busy);
+    check(dut.u_balance.limit_root[7] == 16'd504,
+          $sformatf("root of PA 7 is %0d after the restarts", dut.u_balance.limit_root[7]));
+    apb_expect(LIMIT + 12'd28, 32'h0004_0000);
+
+    // A LIMIT write held in a frame that ends early ends at the next capture start, whose
+    // conversion and slot use the written value
+    apb_write(LIMIT + 12'd36, 32'h0000_4000);
+    captures_before = capture_count;
+    fork
+      begin
+        strobe();
+        wait (dut.u_regs.answer_held);
+        send_beats(32, 100, 99);
+        wait_core(20);
+        strobe();
+        send_beats(33, 1280, 1279);
+      end
+      begin
+        logic [31:0] rdata;
+        bit error;
+        int wait_cycles;
+        int restart;
+        wait (capture_count == captures_before + 1);
+        wait_core(10);
+        apb_access(1'b1, LIMIT + 12'd36, 32'h0009_0000, rdata, error, wait_cycles, 1000);
+        check(capture_count == captures_before + 2, "no restart before the held write ended");
+        restart = capture_cycles[capture_count - 1];
+        check(!error && wait_cycles <= 65 && limit_write_cycle == restart && core_cycle - restart <= 60,
+              $sformatf("write held over a restart: error %0d after %0d, ended %0d and returned %0d cycles past it",
+                        error, wait_cycles, limit_write_cycle - restart, core_cycle - restart));
+        wait_core(3);
+        wait (!dut.u_balance.limits_busy);
+        // The old limit 0x4000 would give 120.
+        check(dut.u_balance.limit_root[9] == 16'd760,
+              $sformatf("root of PA 9 is %0d after the restart", dut.u_balance.limit_root[9]));
+      end
+    join
+    wait_idle();
+    check_stores(33);
+    apb_expect(LIMIT + 12'd36, 32'h0009_0000);
+
+    // A LIMIT write whose answer cycle is the start cycle of a restart is held through the new
+    // conversion, which converts the old value. The strobe is raised in the access start cycle,
+    // which puts the capture start in the write's first answer cycle.
+    apb_write(LIMIT + 12'd44, 32'h0000_4000);
+    captures_before = capture_count;
+    strobe();
+    wait_core(2);
+    send_beats(34, 1, 0);
+    wait_core(50);
+    fork
+      begin
+        logic [31:0] rdata;
+        bit error;
+        int wait_cycles;
+        int restart;
+        apb_access(1'b1, LIMIT + 12'd44, 32'h0009_0000, rdata, error, wait_cycles, 1000);
+        check(capture_count == captures_before + 2, "no restart at the write");
+        restart = capture_cycles[capture_count - 1];
+        check(!error && limit_write_cycle > restart + 570 && limit_write_cycle <= restart + 600 && !dut.u_balance.limits_busy,
+              $sformatf("write at a restart: error %0d after %0d, ended %0d cycles past it", error, wait_cycles,
+                        limit_write_cycle - restart));
+        check(dut.u_balance.limit_root[11] == 16'd120,
+              $sformatf("root of PA 11 is %0d after a write at the restart", dut.u_balance.limit_root[11]));
+      end
+      begin
+        do begin
+          @(negedge clk_core);
+        end while (!dut.u_regs.access_start);
+        slot_start <= 1'b1;
+        @(negedge clk_core);
+        slot_start <= 1'b0;
+        do begin
+          @(negedge clk_core);
+        end while (!dut.capture_start);
+        check(dut.u_regs.answer_valid && !dut.u_regs.limit_held, "write not answered in the restart's start cycle");
+      end
+    join
+    send_beats(35, 1, 0);
+    wait_core(10);
+    apb_expect(LIMIT + 12'd44, 32'h0009_0000);
 
     // Both resets at the minimum length, then a slot
     reset_both();
