@@ -330,8 +330,9 @@ that meet on one register are ordered as follows.
    * - capture start while a LIMIT write is held (a frame that ended early,
        then a new strobe)
      - the write ends in the start cycle and the new capture's conversion uses
-       the written value, so the hold never outlasts the conversion that was
-       running when the write arrived
+       the written value, so no write is held for more than one conversion. A
+       LIMIT write first answered in that start cycle is held through the new
+       conversion, as at any capture start
    * - write in the same clk_core cycle as the capture start that copies it
      - the shadow takes the old value; the new one acts on the next slot
    * - STATUS write one to clear in the cycle a flag is set
