@@ -133,13 +133,17 @@ scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_error"]
 reason = "read data and error are held in clk_core while the acknowledge is high; the bridge loads them only after its synchronized acknowledge rises"
 
+# BENCHES BESIDE THE LOCKED ONE
+# The locked bench runs pclk at 11 times clk_core's period; this one runs the APB path at the
+# lowest ratios the specification allows, for coverage and mutants alike.
+[[extra_bench]]
+top = "olkhon_ratio_tb"
+files = ["tests/unit/olkhon_ratio_tb.sv"]
+plusargs = ["+ratio_tenths=40 +seed=1", "+ratio_tenths=49 +seed=2"]
+timescale = "1ns/1ps"
+
 # CODE THAT NO PORT SEQUENCE REACHES
 # An exclusion takes whole lines, so where one arm of a line is reachable the reason says so.
-[[coverage.exclude]]
-module = "olkhon_apb_bridge"
-text = ["BRIDGE_WAIT: begin", "if (!ready_sync) begin", "end else if (!ack_sync) begin", "state <= ack_sync ? BRIDGE_WAIT : BRIDGE_REQUEST;"]
-reason = "BRIDGE_WAIT is entered only when an access is taken while the previous acknowledge is still high in pclk. The core drops ack three clk_core edges after req falls, which with the bench's 0.909 ns clk_core is before the next pclk edge, so ack_sync is low two pclk edges after pready. The input registers and the answered term keep a back-to-back access from being taken before the third edge. Only a clk_core near the 4:1 minimum ratio reaches the state. The BRIDGE_REQUEST arm of the entry line is reached in every access."
-
 [[coverage.exclude]]
 module = "olkhon_balance"
 text = ["end else if (start && (slot_init || init_active)) begin", "last_resolve <= start_pending ? last_pending : last;"]
