@@ -342,8 +342,9 @@ that meet on one register are ordered as follows.
    * - access while rst_core_n is low, or before core-ready returns
      - pready in the next cycle with pslverr high; no effect
    * - access in flight when rst_core_n falls
-     - ends with pslverr high; the write may or may not have taken effect
-       before the reset, which clears it anyway
+     - ends with pslverr high, or normally if its acknowledge had already
+       risen; the write may or may not have taken effect before the reset,
+       which clears it anyway
    * - access while rst_apb_n is low
      - pready stays low; the access is not taken
    * - first access after a reset ends

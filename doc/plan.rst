@@ -656,7 +656,8 @@ beat that belongs to no frame; a consumer discards what it takes while its own
 reset is asserted. The pclk side learns of
 the reset through a core-ready flag, synchronized into pclk: while it is low
 the bridge answers every access at once with ``apb_pslverr`` high and no effect,
-an access in flight when it falls ends the same way, and no new request is
+an access in flight when it falls ends the same way (or normally, if its
+acknowledge had already risen), and no new request is
 raised until the core's acknowledge is seen low. After the reset, slot_start
 counts from the edge that raises ``s_axis_tready``; earlier strobes are ignored.
 
