@@ -15,6 +15,7 @@ include tests/unit/solve.mk
 include tests/unit/balance.mk
 include tests/unit/integ.mk
 include tests/unit/ratio.mk
+include tests/unit/bridge.mk
 include tests/unit/gating.mk
 
 SIGNOFF_CHECKS := build/signoff
@@ -29,10 +30,10 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_CHECKS)/coverage
 
-units: unit-factor unit-solve unit-balance unit-egress unit-integ unit-ratio unit-gating unit-gating-mutants unit-solve-mutants unit-balance-mutants
+units: unit-factor unit-solve unit-balance unit-egress unit-integ unit-ratio unit-bridge unit-gating unit-gating-mutants unit-solve-mutants unit-balance-mutants
 
 # LANDING CHECK
-CI_STEPS := model-test bench random-start mutants unit-integ unit-ratio unit-gating unit-gating-mutants unit-solve-mutants unit-balance \
+CI_STEPS := model-test bench random-start mutants unit-integ unit-ratio unit-bridge unit-gating unit-gating-mutants unit-solve-mutants unit-balance \
     unit-balance-mutants coverage flow-ci
 
 ci:
