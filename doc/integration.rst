@@ -52,11 +52,30 @@ its nulls. What the chip sees:
 * The 15 clk_core scan chains are 2,173 or 2,174 flops long, up from 2,149 or
   2,150. The pclk chain is unchanged.
 
+Held LIMIT write
+----------------
+
+The 1.1 GHz grade's layout in views/1100mhz carries the register file's mend
+for a LIMIT write held during the Leff conversion (Olkhon-PRE interface, APB
+transfers). A capture that starts while the write is held now ends the hold,
+and its own conversion uses the written value, so pready is never held for
+more than one conversion (600 clk_core cycles). Releases 1.0, 1.1 and 1.2 do
+not carry it. In them each capture start during the hold restarts the
+conversion and holds the write for a whole further conversion, so a neighbor
+that keeps ending frames early and restarting captures can hold the APB bus,
+reads included, for as long as it does so. A chip on one of those releases
+should not write LIMIT registers while the neighbor can send short frames.
+
+Nothing else that the chip sees changed: ports, pins and their places, the
+outline, registers, modes and port budgets are the grade's. The views are new,
+since the block was laid out again from the mended RTL.
+
 Speed grades
 ------------
 
-The block comes in two grades of release 1.1's RTL, which drop into the same
-floorplan slot. They have the same outline, pins, pin order and layers (one
+The block comes in two grades, which drop into the same floorplan slot. The
+1.0 GHz grade is release 1.1's RTL, and the 1.1 GHz grade is that RTL with the
+held LIMIT write mend. They have the same outline, pins, pin order and layers (one
 LEF abstract), the same macros, modes, port budgets in picoseconds, supplies
 and scan chains. Only clk_core's functional period differs.
 
@@ -74,7 +93,8 @@ and scan chains. Only clk_core's functional period differs.
    * - 1.1 GHz
      - 0.909 ns
      - views/1100mhz
-     - its own synthesis and layout at 0.909 ns
+     - its own synthesis and layout at 0.909 ns, with the held LIMIT write
+       mend
 
 What differs for the chip:
 
@@ -416,6 +436,13 @@ them.
 * Six mutants survive the top testbench. Five change only a clock-gate enable
   or a reset that the ports cannot show, and the clock-gate unit testbench
   kills them. The sixth is equivalent.
+* The bridge's wait for a late acknowledge is reached only when a
+  synchronizer resolves a cycle late, so only the bridge's unit testbench
+  covers it. There, if the core-ready synchronizer resolves a pclk cycle after
+  the acknowledge's, a core reset during the wait lets the bridge raise its
+  request for one pclk cycle before the access ends with pslverr. Whether that
+  request can ever reach a core leaving a minimum-length reset has not been
+  worked out.
 * ATPG and a gate-level run with timing have not been run. The sign-off
   gate-level runs are zero-delay.
 * Equivalence rests on random simulation for a small part of the compare
