@@ -194,6 +194,8 @@ module olkhon_integ_tb;
   int capture_count = 0;
   int capture_cycles[$];
   int limit_write_cycle = 0;
+  int answer_cycle = 0;                 // first answer cycle of the last access
+  logic answering = 1'b0;
 
   always @(negedge clk_core) begin
     core_cycle++;
@@ -204,6 +206,10 @@ module olkhon_integ_tb;
     if (|dut.u_regs.limit_write) begin
       limit_write_cycle = core_cycle;
     end
+    if (dut.u_regs.answer_valid && !answering) begin
+      answer_cycle = core_cycle;
+    end
+    answering = dut.u_regs.answer_valid;
   end
 
   // The register file ends a held LIMIT write at a capture start because every capture start
@@ -708,6 +714,7 @@ module olkhon_integ_tb;
         apb_access(1'b1, LIMIT + 12'd44, 32'h0009_0000, rdata, error, wait_cycles, 1000);
         check(capture_count == captures_before + 2, "no restart at the write");
         restart = capture_cycles[capture_count - 1];
+        check(answer_cycle == restart, $sformatf("write first answered %0d cycles after the restart", answer_cycle - restart));
         check(!error && limit_write_cycle > restart + 570 && limit_write_cycle <= restart + 600 && !dut.u_balance.limits_busy,
               $sformatf("write at a restart: error %0d after %0d, ended %0d cycles past it", error, wait_cycles,
                         limit_write_cycle - restart));
@@ -721,10 +728,6 @@ module olkhon_integ_tb;
         slot_start <= 1'b1;
         @(negedge clk_core);
         slot_start <= 1'b0;
-        do begin
-          @(negedge clk_core);
-        end while (!dut.capture_start);
-        check(dut.u_regs.answer_valid && !dut.u_regs.limit_held, "write not answered in the restart's start cycle");
       end
     join
     send_beats(35, 1, 0);
