@@ -36,17 +36,17 @@ olkhon_pre-rail,wire_length_um,876250
 olkhon_pre_1100mhz,bench_lanes,4
 olkhon_pre_1100mhz,bench_resolve_cycles,8192
 olkhon_pre_1100mhz,bench_update_cycles,40220
-olkhon_pre_1100mhz,cell_area_um2,24043.1
+olkhon_pre_1100mhz,cell_area_um2,24017.7
 olkhon_pre_1100mhz,core_area_um2,63408
 olkhon_pre_1100mhz,die_area_um2,65633.3
-olkhon_pre_1100mhz,excepted_endpoints,101005
+olkhon_pre_1100mhz,excepted_endpoints,101008
 olkhon_pre_1100mhz,exceptions,14
-olkhon_pre_1100mhz,hold_slack_ns,0.006985
+olkhon_pre_1100mhz,hold_slack_ns,0.007288
 olkhon_pre_1100mhz,max_delays_ns,10.909
 olkhon_pre_1100mhz,period_ns,0.909
-olkhon_pre_1100mhz,power_mw,138.208
+olkhon_pre_1100mhz,power_mw,135.07
 olkhon_pre_1100mhz,resolve_lane_cycles,32768
-olkhon_pre_1100mhz,setup_slack_ns,0.012679
-olkhon_pre_1100mhz,synth_cells,117905
-olkhon_pre_1100mhz,timed_endpoints,169095
-olkhon_pre_1100mhz,wire_length_um,882293
+olkhon_pre_1100mhz,setup_slack_ns,0.015216
+olkhon_pre_1100mhz,synth_cells,117886
+olkhon_pre_1100mhz,timed_endpoints,169100
+olkhon_pre_1100mhz,wire_length_um,882592
