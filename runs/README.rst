@@ -223,3 +223,26 @@ figures of the last recorded sign-off run; ``signoff run --record`` writes it.
      - 0 beyond stock rules
      - 37,674
      - grade_1100mhz.rst
+   * - held LIMIT write mend, 1.1 GHz grade laid out again, fresh clone
+     - 03d845d
+     - synthesis to GDS and views, whole sign-off with --record; the sign-off
+       command was ended by the kernel's out-of-memory killer after frozen,
+       with a CI run beside it
+     - +15.2 (sign-off's slack check on the same DEF, 909 ps)
+     - 0
+     - +7.3
+     - 0
+     - not reached
+     - 37,531
+     - held_limit.rst
+   * - held LIMIT write mend, the same clone alone
+     - 03d845d
+     - whole sign-off with --record, SIGNOFF PASS (31 checks), project
+       checks passing
+     - +15.2 (sign-off, 909 ps)
+     - 0
+     - +7.3
+     - 0
+     - 0 beyond stock rules
+     - 37,531
+     - held_limit.rst
