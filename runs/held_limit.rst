@@ -242,5 +242,9 @@ Not run or not checked
   not a release.
 * ATPG and a gate-level run with timing. The sign-off gate-level runs are
   zero-delay, at the grade's clock.
+* Equivalence with the RTL rests on random simulation for 747 of 100,301
+  compare points, and sign-off's DRC read 137 of the die's 682 windows.
 * The SRAM views are typical only, so every figure on a macro path, and the
   SRAM share of power and IR drop, is an estimate.
+* The bridge's wait state is covered only by the bridge's unit testbench,
+  whose late acknowledge stands in for a synchronizer that resolves late.
