@@ -341,6 +341,89 @@ def clamp_edge():
     return [channel] * model.SUBBANDS, model.Config(alpha=0, gain_init=[0x1000] * model.LAYERS)
 
 
+# PRODUCT ROUNDING
+# The lanes narrow every product by 3 bits before the accumulate, and the work value by 15 more.
+# Layer 0's diagonal scaling is one product alone, z_0 = narrow(narrow(r_0 y_0, 3, 40), 15, 20),
+# with y_0 = conj(h) of the antenna, and x_0 = z_0 plus the narrowed back substitution, so at
+# scale 0 and gain 1.0 every change of z_0 moves a streamed part by one LSB.
+
+
+def rounding_target(pattern):
+    # The product modulo 2^19 whose bits 3 to 0 are the pattern and whose rounding decides z:
+    # bits 17 to 3 at half an LSB of z with bit 18 even, or one below half with bit 18 odd.
+    if pattern & 8:
+        return (1 << 18) | (0x3FFF << 3) | (pattern & 7)
+    return (0x4000 << 3) | (pattern & 7)
+
+
+def rounding_decides(product):
+    low = product >> 3
+    return model.narrow(low, 15, 20) != model.narrow(low + 1, 15, 20)
+
+
+def diagonal_recip(rows, alpha):
+    diagonal, lower = model.gram_from_channel([rows])[0]
+    return model.factor(diagonal, lower, alpha).r[0]
+
+
+def first_recip(exact, alpha):
+    # r_0 of the factor from the exact sum of |h|^2 over layer 0: D_0 = G_00 + alpha, clamped
+    d = model.sat(model.narrow(exact, 6, 32) + alpha, 32)
+    return model.recip(max(d, 1 << 19))
+
+
+def tune_rounding(rows, pattern, part, alpha):
+    # Sets part (0 Re, 1 Im) of antenna 0's layer-0 entry to a y with r_0 y at the pattern's
+    # target, and the real part of antenna 1's layer-0 entry so that the factor's r_0 is the
+    # r that y was chosen for. Returns (r_0, y).
+    natural = diagonal_recip(rows, alpha)
+    target = rounding_target(pattern)
+    for offset in range(20000):
+        for r in (natural + offset, natural - offset):
+            twos = (r & -r).bit_length() - 1
+            if target % (1 << twos):
+                continue
+            modulus = 1 << (19 - twos)
+            base = (target >> twos) * pow(r >> twos, -1, modulus) % modulus
+            candidates = [y for y in range(base - (1 << 19), 1 << 19, modulus) if 2048 <= abs(y) <= PEAK]
+            if not candidates:
+                continue
+            y = min(candidates, key=abs)
+            h0 = (y, rows[0][0][1]) if part == 0 else (rows[0][0][0], -y)
+            rest = sum(h[0][0] ** 2 + h[0][1] ** 2 for h in rows[2:]) + h0[0] ** 2 + h0[1] ** 2 + rows[1][0][1] ** 2
+            # r_0 falls as antenna 1's real part grows from 0
+            low, high = 0, PEAK
+            if first_recip(rest + high * high, alpha) > r or first_recip(rest, alpha) < r:
+                continue
+            while low < high:
+                middle = (low + high) // 2
+                if first_recip(rest + middle * middle, alpha) <= r:
+                    high = middle
+                else:
+                    low = middle + 1
+            if first_recip(rest + low * low, alpha) != r:
+                continue
+            rows[0][0] = h0
+            rows[1][0] = (low, rows[1][0][1])
+            assert diagonal_recip(rows, alpha) == r
+            assert (r * y) & 15 == pattern and rounding_decides(r * y)
+            return r, y
+    raise ValueError("no r_0 for pattern %d" % pattern)
+
+
+def rounding(rng):
+    # Subband s puts bits 3 to 0 of the product r_0 y_0 of antenna 0 at s, with that product's
+    # rounding deciding z_0: every pattern of the LSB, the round bit and the two sticky bits, at a
+    # tie and above it. The part is Re in subbands 0, 1, 4, 5 ... and Im in 2, 3, 6, 7 ....
+    # Register reset values: alpha 2^-8, gains of 1.0 and no PA over, so the slot streams
+    # re-solve 0 at scale 0, and each pattern rounded the other way moves beat 64 s.
+    config = model.Config()
+    channel = gaussian_channel(rng)
+    for s, rows in enumerate(channel):
+        tune_rounding(rows, s, (s >> 1) & 1, config.alpha)
+    return channel, config
+
+
 # The slot as a store without the layer scale gives it: every need is
 # dropped, so re-solve 0 runs once and the weights saturate.
 def clipped_slot(grams, channel, config, rail=True):
@@ -405,6 +488,10 @@ def main():
     slot = write_slot(os.path.join(args.out, "clamp_edge"), channel, config)
     print("%-11s status %02x resolves %d scales %s, D_7 at the clamp" % (
         "clamp_edge", slot.status(), slot.resolve_count, "".join("%d" % e for e in slot.scales)))
+    channel, config = rounding(random.Random(901))
+    slot = write_slot(os.path.join(args.out, "rounding"), channel, config)
+    print("%-11s status %02x resolves %d scales %s, one product's dropped bits decide each subband's first beat" % (
+        "rounding", slot.status(), slot.resolve_count, "".join("%d" % e for e in slot.scales)))
     return 0
 
 

@@ -668,6 +668,60 @@ def committed_slot(name, rail=True):
     return channel, model.run_slot(grams, channel, model.Config.from_words(files["config"]), rail)
 
 
+# ROUNDING SLOT
+# Subband s of the rounding slot puts bits 3 to 0 of antenna 0's layer-0 diagonal-scaling
+# product at s, Re in subbands 0, 1, 4, 5 ... and Im in the others. Each product rounded
+# the other way must change beat 64 s, the first beat of the subband.
+
+def check_rounding_slot(grams, channel, config):
+    slot = model.run_slot(grams, channel, config)
+    resolve = slot.resolves[-1]
+    exact = model.p
+    for s in range(model.SUBBANDS):
+        part = (s >> 1) & 1
+        r = resolve.factors[s].r[0]
+        y = resolve.lane[s][0][0][0][part]
+        assert (r * y) & 15 == s, "subband %d: the product ends in %x" % (s, (r * y) & 15)
+
+        def other_way(f, v, r=r, y=y, part=part):
+            value = list(exact(f, v))
+            if f == (r, 0) and v[part] == y:
+                low = (r * y) >> 3
+                value[part] = low if value[part] == low + 1 else low + 1
+            return tuple(value)
+
+        with mock.patch.object(model, "p", other_way):
+            changed = model.run_slot(grams, channel, config)
+        assert changed.egress[64 * s] != slot.egress[64 * s], "subband %d: the beat does not change" % s
+
+
+def narrow_sticky_and(value, shift, bits):
+    # narrow with the two sticky bits of a 3-bit shift ANDed into the increment, not ORed
+    if shift != 3:
+        return model.narrow(value, shift, bits)
+    up = (value >> 2) & 1 and ((value >> 3) & 1 or (value & 3) == 3)
+    return model.sat((value >> 3) + up, bits)
+
+
+def sticky_and_beats(grams, channel, config):
+    # beats that differ when the lanes' product rounding ANDs the sticky bits
+    slot = model.run_slot(grams, channel, config)
+
+    def product(f, v):
+        return (narrow_sticky_and(f[0] * v[0] - f[1] * v[1], 3, 40),
+                narrow_sticky_and(f[0] * v[1] + f[1] * v[0], 3, 40))
+
+    with mock.patch.object(model, "p", product):
+        faulty = model.run_slot(grams, channel, config)
+    return [n for n, (a, b) in enumerate(zip(slot.egress, faulty.egress)) if a != b]
+
+
+def case_inputs(name):
+    files = read_case(name)
+    grams, channel = model.unpack_ingest(files["ingest"])
+    return grams, channel, model.Config.from_words(files["config"])
+
+
 # TESTS
 
 class NarrowTest(unittest.TestCase):
@@ -1020,6 +1074,23 @@ class ZeroForcingTest(unittest.TestCase):
         self.assertEqual(slot.egress, files["egress"])
         self.assertEqual(slot.status(), 0x11)
         self.assertEqual(read_case("rail")["ingest"], files["ingest"])
+
+
+class RoundingSlotTest(unittest.TestCase):
+    def test_rounding_slot(self):
+        check_case(read_case("rounding"))
+        check_rounding_slot(*case_inputs("rounding"))
+
+    def test_slot_without_the_products_is_caught(self):
+        self.assertRaises(AssertionError, check_rounding_slot, *case_inputs("easy"))
+
+    def test_sticky_and_shows_only_in_rounding(self):
+        # the rounding slot streams the fault in subbands 5 and 6 (patterns 0101 and 0110),
+        # and the slots of slots.txt stream it unchanged
+        self.assertEqual(sticky_and_beats(*case_inputs("rounding")), [320, 384])
+        for name in slot_names():
+            with self.subTest(slot=name):
+                self.assertEqual(sticky_and_beats(*case_inputs(name)), [])
 
 
 class CommittedCaseTest(unittest.TestCase):
