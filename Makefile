@@ -17,6 +17,7 @@ include tests/unit/integ.mk
 include tests/unit/ratio.mk
 include tests/unit/bridge.mk
 include tests/unit/gating.mk
+include tests/unit/slot.mk
 
 SIGNOFF_CHECKS := build/signoff
 
@@ -30,10 +31,10 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_CHECKS)/coverage
 
-units: unit-factor unit-solve unit-balance unit-egress unit-integ unit-ratio unit-bridge unit-gating unit-gating-mutants unit-solve-mutants unit-balance-mutants
+units: unit-factor unit-solve unit-balance unit-egress unit-integ unit-ratio unit-bridge unit-gating unit-gating-mutants unit-solve-mutants unit-balance-mutants unit-slot unit-slot-mutants
 
 # LANDING CHECK
-CI_STEPS := model-test bench random-start mutants unit-integ unit-ratio unit-bridge unit-gating unit-gating-mutants unit-solve-mutants unit-balance \
+CI_STEPS := model-test bench random-start mutants unit-integ unit-ratio unit-bridge unit-slot unit-slot-mutants unit-gating unit-gating-mutants unit-solve-mutants unit-balance \
     unit-balance-mutants coverage flow-ci
 
 ci:
