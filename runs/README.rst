@@ -246,3 +246,14 @@ figures of the last recorded sign-off run; ``signoff run --record`` writes it.
      - 0 beyond stock rules
      - 37,531
      - held_limit.rst
+   * - rounding slot and the lanes' sticky-bit fault
+     - 213fae5
+     - RTL simulation only: model test, slot testbench on 19 case folders,
+       the fault's mutant killed at the ports
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - rounding_slot.rst
